@@ -1,0 +1,178 @@
+..
+   ===========================================================================
+   design_review.rst : findings against the plan and their cover
+   ===========================================================================
+
+=====================================
+Crewkerne-SRE design review record
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below was shown by a failing
+case, the plan was corrected, and the corrected rule is the one in the design
+specification. The table gives the case, its severity, the fix and the test
+or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Either side restarts while the other has messages outstanding; the
+       restarted receiver no longer expects the replayed sequences and the
+       link stops. A lost restart was never repeated.
+     - serious
+     - Restart exchange of specification section 7.5
+     - Link model (both sides restarting); bench ``restart``
+   * - DR-2
+     - A full window whose only acknowledgement is corrupted: replays are
+       dropped as duplicates and never acknowledged again.
+     - serious
+     - Duplicates answered with the current acknowledgement; acknowledgement
+       repeated on a timer
+     - Link model (acknowledgement loss); bench ``link_errors``
+   * - DR-3
+     - ``rst_n`` with live events: the window leaves reset empty and applies
+       a record for a live session.
+     - serious
+     - Resync state after reset, left through the live count (see DR-17)
+     - Bench ``ordering``
+   * - DR-4
+     - BIST from AHB after traffic zeroes the macros and the timeout replays
+       zero records with a fresh CRC.
+     - serious
+     - A BIST run is an engine restart; start accepted only while disabled
+     - Bench ``bist``
+   * - DR-5
+     - A short ``rst_n`` during an AHB write performs the write while the bus
+       sees ERROR; a stale acknowledgement completes the next access.
+     - serious
+     - Bridge rules of specification section 9.2
+     - Bench ``resets``
+   * - DR-6
+     - 64 outstanding full messages need 640 flits in a 512-flit window.
+     - serious
+     - Only records are stored (512 records for 64 messages of 8), headers
+       and CRC rebuilt at each send
+     - Link model (window bound); bench ``link_errors`` (window full)
+   * - DR-7
+     - A record offered with ``upd_ready`` low is applied after a matching
+       push arrives; pushes next to an offer are missed.
+     - serious
+     - Head and offered record compared every cycle with the window and the
+       registered push; ``upd_valid`` gated by that compare
+     - Bench ``ordering``
+   * - DR-8
+     - A session updated every two cycles never ages and its set is always
+       held, so it is never sent.
+     - serious
+     - Age set only when an entry turns dirty; hand-off at write
+     - Pipeline model; bench ``coalesce``
+   * - DR-9
+     - Sweeping all tags caps the drain below 0.75 records per cycle.
+     - serious
+     - Dirty and age copy in flops; one record read and one tag write per
+       drained entry
+     - Bench ``workload`` figures ``sync_records_per_cycle`` and
+       ``ingress_events_per_cycle``
+   * - DR-10
+     - A held apply fills the queue, ``ha_rx_ready`` falls and
+       acknowledgements stop in both directions.
+     - serious
+     - ``ha_rx`` always ready outside reset; a message that does not fit is
+       discarded and replayed
+     - Link model; bench ``backpressure``
+   * - DR-11
+     - A one-record message after a full one reaches the port 10 cycles after
+       its CRC flit.
+     - serious
+     - CRC pacing by the previous message's record count
+     - Bench ``workload`` figure ``last_flit_to_update_cycles``
+   * - DR-12
+     - Four dirty ways stall ingress while the drain may not touch the held
+       set.
+     - moderate
+     - Eviction of the oldest dirty way into the staging FIFO
+     - Pipeline model; bench ``coalesce``
+   * - DR-13
+     - Static IR drop of 3% to 4% with a light mesh against the 2.4% limit.
+     - serious
+     - M8 and M9 mesh sized from an IR run on the placed design
+     - IR run at placement (runs/ record); sign-off ``ir``
+   * - DR-14
+     - ``ORD_DEPTH`` at 96 cannot reach 50,000 cells, and the count had no
+       stated netlist.
+     - moderate
+     - Count defined on the synthesized netlist; planned size corrected if
+       off
+     - First synthesis record in runs/
+   * - DR-15
+     - Macro clock to output budgeted at 240 ps, 65 to 87 ps optimistic at SS.
+     - moderate
+     - 330 ps at SS and 165 ps hold at FF; macro outputs registered
+     - Placed timing of the first trial (typical-only macro model, estimate)
+
+2. Second review
+================
+
+A second reading of the plan and the requirements gave the cases below. Each
+held for the plan as written.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - Delete, create, delete on a session that was already sent: the second
+       delete cancels the create and the peer keeps the session.
+     - serious
+     - ``reissue`` tag bit set by a create over a clean, updated or
+       pending-delete entry; a delete then leaves a pending delete
+     - Pipeline model; bench ``coalesce``
+   * - DR-17
+     - After ``rst_n`` under steady traffic ``ord_empty`` never rises, so
+       applies never resume and the peer's window fills.
+     - serious
+     - ``ord_empty`` replaced by the live count ``ord_count``, loaded into the
+       overflow count on leaving resync
+     - Bench ``ordering``
+   * - DR-18
+     - A bit error turns a header's acknowledgement 12 into 14 and the sender
+       frees a message that the peer never received.
+     - serious
+     - A header's acknowledgement and NAK fields are used only after its CRC
+       passes
+     - Link model (corrupt header); bench ``link_errors``
+   * - DR-19
+     - Two busy peers deadlock when ``ord_pop`` waits for ``ev_ready`` and
+       each apply waits for a pop.
+     - serious
+     - Interface rule: ``ord_pop`` never waits for ``ev_ready``
+     - Bench ``backpressure`` (pops independent of ``ev_ready``)
+   * - DR-20
+     - With TCK stopped, ``trst_n`` clears only the synchronizers; the TAP can
+       hold a start request and run BIST unasked.
+     - serious
+     - TAP state, instruction register and request cleared asynchronously by
+       ``trst_n``, with a scan multiplexer before each
+     - Bench ``resets`` (``trst_n`` with TCK stopped)
+   * - DR-21
+     - A hot session keeps its set held, so an aged delete of another session
+       in the set is never drained.
+     - serious
+     - At an event's write, another aged way of the set is handed to the
+       staging FIFO and written clean
+     - Pipeline model; bench ``coalesce``
