@@ -213,7 +213,8 @@ new session. The flow pipeline issues a delete before it reuses a session ID,
 so a session whose entry has left the table clean is never created again
 without a delete in between.
 
-An update that allocates a new entry sends only its own fields. A pending
+An update that allocates a new entry sends only its own fields. Fields that
+a record's mask does not name are zero in the stored and sent record. A pending
 delete that is overwritten by an update becomes a pending update; the peer,
 which has not yet seen the delete, merges the fields into the session it
 holds.
@@ -247,7 +248,14 @@ not aged but another way of the set is dirty and aged, that way's record,
 read with the set, is handed to the staging FIFO and its tag written clean in
 the same cycle. At most one record is handed off per event: an eviction first,
 then the event's own entry, then the lowest other aged way. This keeps a hot
-set draining while events hold it in every slot.
+set draining while events hold it in every slot. A handed-off delete writes
+the entry invalid, like a drained one. A hand-off of the event's own or
+another aged entry is skipped while the staging FIFO is full, and an other-way
+hand-off is skipped while the drain has a transaction on that way; the entry
+stays aged and is drained later. An eviction waits for a free slot.
+
+Event n+1 is forwarded every tag word and record that event n wrote,
+including a way that event n handed off and wrote clean or invalid.
 
 5. Drain and packer
 ===================
@@ -339,7 +347,9 @@ fewer than 64 are outstanding, and the records always fit; the plan's flit
 bound is therefore met by construction. Headers and CRC flits are rebuilt at
 each send, so a replay carries the current acknowledgement.
 
-The sender frees every message up to a good header's ``ack``. A good header
+The sender frees every message up to a good header's ``ack``. An ``ack`` or
+``nak_seq`` that does not lie within the outstanding messages is ignored; a
+stale acknowledgement from before a restart is then harmless. A good header
 with ``nak`` set frees the messages before ``nak_seq`` and replays from
 ``nak_seq``, if it is outstanding. When the oldest outstanding message has
 waited ``RETX_TIMEOUT`` cycles without acknowledgement progress, the sender
@@ -398,16 +408,37 @@ it sends: a replay of its window from the oldest unacknowledged message, or an
 acknowledgement message whose ``seq`` is its next sequence when nothing is
 outstanding.
 
-The restarted side takes a good header with ``sync`` set and ``echo`` equal
-to its start sequence as the answer. That message's ``seq`` becomes its
-expected sequence (for a data message, the message is then checked as usual),
-its receiver is synchronized, and it may send data. A ``sync`` header whose
-``echo`` does not match is treated as an ordinary header.
+While the restarted side waits for an answer, it takes a good header with
+``sync`` set and ``echo`` equal to its start sequence as the answer; the
+restart then ends and it may send data. If its receiver is not yet
+synchronized, that message's ``seq`` becomes its expected sequence (for a
+data message, the message is then checked as usual). If the receiver was
+already synchronized by the peer's own restart, the expected sequence is left
+unchanged and a data answer is checked as usual. Outside that wait, a
+``sync`` header, matching or not, is an ordinary header.
+
+While a side is restarting, every header it sends carries ``restart`` with
+``ackv`` clear; when it also owes the peer an answer, the header carries
+``sync`` and ``echo`` as well.
 
 When both sides restart at once, each takes the other's ``restart`` as above
 and answers it, so each receives a matching ``sync`` and the exchange ends.
 A restart that is lost is repeated; an answer that is lost is repeated because
 the restart is.
+
+Across a restart of the receiving side, records that it committed but had not
+yet acknowledged are delivered again, in order, and the contents of its apply
+queue are lost. A record carries the merged state of its session, so applying
+it twice leaves the session as applying it once. A message cut by a reset of
+the sending side reaches the peer as a corrupt message.
+
+One case is not covered. Every restart starts at sequence 0, so an answer to
+an earlier restart of the same side that is still in the link when the side
+restarts again matches the new restart. The side then takes records that the
+peer had already freed, and a session can return to an older state until its
+next update. It needs two restarts of one side within one round trip of the
+link. A start sequence that differs from one restart to the next would close
+it, which needs a register that ``rst_n`` does not clear.
 
 8. BIST
 =======

@@ -1,0 +1,45 @@
+# ============================================================================
+# Makefile : Crewkerne-SRE build, test and sign-off
+# ============================================================================
+
+SHELL      := /bin/bash
+BUILD      ?= build
+THREADS    ?= 8
+SIGNOFF_J  ?= 8
+CONFIG     := signoff/sre.toml
+
+.PHONY: all ci test lint model signoff signoff-ci signoff-early clean
+all: ci
+
+# ----------------------------------------------------------------------------
+# Tool bindings, bench, models and flow
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include tb/bench.mk
+include model/model.mk
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff-ci:
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+signoff-early: place
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_J)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: signoff-ci place eqcheck signoff-early check-floorplan
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/*
