@@ -1,0 +1,68 @@
+# ==========================================================================
+# tools.mk : synthesis, layout and equivalence tool commands
+# ==========================================================================
+# Included by the top Makefile ahead of flow/flow.mk. Everything that names
+# gatesyn, laypnr or eqcheck, or holds their options and messages, is here.
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+THREADS      ?= 8
+TOP          := sre_top
+
+# ==========================================================================
+# Design sources
+# ==========================================================================
+# The RTL list is the one that sign-off reads. SYNTH_PARAMS overrides top
+# parameters, as NAME=VALUE words, for trial synthesis only.
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_PARAMS ?=
+
+SYNTH_DIR    := build/synth
+SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
+
+# ==========================================================================
+# Layout tool
+# ==========================================================================
+# flow/flow.mk runs each stage script with PNR_RUN. A stage stops on the
+# messages of PNR_REFUSED: a constraint that matches nothing. A hook file,
+# where one is named, is sourced by the stage before its first step.
+PNR_RUN        := laypnr -exit
+PNR_HOOK_PLACE ?=
+PNR_REFUSED    := \[WARNING STA-0(363|364|365|366|367|368|369|471)\]|not found\.$$|does nothing
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+.PHONY: synth
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json files, or RTL_FILES=...)" >&2; exit 1; }
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f.new
+	@cmp -s $(SYNTH_DIR)/rtl.f.new $(SYNTH_DIR)/rtl.f || mv $(SYNTH_DIR)/rtl.f.new $(SYNTH_DIR)/rtl.f
+	@rm -f $(SYNTH_DIR)/rtl.f.new
+	@flow/stage.sh --log $(SYNTH_DIR)/synth.log --fail-on '\[SDC-002\]' \
+	  $(SYNTH_DIR)/synth.stamp $(SYNTH_NET) $(SYNTH_DIR)/cells.rpt -- \
+	  $(SYNTH_DIR)/rtl.f $(RTL_FILES) tools/synth.tcl constraints/sre_common.sdc constraints/sre_flow.sdc -- \
+	  env SYNTH_RTL=$(SYNTH_DIR)/rtl.f SYNTH_TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	      SYNTH_SDC=constraints/sre_flow.sdc SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	      PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl
+	@cat $(SYNTH_DIR)/cells.rpt
+
+# ==========================================================================
+# Equivalence with the RTL
+# ==========================================================================
+# The synthesized netlist, and the placed one with its scan flops, port
+# buffers and taps.
+.PHONY: equiv equiv-place
+equiv: synth
+	@env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	  tools/eqcheck.sh $(SYNTH_NET) $(SYNTH_DIR)/stages $(SYNTH_DIR)/eqcheck $(SYNTH_DIR)/rtl.f
+
+equiv-place: place
+	@env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	  tools/eqcheck.sh build/flow/place.v $(SYNTH_DIR)/stages build/flow/eqcheck $(SYNTH_DIR)/rtl.f \
+	  TAPCELL_ASAP7_75t_L
+
+# ==========================================================================
+# Four-state simulator for the testbench
+# ==========================================================================
+SIM_FOUR_STATE := poppy sim
