@@ -8,7 +8,7 @@ THREADS    ?= 8
 SIGNOFF_J  ?= 8
 CONFIG     := signoff/sre.toml
 
-.PHONY: all ci test lint model signoff signoff-ci signoff-early clean
+.PHONY: all ci test signoff signoff-ci clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -27,9 +27,6 @@ include flow/flow.mk
 signoff-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
-signoff-early: place
-	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
-
 signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_J)
 
@@ -37,7 +34,7 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci place eqcheck signoff-early check-floorplan
+ci: signoff-ci flow-ci
 
 test: ci
 

@@ -2,7 +2,7 @@
 # sre.toml : sign-off configuration of the level sre
 # ============================================================================
 
-include = "signoff/sre.limits.toml"
+include = ["signoff/sre.limits.toml", "flow/sre.sources.toml"]
 design  = "design.json"
 patience = 3
 

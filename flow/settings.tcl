@@ -1,0 +1,79 @@
+# ==========================================================================
+# settings.tcl : floorplan, grid and placement settings
+# ==========================================================================
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+# ==========================================================================
+set fp(site)             asap7sc7p5t
+set fp(utilization)      0.52
+set fp(aspect)           1.4
+set fp(core_margin)      1.08
+set fp(macro_halo)       2.0
+set fp(stack_gap)        1.08
+set fp(west_band)        28.0
+set fp(east_band)        20.0
+set fp(south_band)       30.0
+set fp(tap_cell)         TAPCELL_ASAP7_75t_L
+set fp(tap_distance)     25
+set fp(pin_layer_h)      M4
+set fp(pin_layer_v)      M5
+set fp(signal_layers)    M2-M7
+set fp(clock_layers)     M4-M7
+set fp(m7_stripe_period) 25.0
+set fp(channel_min)      8.0
+
+# Macro columns, west to east: name, gap from the previous column, master,
+# then instance pattern and orientation from north to south. R0 puts the
+# pins on the west edge, MY on the east edge.
+set fp(macro_columns) {
+  fifo    0.0   fakeregfile_128x64 {*u_fifo_lo.u_ram R0  *u_fifo_hi.u_ram R0}
+  ways01  4.0   fakeram_256x128    {*u_rec0.u_ram    MY  *u_rec1.u_ram    MY}
+  tags    12.0  fakeram7_256x32    {*u_tag0.u_ram    R0  *u_tag1.u_ram    R0
+                                    *u_tag2.u_ram    MY  *u_tag3.u_ram    MY}
+  ways23  12.0  fakeram_256x128    {*u_rec2.u_ram    R0  *u_rec3.u_ram    R0}
+  retx    4.0   fakeram_256x128    {*u_win0.u_ram    MY  *u_win1.u_ram    MY}
+}
+
+# ==========================================================================
+# Power grid
+# ==========================================================================
+set pg(rail_width)       0.018
+set pg(rail_pitch)       0.54
+set pg(m5_width)         0.12
+set pg(m5_spacing)       0.072
+set pg(m5_pitch)         5.4
+set pg(m5_offset)        0.3
+# M6 VDD and VSS straps stand half a pitch apart, so that an M8 strap can
+# lie over each M6 strap of its own net without covering one of the other.
+set pg(m6_width)         0.288
+set pg(m6_spacing)       2.412
+set pg(m6_pitch)         5.4
+set pg(m6_offset)        1.0
+# M7 straps are cut back to via stacks once the grid is built.
+set pg(m7_width)         0.544
+set pg(m7_spacing)       0.5
+set pg(m7_pitch)         5.4
+set pg(m7_offset)        1.0
+# The M8 and M9 pitches hold the static drop near 1.5% at the workload
+# power. Wide M9 needs 1.0 um of spacing.
+set pg(m8_width)         1.6
+set pg(m8_spacing)       1.1
+set pg(m8_pitch)         5.4
+set pg(m8_offset)        1.0
+set pg(m9_width)         1.6
+set pg(m9_spacing)       1.0
+set pg(m9_pitch)         5.2
+set pg(m9_offset)        1.0
+set pg(m7_cut_pitch)     {0.078 0.078}
+set pg(m9_cut_pitch)     {0.114 0.114}
+set pg(bump_pitch)       50.0
+set pg(bump_first)       25.0
+set pg(bump_size)        16.0
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+set pl(density)          0.62
+set pl(pad)              0

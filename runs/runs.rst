@@ -1,0 +1,42 @@
+..
+   ===========================================================================
+   runs.rst : table of the implementation runs
+   ===========================================================================
+
+=================================
+Crewkerne-SRE implementation runs
+=================================
+
+1. Runs
+=======
+
+Each run of the level ``sre`` is listed below, with the last stage that it
+reached. Timing is at the slow corner for setup and the fast corner for hold,
+with the constraints' derates and uncertainty. Before the clock tree the
+clocks are ideal, and hold is read without hold repair. Area is the core
+area; the cell area is in the run's record. Figures that rest on the
+typical-only SRAM views are estimates.
+
+============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
+Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Area (um2)  Record
+                                               (ps)
+============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
+2026-12-22    Synthesis    -58.9     -1,402    n/a       n/a         n/a     n/a         synth_first.rst
+2026-12-22    Placement    +33.1     0.0       -11.9     0.0985 (1)  n/a     36,798      place_first.rst
+============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
+
+(1) Placement density overflow; nothing is routed yet, so there is no
+routing overflow and no DRC count. The synthesis slack is the tool's own
+report with ideal clocks and wires by fan-out; its estimate of the layout
+met the clock.
+
+The other runs of this stage are recorded below.
+
+=====================  ============================================================
+Record                 Decision
+=====================  ============================================================
+``ir_grid.rst``        M8 and M9 mesh at 5.4 and 5.2 um pitch; VDD 1.33% and
+                       VSS 1.49% against 2.4% (DR-13)
+``early_first.rst``    Early sign-off passes but for the scan port exceptions,
+                       which match paths once the chains are stitched
+=====================  ============================================================
