@@ -104,7 +104,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/sre_func.sdc"
     ]
   },
   "goal": {

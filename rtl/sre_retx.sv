@@ -111,9 +111,11 @@ module sre_retx
   logic        data_ready;
   logic        start_data;
   logic        start_ack;
+  logic        restart_taken;
   logic        issue_record;
   logic        issue_crc;
   logic        issue;
+  logic        apply_restart;
   logic [1:0]  issue_kind;
 
   // Message being sent, held from its header issue until the next one
@@ -131,9 +133,13 @@ module sre_retx
   // The queue holds three flits and two more can be in the read pipeline.
   assign credit = ({1'b0, queue_count} + {2'b0, stage1_valid} + {2'b0, stage2_valid}) < 3'd3;
 
+  // No header starts while a peer restart is applied, so the answer with
+  // sync goes out on the first message of the replay.
+  assign restart_taken = (peer_valid & peer_restart) | apply_restart;
+
   assign data_ready   = ~restarting & (send != build_seq);
-  assign start_data   = credit & ~busy & data_ready;
-  assign start_ack    = credit & ~busy & ~data_ready & header_request;
+  assign start_data   = credit & ~busy & ~restart_taken & data_ready;
+  assign start_ack    = credit & ~busy & ~restart_taken & ~data_ready & header_request;
   assign issue_record = credit & busy & (remaining != 4'd0);
   assign issue_crc    = credit & busy & (remaining == 4'd0);
   assign issue        = start_data | start_ack | issue_record | issue_crc;
@@ -394,7 +400,6 @@ module sre_retx
   logic [15:0] apply_oldest_value;
   logic        apply_nak_replay;
   logic [15:0] apply_nak_seq;
-  logic        apply_restart;
 
   assign sent_span     = next_new - oldest;
   assign ack_next      = peer_ack + 16'd1;
@@ -466,10 +471,14 @@ module sre_retx
   end
 
   // The progress timer runs while sent messages are unacknowledged and
-  // restarts on progress or on any replay.
+  // restarts on progress or on any replay. A repeated acknowledgement that
+  // frees nothing is not progress, or the peer's acknowledgement timer
+  // would hold off the timeout for ever.
+  logic progress;
   logic progress_run;
 
-  assign progress_run = (oldest != next_new) & ~apply_oldest & ~replay;
+  assign progress     = apply_oldest & (apply_oldest_value != oldest);
+  assign progress_run = (oldest != next_new) & ~progress & ~replay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -131,6 +131,7 @@ module sre_rx
   logic [15:0] header_seq;
   logic        header_restart;
   logic        header_sync_match;
+  logic        header_sync_adopt;
   logic        header_synced;
   logic        header_in_order;
   logic        header_duplicate;
@@ -145,11 +146,14 @@ module sre_rx
 
   // Only a side that is still restarting takes a sync header as its answer;
   // later sync headers are ordinary, so a second answer is only a duplicate.
+  // A receiver already synchronized by the peer's own restart keeps its
+  // expected sequence, because it may have committed messages since.
   assign header_sync_match = restarting & flit[HdrSync] & (flit[HdrEchoLow +: 16] == StartSeq);
-  assign header_synced     = synced | header_sync_match;
+  assign header_sync_adopt = header_sync_match & ~synced;
+  assign header_synced     = synced | header_sync_adopt;
 
-  assign header_in_order  = header_sync_match | (header_seq == expected);
-  assign header_duplicate = ~header_sync_match & ((header_seq - expected) >= 16'h8000);
+  assign header_in_order  = header_sync_adopt | (header_seq == expected);
+  assign header_duplicate = ~header_sync_adopt & ((header_seq - expected) >= 16'h8000);
   assign header_room      = {1'b0, header_count} <= aq_space;
   assign header_data      = (header_count != 4'd0) & ~header_restart;
   assign header_accept    = header_marker & header_data & (header_count <= 4'(MaxRecords)) &
@@ -165,6 +169,7 @@ module sre_rx
   logic [15:0] held_nak_seq;
   logic        held_restart;
   logic        held_sync_match;
+  logic        held_sync_adopt;
   logic        held_data;
   logic        held_synced;
   logic        held_in_order;
@@ -193,6 +198,7 @@ module sre_rx
       held_nak_seq    <= '0;
       held_restart    <= 1'b0;
       held_sync_match <= 1'b0;
+      held_sync_adopt <= 1'b0;
       held_data       <= 1'b0;
       held_synced     <= 1'b0;
       held_in_order   <= 1'b0;
@@ -208,6 +214,7 @@ module sre_rx
       held_nak_seq    <= flit[HdrNakSeqLow +: 16];
       held_restart    <= header_restart;
       held_sync_match <= header_sync_match;
+      held_sync_adopt <= header_sync_adopt;
       held_data       <= header_data;
       held_synced     <= header_synced;
       held_in_order   <= header_in_order;
@@ -295,6 +302,7 @@ module sre_rx
   logic corrupt;
   logic nak_event;
   logic expected_moves;
+  logic rebase;
 
   assign good_end  = message_end & good;
   assign good_data = good_end & held_data & held_synced;
@@ -305,7 +313,8 @@ module sre_rx
 
   // A corrupt message is answered with a NAK only once a base is known.
   assign nak_event      = ((corrupt & synced) | discard | gap);
-  assign expected_moves = commit | (good_end & (held_restart | held_sync_match));
+  assign rebase         = good_end & (held_restart | held_sync_adopt);
+  assign expected_moves = commit | rebase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -317,11 +326,11 @@ module sre_rx
       if (commit) begin
         expected  <= held_seq + 16'd1;
         ack_value <= held_seq;
-      end else if (good_end & (held_restart | held_sync_match)) begin
+      end else if (rebase) begin
         expected  <= held_seq;
         ack_value <= held_seq - 16'd1;
       end
-      if (good_end & (held_restart | held_sync_match)) begin
+      if (rebase) begin
         synced <= 1'b1;
       end
       if (good_end & held_sync_match) begin
@@ -358,10 +367,12 @@ module sre_rx
   assign nak_timer_done = nak_timer >= ack_period;
 
   // Reset value 1 sends the first restart message straight after reset.
+  // The end of a restart asks for a header too, because messages committed
+  // while restarting went unacknowledged.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_due <= 1'b1;
-    end else if (commit | duplicate) begin
+    end else if (commit | duplicate | (good_end & held_sync_match)) begin
       ack_due <= 1'b1;
     end else if (header_issued) begin
       ack_due <= 1'b0;
@@ -411,7 +422,9 @@ module sre_rx
 
   assign header_request = ack_due | nak_due | sync_due | ack_timer_done;
 
-  assign tx_ack_valid = synced;
+  // Headers sent while restarting carry no acknowledgement, even once the
+  // peer's own restart has synchronized this receiver.
+  assign tx_ack_valid = synced & ~restarting;
   assign tx_ack       = ack_value;
   assign tx_nak       = nak_due & synced;
   assign tx_nak_seq   = expected;
