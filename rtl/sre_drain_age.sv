@@ -67,6 +67,15 @@ module sre_drain_age
   // Write decode
   // --------------------------------------------------------------------------
 
+  // An event write leaves its way clean or starts a new dirty run. A write
+  // that keeps the entry dirty leaves its age to the tick. The drain writes
+  // clean, and never a way that an event writes in the same cycle.
+  logic [3:0] event_update;
+  logic [3:0] start;
+
+  assign start        = event_own & {4{event_write & event_dirty & event_fresh}};
+  assign event_update = (event_own & {4{~event_dirty | event_fresh}}) | event_clean;
+
   logic [Sets-1:0] event_hit;
   logic [Sets-1:0] drain_hit;
 
@@ -79,7 +88,11 @@ module sre_drain_age
   // Entry flops
   // --------------------------------------------------------------------------
 
-  logic [Sets-1:0][Ways-1:0] aged;
+  // Each entry is one of four states in two flops: clean (00), dirty for
+  // less than one tick (01), one tick (10), two or more ticks (11). A tick
+  // moves a dirty entry one state up and saturates at 11, which is aged.
+  logic [Sets-1:0][Ways-1:0] state_high;
+  logic [Sets-1:0][Ways-1:0] state_low;
 
   // One clock gate per 16 sets. Every gate opens on a tick.
   for (genvar g = 0; g < 16; g++) begin : g_group
@@ -102,36 +115,30 @@ module sre_drain_age
       localparam int S = g * 16 + i;
 
       for (genvar w = 0; w < Ways; w++) begin : g_way
-        logic       own;
-        logic       clean;
-        logic       dirty;
-        logic [1:0] age;
+        logic update;
+        logic high;
+        logic low;
 
-        assign own   = event_hit[S] & event_own[w];
-        assign clean = (event_hit[S] & event_clean[w]) | (drain_hit[S] & drain_way[w]);
+        assign update = (event_hit[S] & event_update[w]) | (drain_hit[S] & drain_way[w]);
 
         always_ff @(posedge group_clk) begin
           if (!rst_n) begin
-            dirty <= 1'b0;
-            age   <= 2'd0;
-          end else begin
-            if (own) begin
-              dirty <= event_dirty;
-            end else if (clean) begin
-              dirty <= 1'b0;
-            end
-            if (own & event_fresh) begin
-              age <= 2'd0;
-            end else if (tick & dirty & (age != 2'd3)) begin
-              age <= age + 2'd1;
-            end
+            high <= 1'b0;
+            low  <= 1'b0;
+          end else if (update) begin
+            high <= 1'b0;
+            low  <= start[w];
+          end else if (tick) begin
+            high <= high | low;
+            low  <= high;
           end
         end
 
-        assign aged[S][w] = dirty & age[1];
+        assign state_high[S][w] = high;
+        assign state_low[S][w]  = low;
       end
 
-      assign set_aged[S] = |aged[S];
+      assign set_aged[S] = |(state_high[S] & state_low[S]);
     end
   end
 
@@ -139,7 +146,7 @@ module sre_drain_age
   // Lookups
   // --------------------------------------------------------------------------
 
-  assign event_lookup_aged = aged[event_lookup_set];
-  assign scan_aged         = aged[scan_set];
+  assign event_lookup_aged = state_high[event_lookup_set] & state_low[event_lookup_set];
+  assign scan_aged         = state_high[scan_set] & state_low[scan_set];
 
 endmodule
