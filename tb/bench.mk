@@ -1,0 +1,74 @@
+# ============================================================================
+# bench.mk : testbench runs in Verilator and in the simulator
+# ============================================================================
+
+BENCH_DIR     := $(BUILD)/tb
+BENCH_THREADS ?= 4
+BENCH_PERIOD  := 1.111
+BENCH_TESTS   := workload coalesce link_errors restart ordering backpressure resets bist registers
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# Packages come before the files that import them
+BENCH_MODELS  := tb/models/fakeram_256x128.v \
+                 tb/models/fakeram7_256x32.v \
+                 tb/models/fakeregfile_128x64.v \
+                 tb/models/ICGx1_ASAP7_75t_L.v
+BENCH_SOURCES := tb/sre_tb_pkg.sv \
+                 tb/sre_ref_model.sv \
+                 tb/sre_peer.sv \
+                 tb/sre_flow_model.sv \
+                 tb/sre_ahb_master.sv \
+                 tb/sre_tap_master.sv \
+                 tb/sre_tb.sv
+BENCH_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+BENCH_BINARY  := $(BENCH_DIR)/verilator/Vsre_tb
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(BENCH_THREADS) --top-module sre_tb -Mdir $(BENCH_DIR)/verilator \
+	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	    || { tail -40 $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+# Every run is kept in its own log; the target fails if any run's last line
+# is not BENCH PASS, after all runs have been made.
+.PHONY: bench
+bench: $(BENCH_BINARY)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	    log=$(BENCH_DIR)/verilator/$$test.log; \
+	    $(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	    printf '%-14s %s\n' $$test "$${verdict:-no verdict}"; \
+	    grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log || failed=1; \
+	done; \
+	grep -h '^FIGURE' $(BENCH_DIR)/verilator/workload.log || true; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Simulator, four states
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-4state
+bench-4state:
+	@test -n "$(SIM_FOUR_STATE)" || { echo "bench-4state: SIM_FOUR_STATE is not set by tools/tools.mk" >&2; exit 1; }
+	@mkdir -p $(BENCH_DIR)/4state
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/4state/files.f
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	    log=$(BENCH_DIR)/4state/$$test.log; \
+	    $(SIM_FOUR_STATE) -f $(BENCH_DIR)/4state/files.f --top sre_tb --timescale 1ns/1ps \
+	        +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	    printf '%-14s %s\n' $$test "$${verdict:-no verdict}"; \
+	    grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log || failed=1; \
+	done; \
+	test $$failed -eq 0

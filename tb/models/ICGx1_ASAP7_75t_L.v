@@ -1,0 +1,24 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_L.v : integrated clock gate simulation model
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module ICGx1_ASAP7_75t_L (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latched;
+
+    // Enable latch, transparent while CLK is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK)
+            enable_latched <= ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
