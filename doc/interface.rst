@@ -295,6 +295,7 @@ Offset   Name                  Type  Reset        Description
 0x044    ``TIMEOUTS``          RO    0            Replays started by the timeout
 0x048    ``EVICTIONS``         RO    0            Dirty entries evicted to the staging FIFO
 0x04C    ``DISCARDS``          RO    0            Messages discarded for lack of apply space
+0x050    ``PARAMS``            RO    --           [7:0] ``ORD_DEPTH`` of this build
 =======  ====================  ====  ===========  ==============================================
 
 ``BIST_STATUS`` bits [27:16] give one fail bit for each macro in this order:

@@ -2,7 +2,9 @@
 // sre_regs.sv : configuration, status and event counters
 // ============================================================================
 
-module sre_regs (
+module sre_regs #(
+  parameter int ORD_DEPTH = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -57,6 +59,7 @@ module sre_regs (
   localparam logic [9:0] AddrBistCtrl    = 10'h006;
   localparam logic [9:0] AddrBistStatus  = 10'h007;
   localparam logic [9:0] AddrCounter     = 10'h008;
+  localparam logic [9:0] AddrParams      = 10'h014;
 
   localparam logic [31:0] IdValue         = 32'h5352_4501;
   localparam logic [15:0] AgeReset        = 16'h0100;
@@ -206,6 +209,7 @@ module sre_regs (
       AddrRetxTimeout: read_value = {16'd0, retx_timeout};
       AddrAckPeriod:   read_value = {16'd0, ack_period};
       AddrBistStatus:  read_value = {4'd0, bist_status_q[15:4], 12'd0, bist_status_q[3:0]};
+      AddrParams:      read_value = {24'd0, 8'(ORD_DEPTH)};
       default: begin
         for (int i = 0; i < Counters; i++) begin
           if (reg_addr == AddrCounter + 10'(i)) begin

@@ -230,7 +230,9 @@ module sre_top #(
     .reg_rdata (reg_rdata)
   );
 
-  sre_regs u_regs (
+  sre_regs #(
+    .ORD_DEPTH (ORD_DEPTH)
+  ) u_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
