@@ -40,13 +40,14 @@ module sre_ahb_bridge (
     Idle,
     Wait,
     Request,
+    Settle,
+    Confirm,
     Error,
     ErrorLast
   } state_t;
 
   state_t state_q;
   logic   request_q;
-  logic   size_ok_q;
   logic   ack_sync;
   logic   core_ready_sync;
   logic   core_ready;
@@ -87,6 +88,7 @@ module sre_ahb_bridge (
   // --------------------------------------------------------------------------
 
   logic sample;
+  logic refuse;
   logic launch;
   logic port_reset;
 
@@ -97,7 +99,11 @@ module sre_ahb_bridge (
   assign hreadyout  = port_reset | (hrst_n & ((state_q == Idle) | (state_q == ErrorLast)));
   assign hresp      = hrst_n & ((state_q == Error) | (state_q == ErrorLast));
   assign sample    = hreadyout & hsel & htrans[1] & hready;
-  assign launch    = (state_q == Wait) & size_ok_q & flushed_q[1] & ~ack_sync & core_ready_sync;
+  assign launch    = (state_q == Wait) & flushed_q[1] & ~ack_sync & core_ready_sync;
+
+  // A transfer that can't be served is refused in its address phase, so that
+  // the ERROR response takes no more than its two data-phase cycles.
+  assign refuse    = (hsize != SizeWord) | (flushed_q[1] & ~core_ready_sync);
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
@@ -106,12 +112,16 @@ module sre_ahb_bridge (
     end else begin
       case (state_q)
         Idle, ErrorLast: begin
-          state_q <= sample ? Wait : Idle;
+          if (sample & refuse) begin
+            state_q <= Error;
+          end else if (sample) begin
+            state_q <= Wait;
+          end else begin
+            state_q <= Idle;
+          end
         end
         Wait: begin
-          if (!size_ok_q) begin
-            state_q <= Error;
-          end else if (flushed_q[1] & ~ack_sync) begin
+          if (flushed_q[1] & ~ack_sync) begin
             if (core_ready_sync) begin
               state_q   <= Request;
               request_q <= 1'b1;
@@ -121,13 +131,22 @@ module sre_ahb_bridge (
           end
         end
         Request: begin
-          if (ack_sync) begin
+          if (ack_sync & reg_write) begin
             state_q   <= Idle;
             request_q <= 1'b0;
+          end else if (ack_sync) begin
+            state_q   <= Settle;
           end else if (!core_ready_sync) begin
             state_q   <= Error;
             request_q <= 1'b0;
           end
+        end
+        Settle: begin
+          state_q <= Confirm;
+        end
+        Confirm: begin
+          state_q   <= ack_sync ? Idle : Error;
+          request_q <= 1'b0;
         end
         Error: begin
           state_q <= ErrorLast;
@@ -160,12 +179,10 @@ module sre_ahb_bridge (
 
   always_ff @(posedge capture_clk) begin
     if (!hrst_n) begin
-      size_ok_q <= 1'b0;
       reg_write <= 1'b0;
       reg_addr  <= '0;
       reg_wdata <= '0;
     end else if (sample) begin
-      size_ok_q <= (hsize == SizeWord);
       reg_write <= hwrite;
       reg_addr  <= haddr[11:2];
     end else if (launch & reg_write) begin
@@ -173,10 +190,15 @@ module sre_ahb_bridge (
     end
   end
 
+  // A core reset clears the read data together with the acknowledgement and
+  // can land after the acknowledgement has crossed. The data is therefore
+  // loaded until the acknowledgement is seen, and Confirm ends the read with
+  // ERROR unless the acknowledgement was still high one cycle after the last
+  // load.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       hrdata <= '0;
-    end else if ((state_q == Request) & ack_sync & ~reg_write) begin
+    end else if ((state_q == Request) & ~ack_sync & ~reg_write) begin
       hrdata <= reg_rdata;
     end
   end
