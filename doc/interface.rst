@@ -260,7 +260,10 @@ AHB counter read while the counter moves    The value before or after the increm
 
 The registers sit in the core domain and are reached through the bridge from
 AHB-Lite. Every access that completes with OKAY takes between 6 and 12
-``hclk`` cycles from its address phase; an ERROR response takes 3. After
+``hclk`` cycles from its address phase. An access refused in its address
+phase (wrong size, core in reset) gets an ERROR response in 3 cycles; a read
+that a core reset interrupts after the core has answered gets ERROR at the
+end of its normal length. After
 ``hresetn`` rises, ``hreadyout`` stays low for two ``hclk`` cycles while the
 fabric reset synchronizer releases, so an access in the first cycle after the
 reset waits and then completes normally. Offsets are byte
