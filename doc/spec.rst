@@ -484,7 +484,10 @@ The fabric half captures an AHB address phase and its write data, holds
 ``hreadyout`` low, and raises a request to the core half. The core half
 performs the access, returns read data and raises an acknowledgement; the
 fabric half then ends the transfer and drops its request, and the core half
-drops the acknowledgement. The fabric half learns of a core reset through an
+drops the acknowledgement. For a read, the fabric half samples the
+acknowledgement once more one ``hclk`` period after it last loaded the read
+data, and answers ERROR if it has gone, because a core reset in between
+clears the read data. The fabric half learns of a core reset through an
 ``hclk`` synchronizer and answers ERROR while it lasts. It starts a request
 only after it has seen the acknowledgement low. The core half acts on a
 request only after it has seen it low since its own reset ended. A reset on
