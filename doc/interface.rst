@@ -215,7 +215,9 @@ compare between the offered record's session ID and the registered
 4.4 HA link
 -----------
 
-``ha_tx_valid`` stays high until its flit is accepted; the flits of one
+``ha_tx_ready`` is also read while no flit is offered: a short message is
+closed only after a cycle with ``ha_tx_ready`` high. ``ha_tx_valid`` stays
+high until its flit is accepted; the flits of one
 message are sent in order, and messages are never interleaved. The CRC flit of
 a message leaves no earlier than N cycles after the previous message's CRC
 flit, where N is the previous message's record count. ``ha_rx_ready`` is high
@@ -234,8 +236,8 @@ Requests                                    Outcome
 Events to one session in successive cycles  Merged in order; the second sees the first's result
                                             through the forwarding path
 Drain and an event on one table entry       The event wins; the drain never starts on a set that
-                                            an event holds, and an event waits for a drain that
-                                            has read a record of its set until the tag is written
+                                            an event holds, and abandons a transaction on a set
+                                            that an event reads first
 Eviction of the last clean way              The oldest dirty way is sent and the event takes it
 ``ord_push`` against an offered record      See section 4.3
 ``ord_push`` and ``ord_pop`` together       Pop first, then push

@@ -270,8 +270,11 @@ macro has no write mask. A drained delete writes the tag invalid.
 
 The drain uses the odd cycles on ways that an event does not write, and both
 cycles when ingress is idle. It never starts on a set that an event holds
-between its read and its write, and an event whose set has a drain in flight
-waits before its read until the drain's tag write is done. The staging FIFO
+between its read and its write. A drain transaction writes its tag in the
+cycle its record arrives, two cycles after the read, together with its push
+into the staging FIFO. It is abandoned, with no tag write and no push, when
+an event reads the same set first or the tag port is taken; the entry stays
+aged and is drained later. An event therefore never waits for the drain. The staging FIFO
 holds 8 records; the drain starts an entry only when a slot is free for it.
 
 5.2 Packer
@@ -279,7 +282,11 @@ holds 8 records; the drain starts an entry only when a slot is free for it.
 
 The packer takes records from the staging FIFO into messages of up to eight
 records. A message closes when it holds eight records, or when it holds at
-least one and the staging FIFO has been empty for four cycles. It is admitted
+least one, the staging FIFO has been empty for four cycles, no earlier
+message is still waiting to be sent, and ``ha_tx_ready`` was high in the
+previous cycle. A short message thus stays open while the link is busy and
+can still fill, which keeps the link at 8 records in 10 flits through a
+backlog. It is admitted
 to the window only when fewer than 64 messages are outstanding. Each data
 message takes the next 16-bit sequence number. The packer also sends
 acknowledgement messages (count 0) when the receive side asks for one and no
@@ -353,7 +360,8 @@ stale acknowledgement from before a restart is then harmless. A good header
 with ``nak`` set frees the messages before ``nak_seq`` and replays from
 ``nak_seq``, if it is outstanding. When the oldest outstanding message has
 waited ``RETX_TIMEOUT`` cycles without acknowledgement progress, the sender
-replays from it. A replay sends every outstanding message again in order and
+replays from it. Progress means that the oldest message moves; cycles in
+which the MAC refuses an offered flit are not counted. A replay sends every outstanding message again in order and
 then goes on with new ones.
 
 The CRC flit of a message leaves no earlier than N cycles after the previous

@@ -63,13 +63,11 @@ module sre_coalesce
   logic merge_valid;
   logic write_valid;
   logic accept;
-  logic head_blocked;
   logic event_credit;
 
   // Reads are two cycles apart or at least four, because a read three cycles
   // after another would meet that event's write.
-  assign evq_ready = rst_n & ~init_active & ~read_valid & ~write_valid
-                   & ~head_blocked & event_credit;
+  assign evq_ready = rst_n & ~init_active & ~read_valid & ~write_valid & event_credit;
   assign accept    = evq_valid & evq_ready;
 
   logic [127:0] event_record;
@@ -427,7 +425,6 @@ module sre_coalesce
     .event_release (merge_valid & ~merge_handoff),
     .head_valid    (evq_valid),
     .head_set      (evq_data[SetBits-1:0]),
-    .head_blocked  (head_blocked),
     .drain_ways    (drain_ways),
     .event_credit  (event_credit),
     .hold_valid    (read_valid | merge_valid),

@@ -198,7 +198,7 @@ module sre_coalesce_merge
   assign own_handoff = hit_any & (|(hit & aged)) & ~cancel;
 
   // Another way is passed over while a drain transaction needs its tag port,
-  // so that drain tag writes never wait behind hand-offs. It stays aged.
+  // so that hand-offs never make the drain abandon a record. It stays aged.
   assign others = aged & ~hit & ~drain_ways;
   assign lowest_other = others & (~others + 4'd1);
   assign clean_way    = (evict | own_handoff) ? 4'd0 : lowest_other;

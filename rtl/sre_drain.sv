@@ -16,7 +16,6 @@ module sre_drain
   input  logic                 event_release,
   input  logic                 head_valid,
   input  logic [7:0]           head_set,
-  output logic                 head_blocked,
   output logic [3:0]           drain_ways,
   output logic                 event_credit,
   input  logic                 hold_valid,
@@ -47,13 +46,6 @@ module sre_drain
   output logic [127:0]         stg_data
 );
 
-  localparam int Slots = 4;
-
-  // slot phases
-  localparam logic [1:0] PhaseRead    = 2'd1;
-  localparam logic [1:0] PhaseArrived = 2'd2;
-  localparam logic [1:0] PhaseWaiting = 2'd3;
-
   // --------------------------------------------------------------------------
   // Dirty and age flops
   // --------------------------------------------------------------------------
@@ -61,6 +53,8 @@ module sre_drain
   logic [7:0]   scan_set;
   logic [3:0]   scan_aged;
   logic [255:0] set_aged;
+  logic [3:0]   tag_free;
+  logic         written;
 
   sre_drain_age u_age (
     .clk               (clk),
@@ -74,7 +68,7 @@ module sre_drain
     .event_dirty       (write_dirty),
     .event_fresh       (write_fresh),
     .event_clean       (write_clean),
-    .drain_write       (|tag_write),
+    .drain_write       (written),
     .drain_set         (tag_set),
     .drain_way         (tag_write),
     .event_lookup_set  (lookup_set),
@@ -85,33 +79,26 @@ module sre_drain
   );
 
   // --------------------------------------------------------------------------
-  // Slots in flight
+  // Transactions in flight
   // --------------------------------------------------------------------------
 
-  logic [Slots-1:0]       slot_valid;
-  logic [Slots-1:0][7:0]  slot_set;
-  logic [Slots-1:0][3:0]  slot_way;
-  logic [Slots-1:0][1:0]  slot_phase;
-  logic [Slots-1:0][16:0] slot_word;
-
+  // A transaction reads its record in cycle t, sees it at the collar in t+2
+  // and writes the tag clean in that same cycle, or is abandoned.
+  logic       fetch_valid;
+  logic [7:0] fetch_set;
+  logic [3:0] fetch_way;
+  logic       fetch_lost;
+  logic       arrive_valid;
+  logic [7:0] arrive_set;
+  logic [3:0] arrive_way;
   logic [3:0] busy_ways;
 
-  always_comb begin
-    busy_ways    = '0;
-    head_blocked = 1'b0;
-    drain_ways   = '0;
-    for (int k = 0; k < Slots; k++) begin
-      if (slot_valid[k] & (slot_set[k] == scan_set)) begin
-        busy_ways = busy_ways | slot_way[k];
-      end
-      if (slot_valid[k] & (slot_set[k] == head_set)) begin
-        head_blocked = 1'b1;
-      end
-      if (slot_valid[k]) begin
-        drain_ways = drain_ways | slot_way[k];
-      end
-    end
-  end
+  // An event that reads the set first takes the entry over.
+  assign fetch_lost = fetch_valid & event_read & (head_set == fetch_set);
+
+  assign busy_ways  = (fetch_way & {4{fetch_valid & (fetch_set == scan_set)}})
+                    | (arrive_way & {4{arrive_valid & (arrive_set == scan_set)}});
+  assign drain_ways = (fetch_way & {4{fetch_valid}}) | (arrive_way & {4{arrive_valid}});
 
   // --------------------------------------------------------------------------
   // Staging credits
@@ -122,6 +109,7 @@ module sre_drain
   logic [3:0] used;
   logic       issue;
   logic       push;
+  logic       abandon;
 
   assign used         = stage_count + reserved;
   assign event_credit = used < 4'd8;
@@ -130,7 +118,8 @@ module sre_drain
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 4'(event_read) + 4'(issue) - 4'(event_release) - 4'(push);
+      reserved <= reserved + 4'(event_read) + 4'(issue)
+                - 4'(event_release) - 4'(push) - 4'(fetch_lost) - 4'(abandon);
     end
   end
 
@@ -143,8 +132,6 @@ module sre_drain
   logic [3:0] record_free;
   logic [3:0] ready_ways;
   logic [3:0] issue_way;
-  logic [3:0] free_slots;
-  logic [3:0] new_slot;
   logic       advance;
 
   assign held = (hold_valid & (hold_set == scan_set))
@@ -155,11 +142,9 @@ module sre_drain
   assign record_free = ~(write_own & {4{write_valid}});
   assign ready_ways  = pending & record_free;
   assign issue_way   = ready_ways & (~ready_ways + 4'd1);
-  assign free_slots  = ~slot_valid;
-  assign new_slot    = free_slots & (~free_slots + 4'd1);
 
   // Two staging slots stay free for events, which reserve one at their read.
-  assign issue = ~init_busy & ~event_read & ~held & (|ready_ways) & (|free_slots) & (used < 4'd6);
+  assign issue = ~init_busy & ~event_read & ~held & (|ready_ways) & (used < 4'd6);
 
   assign advance = held | ~(|pending) | (issue & ~(|(pending & ~issue_way)));
 
@@ -194,114 +179,51 @@ module sre_drain
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Record arrival
-  // --------------------------------------------------------------------------
-
-  logic         arrival_valid;
-  logic [3:0]   arrival_way;
-  logic [127:0] arrival_record;
-  logic [16:0]  arrival_word;
-
-  always_comb begin
-    arrival_valid = 1'b0;
-    arrival_way   = '0;
-    for (int k = 0; k < Slots; k++) begin
-      if (slot_valid[k] & (slot_phase[k] == PhaseArrived)) begin
-        arrival_valid = 1'b1;
-        arrival_way   = arrival_way | slot_way[k];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid  <= 1'b0;
+      fetch_set    <= '0;
+      fetch_way    <= '0;
+      arrive_valid <= 1'b0;
+      arrive_set   <= '0;
+      arrive_way   <= '0;
+    end else begin
+      fetch_valid  <= issue;
+      fetch_set    <= scan_set;
+      fetch_way    <= issue_way;
+      arrive_valid <= fetch_valid & ~fetch_lost;
+      arrive_set   <= fetch_set;
+      arrive_way   <= fetch_way;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Record arrival and tag write
+  // --------------------------------------------------------------------------
+
+  logic [127:0] arrival_record;
 
   always_comb begin
     arrival_record = '0;
     for (int w = 0; w < Ways; w++) begin
-      arrival_record = arrival_record | (record_data[w] & {128{arrival_way[w]}});
+      arrival_record = arrival_record | (record_data[w] & {128{arrive_way[w]}});
     end
   end
+
+  // The tag port goes to an event read or write first. A transaction that
+  // finds its port taken is dropped without a push, and the entry stays
+  // aged for a later pass, so that an event never waits for the drain.
+  assign tag_free = ~({4{event_read | init_busy}} | ({4{write_valid}} & (write_own | write_clean)));
+  assign written  = arrive_valid & (|(arrive_way & tag_free));
+  assign abandon  = arrive_valid & ~written;
+
+  assign tag_write = written ? arrive_way : 4'd0;
+  assign tag_set   = arrive_set;
 
   // A drained delete leaves the entry invalid.
-  assign arrival_word = {record_op(arrival_record) != OpDelete, arrival_record[SidBits-1:SetBits]};
-
-  // --------------------------------------------------------------------------
-  // Tag write
-  // --------------------------------------------------------------------------
-
-  logic [3:0]       tag_free;
-  logic [Slots-1:0] waiting_ok;
-  logic [Slots-1:0] arrived_ok;
-  logic [Slots-1:0] candidates;
-  logic [Slots-1:0] pick;
-  logic             pick_waiting;
-  logic [16:0]      pick_word;
-
-  assign tag_free = ~({4{event_read | init_busy}} | ({4{write_valid}} & (write_own | write_clean)));
-
-  for (genvar k = 0; k < Slots; k++) begin : g_tag_request
-    assign waiting_ok[k] = slot_valid[k] & (slot_phase[k] == PhaseWaiting) & (|(slot_way[k] & tag_free));
-    assign arrived_ok[k] = slot_valid[k] & (slot_phase[k] == PhaseArrived) & (|(slot_way[k] & tag_free));
-  end
-
-  // Waiting slots go first, because they hold back events on their set.
-  assign pick_waiting = |waiting_ok;
-  assign candidates   = pick_waiting ? waiting_ok : arrived_ok;
-  assign pick         = candidates & (~candidates + 4'd1);
-
-  always_comb begin
-    tag_write = '0;
-    tag_set   = '0;
-    pick_word = '0;
-    for (int k = 0; k < Slots; k++) begin
-      if (pick[k]) begin
-        tag_write = slot_way[k];
-        tag_set   = slot_set[k];
-        pick_word = slot_word[k];
-      end
-    end
-    if (!pick_waiting) begin
-      pick_word = arrival_word;
-    end
-  end
-
-  assign tag_word = {3'b000, 1'b0, epoch, 1'b0, 1'b0, 1'b0, pick_word[16], pick_word[15:0]};
-
-  // --------------------------------------------------------------------------
-  // Slot update
-  // --------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      slot_set   <= '0;
-      slot_way   <= '0;
-      slot_phase <= '0;
-      slot_word  <= '0;
-    end else begin
-      for (int k = 0; k < Slots; k++) begin
-        if (issue & new_slot[k]) begin
-          slot_valid[k] <= 1'b1;
-          slot_set[k]   <= scan_set;
-          slot_way[k]   <= issue_way;
-          slot_phase[k] <= PhaseRead;
-        end else if (pick[k]) begin
-          slot_valid[k] <= 1'b0;
-        end else if (slot_valid[k]) begin
-          case (slot_phase[k])
-            PhaseRead: begin
-              slot_phase[k] <= PhaseArrived;
-            end
-            PhaseArrived: begin
-              slot_phase[k] <= PhaseWaiting;
-              slot_word[k]  <= arrival_word;
-            end
-            default: begin
-            end
-          endcase
-        end
-      end
-    end
-  end
+  assign tag_word = {3'b000, 1'b0, epoch, 1'b0, 1'b0, 1'b0,
+                     record_op(arrival_record) != OpDelete,
+                     arrival_record[SidBits-1:SetBits]};
 
   // --------------------------------------------------------------------------
   // Record register and staging FIFO
@@ -312,7 +234,7 @@ module sre_drain
   logic         drained_enable;
   logic         drained_clk;
 
-  assign drained_enable = arrival_valid | ~rst_n;
+  assign drained_enable = written | ~rst_n;
 
   sre_clock_gate u_drained_gate (
     .clk     (clk),
@@ -333,7 +255,7 @@ module sre_drain
     if (!rst_n) begin
       drained_valid <= 1'b0;
     end else begin
-      drained_valid <= arrival_valid;
+      drained_valid <= written;
     end
   end
 

@@ -23,6 +23,7 @@ module sre_packer
   output logic [8:0]   window_address,
   output logic [127:0] window_data,
   input  logic         window_write_done,
+  input  logic         send_waiting,
   output logic         close_valid,
   output logic [3:0]   close_count
 );
@@ -112,7 +113,10 @@ module sre_packer
   assign open       = record_count != 3'd0;
   assign idle       = ~stg_valid & (buffer_count == 2'd0);
   assign close_full = window_write_done & (record_count == 3'd7);
-  assign close_idle = open & (idle_cycles == 3'(IdleLimit));
+  // A short message stays open while an earlier message waits to be sent
+  // or the MAC holds ha_tx_ready low, because closing it would not send it
+  // any sooner and a backlog behind a slow link then leaves in full messages.
+  assign close_idle = open & (idle_cycles == 3'(IdleLimit)) & ~send_waiting;
 
   assign close_valid = close_full | close_idle;
   assign close_count = close_full ? 4'(MaxRecords) : {1'b0, record_count};

@@ -21,6 +21,7 @@ module sre_retx
   input  logic         close_valid,
   input  logic [3:0]   close_count,
   output logic [15:0]  oldest_seq,
+  output logic         send_waiting,
 
   // local receiver state carried in every header
   input  logic         restarting,
@@ -80,6 +81,17 @@ module sre_retx
   logic [15:0] next_new;
 
   assign oldest_seq = oldest;
+
+  // Registered for the packer's close decision. A MAC that raises
+  // ha_tx_ready only for an offered flit still lets a short message close,
+  // because a header leaves at least every ACK_PERIOD cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_waiting <= 1'b0;
+    end else begin
+      send_waiting <= (send != build_seq) | ~ha_tx_ready;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Message counts
@@ -476,6 +488,17 @@ module sre_retx
   // would hold off the timeout for ever.
   logic progress;
   logic progress_run;
+  logic link_stalled;
+
+  // The timer holds while the MAC refuses a flit, because a replay cannot
+  // reach the peer sooner than the flits already queued.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_stalled <= 1'b0;
+    end else begin
+      link_stalled <= ha_tx_valid & ~ha_tx_ready;
+    end
+  end
 
   assign progress     = apply_oldest & (apply_oldest_value != oldest);
   assign progress_run = (oldest != next_new) & ~progress & ~replay;
@@ -487,10 +510,11 @@ module sre_retx
     end else begin
       if (!progress_run) begin
         progress_timer <= '0;
-      end else if (progress_timer != 16'hFFFF) begin
+      end else if (!link_stalled && progress_timer != 16'hFFFF) begin
         progress_timer <= progress_timer + 16'd1;
       end
-      timeout <= progress_run & ~timeout & (progress_timer >= retx_timeout) & (progress_timer != 16'd0);
+      timeout <= progress_run & ~link_stalled & ~timeout & (progress_timer >= retx_timeout)
+               & (progress_timer != 16'd0);
     end
   end
 

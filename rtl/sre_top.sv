@@ -147,6 +147,7 @@ module sre_top #(
   logic [8:0]                    link_window_address;
   logic [127:0]                  link_window_data;
   logic                          link_window_write_done;
+  logic                          link_send_waiting;
   logic                          link_close_valid;
   logic [3:0]                    link_close_count;
   logic                          link_tx_ack_valid;
@@ -452,6 +453,7 @@ module sre_top #(
     .window_address    (link_window_address),
     .window_data       (link_window_data),
     .window_write_done (link_window_write_done),
+    .send_waiting      (link_send_waiting),
     .close_valid       (link_close_valid),
     .close_count       (link_close_count)
   );
@@ -467,6 +469,7 @@ module sre_top #(
     .window_address    (link_window_address),
     .window_data       (link_window_data),
     .window_write_done (link_window_write_done),
+    .send_waiting      (link_send_waiting),
     .close_valid       (link_close_valid),
     .close_count       (link_close_count),
     .oldest_seq        (link_oldest_seq),
