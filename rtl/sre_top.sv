@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sre_top #(
-  parameter int ORD_DEPTH = 56
+  parameter int ORD_DEPTH = 96
 ) (
   // clocks and resets
   input  logic         clk,

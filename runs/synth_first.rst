@@ -40,7 +40,28 @@ ingress came out close to their budgets.
 3. Decision
 ===========
 
-``ORD_DEPTH`` is set near 48 to bring the count nearest 50,000; the final value
-is chosen on the RTL that passes the testbench, and recorded in the runs
-table. The estimated worst path runs through the drain's scan pointer; it is
-left to placement to judge.
+``ORD_DEPTH`` was set to 56 on the first counts. The drain's age state was
+then folded into two flops per entry and its blocked tag writes removed, and
+the same script on the RTL at commit cb9803c (all nine bench runs passing)
+gave the counts below.
+
+===========  ========  ========  ===================
+ORD_DEPTH    Cells     Flops     Estimated WNS (ps)
+===========  ========  ========  ===================
+56           46,986    not read  -45
+72           48,027    not read  -40
+76           47,616    not read  -25
+80           48,857    not read  -98
+84           48,708    not read  -101
+88           48,685    12,723    -49
+92           49,690    12,831    -137
+96           50,080    12,939    -68
+===========  ========  ========  ===================
+
+The count does not grow evenly with the depth, because synthesis shares the
+compare trees differently at each size; the step is about 65 cells an entry
+on average. ``ORD_DEPTH`` is therefore set to 96, the largest accepted depth,
+which gives 50,080 cells, 0.2% above 50,000. The plan's unit budgets are
+superseded by these counts; the drain remains the largest unit, near twice
+its planned 8,000 cells, because every one of the 1,024 entries carries its
+own age state.
