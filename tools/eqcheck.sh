@@ -6,6 +6,8 @@
 #
 # eqcheck refuses a path through a link and inputs in its own folder, so
 # the job runs in the real FOLDER with its inputs copied one level down.
+# Output ports named in REMOVE_PORTS are taken off the reference and off
+# the copy of the netlist: the stitched scan outputs, which the RTL ties low.
 
 set -euo pipefail
 
@@ -25,6 +27,21 @@ folder=$(cd "$folder" && pwd -P)
 rm -rf "$folder/in" "$folder"/*.log "$folder/report.json"
 mkdir -p "$folder/in"
 cp "$netlist" "$folder/in/net.v"
+remove_ports=${REMOVE_PORTS:-}
+for port in $remove_ports; do
+  python3 - "$folder/in/net.v" "$port" <<'PYTHON'
+import re, sys
+path, port = sys.argv[1], sys.argv[2]
+text = open(path).read()
+header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
+ports = [name.strip() for name in header.group(1).split(",") if name.strip() != port]
+text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
+text, count = re.subn(rf"^(\s*)output(\s+\[[^\]]+\])?\s+{re.escape(port)}\s*;", rf"\1wire\2 {port};", text, count=1, flags=re.M)
+if count != 1:
+    sys.exit(f"eqcheck.sh: no output {port} in {path}")
+open(path, "w").write(text)
+PYTHON
+done
 cp -r "$stages" "$folder/in/stages"
 
 # Libraries, slow corner, as in synthesis
@@ -49,6 +66,7 @@ lib_flags=()
 for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
 param_flags=()
 for param in $params; do param_flags+=(-G "$param"); done
+for port in $remove_ports; do param_flags+=(--remove-port "$port"); done
 if ! gatesyn ref --top "$top" "${lib_flags[@]}" "${param_flags[@]}" -o "$folder/in/ref.v" \
      --findings "$folder/in/findings.txt" "${rtl[@]}" > "$folder/ref.log" 2>&1; then
   tail -n 20 "$folder/ref.log"

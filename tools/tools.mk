@@ -27,6 +27,8 @@ SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
 # where one is named, is sourced by the stage before its first step.
 PNR_RUN        := laypnr -exit
 PNR_HOOK_PLACE ?=
+PNR_HOOK_CTS   ?= tools/cts_hook.tcl
+PNR_HOOK_ECO   ?= tools/eco_hook.tcl
 PNR_REFUSED    := \[WARNING STA-0(363|364|365|366|367|368|369|471)\]|not found\.$$|does nothing
 
 # ==========================================================================
@@ -59,8 +61,19 @@ equiv: synth
 
 equiv-place: place
 	@env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	  REMOVE_PORTS=scan_out \
 	  tools/eqcheck.sh build/flow/place.v $(SYNTH_DIR)/stages build/flow/eqcheck $(SYNTH_DIR)/rtl.f \
 	  TAPCELL_ASAP7_75t_L
+
+# The routed netlist, with its clock trees, hold cells, fill and decap.
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
+                  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+.PHONY: equiv-final
+equiv-final: eco
+	@env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	  REMOVE_PORTS=scan_out \
+	  tools/eqcheck.sh build/flow/eco.v $(SYNTH_DIR)/stages build/flow/eqcheck_final $(SYNTH_DIR)/rtl.f \
+	  "$(PHYSICAL_CELLS)"
 
 # ==========================================================================
 # Four-state simulator for the testbench
