@@ -45,13 +45,37 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
 # ==========================================================================
 set resets [get_ports {rst_n hresetn trst_n}]
 
+# Each MBIST collar's select register steers its macro's pins between the
+# design and the controller. Its flop has only an inverted output, so QN
+# is 1 while the collar is in functional select and 0 in BIST select.
+if {$sre_mode in {func bist}} {
+  set collar_select [get_pins {
+    u_ingress.u_fifo_*.sel_q$_*/QN
+    u_coalesce.u_tag*.sel_q$_*/QN
+    u_coalesce.u_rec*.sel_q$_*/QN
+    u_retx.u_win*.sel_q$_*/QN
+  }]
+  if {[llength $collar_select] != 12} {
+    error "sre_common.sdc: [llength $collar_select] collar select registers found, 12 expected"
+  }
+}
+
 switch $sre_mode {
-  func -
-  bist {
-    # Functional operation: no scan, every reset live. The collars' BIST
-    # select is left to the design in both modes for now.
+  func {
+    # Functional operation: no scan, every reset live.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+    # The controller takes a collar only for a BIST run, so functional
+    # timing sees the design's paths into the macros alone.
+    set_case_analysis 1 $collar_select
+  }
+  bist {
+    # BIST at the functional clocks: no scan, every reset live.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # During a run every collar drives its macro from the broadcast
+    # registers, so this mode times the controller's paths into the macros.
+    set_case_analysis 0 $collar_select
   }
   capture {
     # Scan capture at functional clocks: test_mode holds every reset inactive.
@@ -134,12 +158,22 @@ if {!$sre_shift} {
   # ------------------------------------------------------------------------
   # Scan ports outside shift
   # ------------------------------------------------------------------------
-  # The scan outputs change only while scan_en shifts the chains, and the
-  # tester reads them only then, so no functional-clock path ends there.
-  set_false_path -to $scan_out
-  # The scan inputs reach only the scan data pins, which capture ignores.
-  # Their timing is that of the shift mode.
-  set_false_path -from $scan_in
+  # The tester drives and reads the chain ends only in shift, where they
+  # have their budget. Outside shift they are timed with no outside delay,
+  # so that they keep a setup and hold check and need no exception. Every
+  # chain starts in clk, and only the last, which runs on through hclk into
+  # tck, ends in tck. Its scan output is timed on tck, so that no chain end
+  # counts as a crossing.
+  set names {}
+  for {set bit 0} {$bit < 15} {incr bit} { lappend names "scan_out\[$bit\]" }
+  set scan_out_clk [get_ports $names]
+  set scan_out_tck [get_ports {scan_out[15]}]
+  set_input_delay  {*}$at_clk -min 0 $scan_in
+  set_input_delay  {*}$at_clk -max 0 $scan_in
+  set_output_delay {*}$at_clk -min 0 $scan_out_clk
+  set_output_delay {*}$at_clk -max 0 $scan_out_clk
+  set_output_delay {*}$at_tck -min 0 $scan_out_tck
+  set_output_delay {*}$at_tck -max 0 $scan_out_tck
 
   # ------------------------------------------------------------------------
   # Asynchronous resets
@@ -158,8 +192,10 @@ if {!$sre_shift} {
   # clk, hclk and tck are mutually asynchronous. Every crossing goes through
   # a synchronizer or a held handshake word, so its path is bounded by one
   # period of the destination clock and has no hold requirement.
+  # No path runs from tck to hclk: the TAP and the bus bridge meet only in
+  # the core domain.
   foreach {from to period} {clk hclk 2000  clk tck 20000  hclk clk 1111
-                            hclk tck 20000 tck clk 1111   tck hclk 2000} {
+                            hclk tck 20000 tck clk 1111} {
     set_max_delay $period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }

@@ -6,15 +6,19 @@
 
 FLOW_DIR    := build/flow
 FLOW_SDC    := constraints/sre_flow.sdc
+SHIFT_SDC   := constraints/sre_shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/sre_common.sdc $(FLOW_SDC)
-FLOW_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$(FLOW_DIR) \
-               FLOW_NETLIST=$(SYNTH_NET) FLOW_THREADS=$(THREADS) FLOW_HOOK_PLACE=$(PNR_HOOK_PLACE)
+FLOW_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+               FLOW_OUT=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_THREADS=$(THREADS) \
+               FLOW_HOOK_PLACE=$(PNR_HOOK_PLACE) FLOW_HOOK_CTS=$(PNR_HOOK_CTS) FLOW_HOOK_ECO=$(PNR_HOOK_ECO)
 SIGNOFF_CFG ?= signoff/sre.toml
 
 IR_LOGIC_MW ?= 50
 IR_SUPPLY   ?= 0.7
 
-.PHONY: floorplan place early check-floorplan check-floorplan-fails flow-image bumps ir flow-ci
+.PHONY: floorplan place cts hold route eco final early check-floorplan check-floorplan-fails check-layout \
+        check-layout-fails clock-ports clock-ports-fails signoff-own flow-image \
+        route-image bumps ir flow-ci
 
 # ==========================================================================
 # Floorplan: outline, macros, pins, taps, grid, scan flops
@@ -31,10 +35,68 @@ floorplan: synth
 place: floorplan
 	@flow/stage.sh --log $(FLOW_DIR)/place.log --fail-on '$(PNR_REFUSED)' \
 	  $(FLOW_DIR)/place.stamp $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v \
-	  $(FLOW_DIR)/place.figures -- \
-	  $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl $(PNR_HOOK_PLACE) -- \
+	  $(FLOW_DIR)/place.figures $(FLOW_DIR)/scan_chains.txt -- \
+	  $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_order.py \
+	  $(PNR_HOOK_PLACE) -- \
 	  env $(FLOW_ENV) $(PNR_RUN) flow/place.tcl
 	@cat $(FLOW_DIR)/place.figures
+
+# ==========================================================================
+# Clock trees, constraints re-read, timing and hold repair
+# ==========================================================================
+cts: place
+	@flow/stage.sh --log $(FLOW_DIR)/cts.log --fail-on '$(PNR_REFUSED)' \
+	  $(FLOW_DIR)/cts.stamp $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.figures -- \
+	  $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl $(PNR_HOOK_CTS) -- \
+	  env $(FLOW_ENV) $(PNR_RUN) flow/cts.tcl
+	@cat $(FLOW_DIR)/cts.figures
+
+# ==========================================================================
+# Hold in scan shift across the three trees
+# ==========================================================================
+hold: cts
+	@flow/stage.sh --log $(FLOW_DIR)/hold.log --fail-on '$(PNR_REFUSED)' \
+	  $(FLOW_DIR)/hold.stamp $(FLOW_DIR)/hold.odb -- \
+	  $(FLOW_DIR)/cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/hold.tcl -- \
+	  env $(FLOW_ENV) $(PNR_RUN) flow/hold.tcl
+	@grep '^hold:' $(FLOW_DIR)/hold.log
+
+# ==========================================================================
+# Global route, repair, fill and detailed route
+# ==========================================================================
+route: hold
+	@flow/stage.sh --log $(FLOW_DIR)/route.log --fail-on '$(PNR_REFUSED)' \
+	  $(FLOW_DIR)/route.stamp $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v \
+	  $(FLOW_DIR)/route.figures -- \
+	  $(FLOW_DIR)/hold.odb $(FLOW_COMMON) flow/route.tcl -- \
+	  env $(FLOW_ENV) $(PNR_RUN) flow/route.tcl
+	@cat $(FLOW_DIR)/groute.figures $(FLOW_DIR)/route.figures
+
+# ==========================================================================
+# Final DEF and GDS
+# ==========================================================================
+GDS_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+eco: route
+	@flow/stage.sh --log $(FLOW_DIR)/eco.log --fail-on '$(PNR_REFUSED)' \
+	  $(FLOW_DIR)/eco.stamp $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco_flow.figures -- \
+	  $(FLOW_DIR)/route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/eco_shift.tcl $(PNR_HOOK_ECO) -- \
+	  env $(FLOW_ENV) sh -c '$(PNR_RUN) flow/eco.tcl && $(PNR_RUN) flow/eco_shift.tcl'
+	@grep '^eco' $(FLOW_DIR)/eco.log
+
+final: eco
+	@flow/stage.sh --log $(FLOW_DIR)/final.log \
+	  $(FLOW_DIR)/final.stamp $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds -- \
+	  $(FLOW_DIR)/eco.def flow/gds.py -- \
+	  sh -c 'cp $(FLOW_DIR)/eco.def $(FLOW_DIR)/final.def && \
+	    $(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --top $(TOP) \
+	      --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEF) --gds $(GDS_CELLS) \
+	      --allow-empty "fake(ram|regfile).*" --out $(FLOW_DIR)/final.gds'
+	@tail -n 1 $(FLOW_DIR)/final.log
 
 # ==========================================================================
 # Supply feed points under the bumps, for the sign-off configuration
@@ -75,6 +137,23 @@ check-floorplan-fails:
 	@grep -c '^MISS' $(FLOW_DIR)/check_floorplan_bad.log | sed 's/^/check-floorplan-fails: misses found on the bad layout: /'
 
 # ==========================================================================
+# Routed layout against the floorplan, scan and cell targets
+# ==========================================================================
+check-layout: final
+	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
+	  --figures $(FLOW_DIR)/eco_flow.figures --platform $(PLATFORM_DIR)
+	@python3 scripts/check_layout.py --def $(FLOW_DIR)/final.def --chains-out $(FLOW_DIR)/scan_chains.def.txt
+
+# The check must refuse a routed layout that breaks its rules.
+check-layout-fails:
+	@mkdir -p $(FLOW_DIR)
+	@if python3 scripts/check_layout.py --def tests/cases/layout_bad/routed.def --chains 2 \
+	    > $(FLOW_DIR)/check_layout_bad.log 2>&1; then \
+	  echo "check-layout-fails: the bad layout passed" >&2; exit 1; \
+	fi
+	@grep -c '^MISS' $(FLOW_DIR)/check_layout_bad.log | sed 's/^/check-layout-fails: misses found on the bad layout: /'
+
+# ==========================================================================
 # Early sign-off on the placed layout, every mode
 # ==========================================================================
 early: place
@@ -90,6 +169,48 @@ flow-image: place
 	  $(FLOW_DIR)/place.def flow/image.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FLOW_DIR)/place.def \
 	      FLOW_IMAGE=runs/sre_place.png openroad -exit flow/image.tcl
+
+# ==========================================================================
+# Sign-off of the routed layout and the project's own checks
+# ==========================================================================
+# The top Makefile runs the sign-off command; the layout it judges is built
+# first. The own checks run apart, so that a miss of one of them does not
+# keep the command from running.
+signoff: final bumps
+
+signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports clock-ports-fails
+
+# ==========================================================================
+# Insertion delay and skew at the port registers
+# ==========================================================================
+CLOCK_SKEW_PS    ?= 30
+CLOCK_LATENCY_PS ?= 400
+CLOCK_REPORT     ?= $(FLOW_DIR)/clock_ports.rpt
+clock-ports: eco
+	@env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(FLOW_DIR)/eco.odb CLOCK_SDC=constraints/sre_func.sdc \
+	  CLOCK_OUT=$(CLOCK_REPORT) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_LATENCY_PS=$(CLOCK_LATENCY_PS) \
+	  $(PNR_RUN) scripts/clock_ports.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1 || \
+	  { tail -n 5 $(CLOCK_REPORT:.rpt=.log); grep '^MISS' $(CLOCK_REPORT) | head -n 10; exit 1; }
+	@cat $(CLOCK_REPORT)
+
+# The check must refuse limits that the routed tree cannot meet.
+clock-ports-fails: eco
+	@if $(MAKE) --no-print-directory clock-ports CLOCK_REPORT=$(FLOW_DIR)/clock_ports_bad.rpt \
+	    $$(sed -n 's/^\(CLOCK_[A-Z_]*\) *:= *\([0-9]*\)$$/\1=\2/p' tests/cases/clock_ports_tight/limits.mk) \
+	    > $(FLOW_DIR)/clock_ports_bad.make.log 2>&1; then \
+	  echo "clock-ports-fails: the tight limits passed" >&2; exit 1; \
+	fi
+	@grep -c '^MISS' $(FLOW_DIR)/clock_ports_bad.rpt | sed 's/^/clock-ports-fails: misses found with the tight limits: /'
+
+# ==========================================================================
+# Picture of the routed layout
+# ==========================================================================
+route-image: final
+	@flow/stage.sh --log $(FLOW_DIR)/route_image.log \
+	  $(FLOW_DIR)/route_image.stamp runs/sre_route.png -- \
+	  $(FLOW_DIR)/final.def flow/image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FLOW_DIR)/final.def \
+	      FLOW_IMAGE=runs/sre_route.png openroad -exit flow/image.tcl
 
 # ==========================================================================
 # CI part: synthesis to placement, checks and equivalence

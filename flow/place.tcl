@@ -19,6 +19,12 @@ if {[info exists ::env(FLOW_HOOK_PLACE)] && $::env(FLOW_HOOK_PLACE) ne ""} {
 global_placement -timing_driven -density $pl(density) -pad_left $pl(pad) -pad_right $pl(pad)
 
 # ==========================================================================
+# Scan chains
+# ==========================================================================
+source [file join [file dirname [info script]] scan_stitch.tcl]
+stitch_scan_chains [ord::get_db_block] $scan(chains) $out/scan_chains.txt
+
+# ==========================================================================
 # Port buffers, electrical repair and legalization
 # ==========================================================================
 # Every switching port gets a buffer of its own, as sign-off asks.

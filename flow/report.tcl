@@ -2,6 +2,16 @@
 # report.tcl : stage figures and the checks that stop a stage
 # ==========================================================================
 
+# Extracted wires reach the timer only through a SPEF, read for each corner.
+proc load_extraction {name} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
 proc stage_figures {} {
   set block [ord::get_db_block]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -14,7 +24,7 @@ proc stage_figures {} {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] eq "CORE"} {
+    } elseif {[$master getType] eq "CORE" && ![regexp {^(DECAP|FILLER)} [$master getName]]} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
       if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
@@ -50,7 +60,21 @@ proc report_stage {stage} {
   set file [open $out/$stage.check_setup.rpt]
   set text [read $file]
   close $file
-  if {[regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> count] && $count > 0} {
+  # Input ports that the RTL leaves unread are listed too once the ports
+  # count from a reference pin; they end no path and are passed over.
+  set block [ord::get_db_block]
+  set count 0
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    }
+    incr count
+  }
+  if {$count > 0} {
     error "$stage: $count unconstrained endpoints, see $out/$stage.check_setup.rpt"
   }
 

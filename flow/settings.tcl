@@ -5,7 +5,6 @@
 # ==========================================================================
 # Floorplan
 # ==========================================================================
-# ==========================================================================
 set fp(site)             asap7sc7p5t
 set fp(utilization)      0.52
 set fp(aspect)           1.4
@@ -77,3 +76,47 @@ set pg(bump_size)        16.0
 # ==========================================================================
 set pl(density)          0.62
 set pl(pad)              0
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+set scan(chains)         16
+
+# ==========================================================================
+# Clock tree and repair
+# ==========================================================================
+# Clock wires run on M5 and above, whose resistance is a third of the
+# lower layers'. The skew bound keeps the port registers near the mean.
+set cts(wire_layer)       M5
+set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer)      BUFx16f_ASAP7_75t_L
+set cts(cluster_size)     30
+set cts(cluster_diameter) 30
+set cts(max_skew)         30
+# Sign-off holds clock pin slew to 60 ps at the typical corner; leaves of
+# 60 um reached 141 ps there. The tree aims at 45 ps at the slow corner.
+set cts(max_slew)         45
+set cts(macro_buffer)     BUFx8_ASAP7_75t_L
+set cts(setup_margin)     10
+set cts(hold_margin)      5
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+set rt(adjustment)        0.25
+set rt(setup_margin)      5
+set rt(hold_margin)       5
+# Signal wires start on M2, and M1 serves only to reach the cells' pins: a
+# router wire on M1 across a cell's V0 broke the deck's V0.M1.AUX.3.
+set rt(bottom_layer)      M2
+set rt(top_layer)         M7
+set rt(fill_cells)        {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
+
+# ==========================================================================
+# ECO on the routed database
+# ==========================================================================
+set eco(rounds)           2
+set eco(setup_margin)     0
+set eco(hold_margin)      2
+set eco(reroute_rounds)   2
+set eco(shift_hold)       10

@@ -23,7 +23,16 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 2026-12-22    Synthesis    -58.9     -1,402    n/a       n/a         n/a     n/a         synth_first.rst
 2026-12-22    Placement    +33.1     0.0       -11.9     0.0985 (1)  n/a     36,798      place_first.rst
+2026-12-22    Routed (2)   +66.6     0.0       +7.6      0           0       35,333      route_first.rst
+2026-12-22    Sign-off     +79.7     0.0       -30.1     0           1       35,333      route_first.rst
+2026-12-22    Routed (3)   +71.7     0.0       +5.4      0           0       35,333      cts_hold.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
+
+(2) First routed layout, the layout tool's figures with the flow
+constraints; the hold after it is the fast corner. (3) Second routed layout,
+with macro clock buffers, the shortest-path scan order and the routed shift
+hold repair; not yet signed off. Sign-off's hold figure is its worst mode
+(shift) and corner, and its DRC count the deck's judged markers.
 
 (1) Placement density overflow; nothing is routed yet, so there is no
 routing overflow and no DRC count. The synthesis slack is the tool's own
@@ -39,4 +48,9 @@ Record                 Decision
                        VSS 1.49% against 2.4% (DR-13)
 ``early_first.rst``    Early sign-off passes but for the scan port exceptions,
                        which match paths once the chains are stitched
+``scan_stitch.rst``    Chains ordered by a shortest path; scan chain wire
+                       6.50% to 4.34%, still over 4%
+``cts_hold.rst``       Macro clock buffers at the leaf level; hold buffers
+                       19,467 to 9,840
+``route_first.rst``    First whole sign-off run and the fixes it led to
 =====================  ============================================================

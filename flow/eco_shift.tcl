@@ -1,0 +1,36 @@
+# ==========================================================================
+# eco_shift.tcl : shift hold on the routed database
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+read_db $out/eco_flow.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+
+# ==========================================================================
+# Hold in shift on extracted wires
+# ==========================================================================
+# The crossings between the three trees are hold-checked only in shift.
+# Sign-off also times a typical corner, which the flow does not load, so
+# this repair keeps a wider margin.
+load_extraction eco_shift_before
+puts [format "eco_shift: before, shift hold %.1f ps" [worst_slack -min -corner fast]]
+set eco(hold_margin) $eco(shift_hold)
+source $::env(FLOW_HOOK_ECO)
+check_antennas -report_file $out/eco.antenna.rpt
+global_connect
+
+# ==========================================================================
+# Results
+# ==========================================================================
+write_db      $out/eco.odb
+write_def     $out/eco.def
+write_verilog $out/eco.v
+
+load_extraction eco
+report_checks -path_delay min -corner fast -group_path_count 5 > $out/eco.shift_hold.rpt
+puts [format "eco_shift: shift hold %.1f ps, setup %.1f ps" [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
