@@ -90,6 +90,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=bist",
+      "+test=bist_fault +mem_fault=1",
+      "+test=bist_fault +mem_fault=0",
       "+test=registers"
     ]
   },

@@ -5,7 +5,8 @@
 BENCH_DIR     := $(BUILD)/tb
 BENCH_THREADS ?= 4
 BENCH_PERIOD  := 1.111
-BENCH_TESTS   := workload coalesce link_errors restart ordering backpressure resets bist registers
+# One run for each plusargs entry of design.json, named by its plusargs
+BENCH_RUNS    := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -43,14 +44,15 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/bench.mk
 .PHONY: bench
 bench: $(BENCH_BINARY)
 	@failed=0; \
-	for test in $(BENCH_TESTS); do \
+	while read -r plusargs; do \
+	    test=$${plusargs#+}; test=$${test// +/,}; \
 	    log=$(BENCH_DIR)/verilator/$$test.log; \
-	    $(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    $(BENCH_BINARY) $$plusargs +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
-	    printf '%-14s %s\n' $$test "$${verdict:-no verdict}"; \
+	    printf '%-32s %s\n' $$test "$${verdict:-no verdict}"; \
 	    grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log || failed=1; \
-	done; \
-	grep -h '^FIGURE' $(BENCH_DIR)/verilator/workload.log || true; \
+	done < <($(BENCH_RUNS)); \
+	grep -h '^FIGURE' $(BENCH_DIR)/verilator/test=workload.log || true; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
@@ -63,12 +65,13 @@ bench-4state:
 	@mkdir -p $(BENCH_DIR)/4state
 	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/4state/files.f
 	@failed=0; \
-	for test in $(BENCH_TESTS); do \
+	while read -r plusargs; do \
+	    test=$${plusargs#+}; test=$${test// +/,}; \
 	    log=$(BENCH_DIR)/4state/$$test.log; \
 	    $(SIM_FOUR_STATE) -f $(BENCH_DIR)/4state/files.f --top sre_tb --timescale 1ns/1ps \
-	        +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	        $$plusargs +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
-	    printf '%-14s %s\n' $$test "$${verdict:-no verdict}"; \
+	    printf '%-32s %s\n' $$test "$${verdict:-no verdict}"; \
 	    grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log || failed=1; \
-	done; \
+	done < <($(BENCH_RUNS)); \
 	test $$failed -eq 0

@@ -43,6 +43,7 @@ package sre_flow_pkg;
         int          push_percent;
         int          pop_percent;
         int          live_limit;
+        int          live_floor;
         bit [23:0]   push_sid_base;
         int          push_sid_span;
         bit [23:0]   directed_pushes[$];
@@ -97,6 +98,7 @@ package sre_flow_pkg;
         int          events_accepted;
         int          records_applied;
         int          ev_ready_low_seen;
+        int          pops_blocked;
 
         // Ingress rate window: accepts counted between the first and last
         bit          rate_armed;
@@ -125,10 +127,10 @@ package sre_flow_pkg;
         // Set-up
         // ---------------------------------------------------------------------
 
-        function new(sre_ref_model reference_model, sre_peer peer_model, int depth);
+        function new(sre_ref_model reference_model, sre_peer peer_model);
             reference            = reference_model;
             peer                 = peer_model;
-            window_depth         = depth;
+            window_depth         = 0;
             event_mode           = EVENTS_IDLE;
             offer_percent        = 100;
             event_sid_base       = 24'h00_0000;
@@ -144,6 +146,7 @@ package sre_flow_pkg;
             push_percent         = 0;
             pop_percent          = 30;
             live_limit           = 48;
+            live_floor           = 0;
             push_sid_base        = 24'h40_0000;
             push_sid_span        = 4096;
             directed_pops        = 0;
@@ -171,6 +174,7 @@ package sre_flow_pkg;
             events_accepted      = 0;
             records_applied      = 0;
             ev_ready_low_seen    = 0;
+            pops_blocked         = 0;
             rate_armed           = 1'b0;
             rate_running         = 1'b0;
             rate_first           = 0;
@@ -383,7 +387,9 @@ package sre_flow_pkg;
             upd_previous_data     = upd_data;
             hold_previous         = hold_now;
 
-            // Ordering window: pop first, then push
+            // Ordering window: pop first, then push. A pop never waits for ev_ready.
+            if (ord_pop && ev_valid && !ev_ready && !in_reset)
+                pops_blocked++;
             if (ord_pop)
                 live_pop();
             if (ord_push)
@@ -404,7 +410,7 @@ package sre_flow_pkg;
             if (directed_pops > 0 && live.size() > 0) begin
                 ord_pop = 1'b1;
                 directed_pops--;
-            end else if (pop_enable && live.size() > 0 && $urandom_range(1, 100) <= pop_percent)
+            end else if (pop_enable && live.size() > live_floor && $urandom_range(1, 100) <= pop_percent)
                 ord_pop = 1'b1;
             if (directed_pushes.size() > 0) begin
                 ord_push = 1'b1;

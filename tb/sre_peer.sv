@@ -40,7 +40,8 @@ package sre_peer_pkg;
         FAULT_DROP_FLIT,
         FAULT_DROP_LAST,
         FAULT_DROP_MESSAGE,
-        FAULT_DUPLICATE
+        FAULT_DUPLICATE,
+        FAULT_ACK_AHEAD
     } fault_t;
 
     // Which messages a fault may hit
@@ -61,6 +62,7 @@ package sre_peer_pkg;
             FAULT_DROP_LAST:    return "lost CRC flit";
             FAULT_DROP_MESSAGE: return "lost message";
             FAULT_DUPLICATE:    return "duplicated message";
+            FAULT_ACK_AHEAD:    return "corrupt header acknowledging every engine message";
             default:            return "none";
         endcase
     endfunction
@@ -88,6 +90,14 @@ package sre_peer_pkg;
         bit [15:0] held_ack;
         bit        nak_enable;
         bit        verbose;
+
+        // Directed link cases
+        bit        ignore_acks;
+        bit        send_hold;
+        bit        answer_each_restart;
+        bit        drop_answers;
+        header_t   directed_headers[$];
+        int        answers_dropped;
 
         // Session IDs of the peer's own records
         bit [23:0] sid_base;
@@ -124,6 +134,7 @@ package sre_peer_pkg;
         int            restart_sent_cycle;
         bit            answer_due;
         bit [15:0]     answer_echo;
+        int            answer_again;
         int            progress_cycle;
         int            header_cycle;
         int            crc_cycle;
@@ -260,6 +271,11 @@ package sre_peer_pkg;
             held_ack         = '0;
             nak_enable       = 1'b1;
             verbose          = 1'b0;
+            ignore_acks      = 1'b0;
+            send_hold        = 1'b0;
+            answer_each_restart = 1'b0;
+            drop_answers     = 1'b0;
+            answers_dropped  = 0;
             sid_base         = 24'h80_0000;
             sid_span         = 4096;
             faults_to_engine   = 0;
@@ -312,6 +328,7 @@ package sre_peer_pkg;
             restarting         = 1'b1;
             restart_sent_cycle = -1000000;
             answer_due         = 1'b0;
+            answer_again       = 0;
             replaying          = 1'b0;
             replay_sync        = 1'b0;
             rx_synced          = 1'b0;
@@ -456,6 +473,13 @@ package sre_peer_pkg;
             int            size;
             int            index;
 
+            // Headers written by a test, sent as they are
+            if (directed_headers.size() > 0) begin
+                header = directed_headers.pop_front();
+                start_message(header, records, 0, cycle);
+                return;
+            end
+
             header = base_header(cycle);
 
             // Answer to the engine's restart, with nothing to replay
@@ -464,6 +488,7 @@ package sre_peer_pkg;
                 header.echo  = answer_echo;
                 header.seq   = next_seq;
                 answer_due   = 1'b0;
+                answer_next();
                 start_message(header, records, 0, cycle);
                 return;
             end
@@ -484,6 +509,7 @@ package sre_peer_pkg;
                 replay_seq  = window[0].seq;
                 replay_sync = 1'b1;
                 answer_due  = 1'b0;
+                answer_next();
             end
             if (replaying) begin
                 index = -1;
@@ -553,6 +579,14 @@ package sre_peer_pkg;
             end
         endfunction
 
+        // A restart received while an answer was still owed is answered again
+        function void answer_next();
+            if (answer_again > 0) begin
+                answer_again--;
+                answer_due = 1'b1;
+            end
+        endfunction
+
         // Build the flits and put any requested fault on them. While the peer
         // restarts, every header it sends carries restart with ackv clear.
         function void start_message(header_t header, record_t records[$], int message_id, int cycle);
@@ -580,8 +614,13 @@ package sre_peer_pkg;
 
             is_data = header.count != 0;
             fault   = FAULT_NONE;
+            if (drop_answers && header.sync) begin
+                fault = FAULT_DROP_MESSAGE;
+                answers_dropped++;
+            end
             foreach (to_engine_fault[i])
-                if (to_engine_target[i] == TARGET_ANY || (to_engine_target[i] == TARGET_DATA) == is_data) begin
+                if (fault == FAULT_NONE
+                        && (to_engine_target[i] == TARGET_ANY || (to_engine_target[i] == TARGET_DATA) == is_data)) begin
                     if (to_engine_fault[i] inside {FAULT_RECORD, FAULT_DROP_FLIT} && !is_data)
                         continue;
                     fault = to_engine_fault[i];
@@ -590,7 +629,7 @@ package sre_peer_pkg;
                     break;
                 end
 
-            if (fault != FAULT_NONE) begin
+            if (fault != FAULT_NONE && !(drop_answers && header.sync)) begin
                 faults_to_engine++;
                 if (verbose)
                     $display("bench: cycle %0d fault to engine: %s on %s", cycle, fault_text(fault),
@@ -608,6 +647,10 @@ package sre_peer_pkg;
                 end
                 FAULT_HEADER_SEQ: flits[0] = flip_bit(flits[0], 96, 111);
                 FAULT_HEADER_ACK: flits[0][95:80] = flits[0][95:80] + 16'd5;
+                FAULT_ACK_AHEAD: begin
+                    flits[0][116]    = 1'b1;
+                    flits[0][95:80]  = engine_new_seq - 16'h1;
+                end
                 FAULT_MARKER:     flits[0] = flip_bit(flits[0], 120, 127);
                 FAULT_DROP_FLIT: begin
                     position = $urandom_range(1, flits.size() - 2);
@@ -646,7 +689,7 @@ package sre_peer_pkg;
         function void take_ack(bit [15:0] ack, int cycle);
             int freed;
             freed = 0;
-            if (window.size() == 0 || seq_diff(ack, window[0].seq - 16'h1) < 0
+            if (ignore_acks || window.size() == 0 || seq_diff(ack, window[0].seq - 16'h1) < 0
                     || seq_diff(ack, next_seq - 16'h1) > 0)
                 return;
             while (window.size() > 0 && seq_diff(window[0].seq, ack) <= 0) begin
@@ -660,7 +703,7 @@ package sre_peer_pkg;
         endfunction
 
         function void take_nak(bit [15:0] nak_seq, int cycle);
-            if (window.size() == 0 || seq_diff(nak_seq, window[0].seq) < 0
+            if (ignore_acks || window.size() == 0 || seq_diff(nak_seq, window[0].seq) < 0
                     || seq_diff(nak_seq, next_seq - 16'h1) > 0)
                 return;
             while (window.size() > 0 && seq_diff(window[0].seq, nak_seq) < 0)
@@ -699,6 +742,8 @@ package sre_peer_pkg;
 
             // Restart exchange
             if (header.restart) begin
+                if (answer_due && answer_each_restart)
+                    answer_again++;
                 rx_expected    = header.seq;
                 rx_synced      = 1'b1;
                 answer_due     = 1'b1;
@@ -1007,7 +1052,7 @@ package sre_peer_pkg;
             end
 
             // Next flit
-            if (!tx_active && !in_reset && rx_ready)
+            if (!tx_active && !in_reset && rx_ready && !send_hold)
                 compose(cycle);
             out_valid = 1'b0;
             out_last  = 1'b0;

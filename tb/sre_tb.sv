@@ -15,9 +15,6 @@ module sre_tb;
     // Constants
     // =========================================================================
 
-    // Must equal the default of the RTL's ORD_DEPTH parameter
-    localparam int ORD_DEPTH = 64;
-
     localparam bit [11:0] REG_ID              = 12'h000;
     localparam bit [11:0] REG_CTRL            = 12'h004;
     localparam bit [11:0] REG_STATUS          = 12'h008;
@@ -38,6 +35,7 @@ module sre_tb;
     localparam bit [11:0] REG_TIMEOUTS        = 12'h044;
     localparam bit [11:0] REG_EVICTIONS       = 12'h048;
     localparam bit [11:0] REG_DISCARDS        = 12'h04C;
+    localparam bit [11:0] REG_PARAMS          = 12'h050;
 
     localparam bit [31:0] ID_VALUE     = 32'h5352_4501;
     localparam bit [31:0] IDCODE_VALUE = 32'h1C5E_0001;
@@ -226,6 +224,7 @@ module sre_tb;
     bit    bench_running  = 1'b0;
     int    bench_errors   = 0;
     int    watchdog_limit = 100000;
+    int    ord_depth      = 0;
     string test_name      = "";
     bit    finished       = 1'b0;
 
@@ -291,6 +290,7 @@ module sre_tb;
 
     bit engine_previous  = 1'b0;
     bit reset_previous   = 1'b1;
+    int release_cycles   = 0;
     int reset_cycles     = 0;
     int down_cycles      = 0;
     int engine_restarts  = 0;
@@ -301,7 +301,7 @@ module sre_tb;
         flow_drive_t flow_drive;
         link_drive_t link_drive;
         cycle++;
-        in_reset = s_rst_n !== 1'b1 || rst_n !== 1'b1;
+        in_reset = (s_rst_n !== 1'b1 || rst_n !== 1'b1) && test_mode !== 1'b1;
         if (bench_running) begin
 
             // Engine restarts: a core reset, or a BIST run seen as ha_rx_ready low
@@ -317,8 +317,13 @@ module sre_tb;
             if (!in_reset && !engine_previous && s_ha_rx_ready === 1'b1 && flow.engine_down)
                 flow.engine_resume(cycle);
 
-            // Ports closed while the logic behind them is in reset or BIST
-            reset_cycles = in_reset ? reset_cycles + 1 : 0;
+            // Ports closed while the logic behind them is in reset or BIST,
+            // and no event taken during the init sweep of 256 cycles
+            reset_cycles   = in_reset ? reset_cycles + 1 : 0;
+            release_cycles = in_reset ? 0 : release_cycles + 1;
+            if (!in_reset && release_cycles <= 256 && s_ev_ready === 1'b1)
+                bench_error($sformatf("ev_ready high %0d cycles after the core reset, during the init sweep",
+                                      release_cycles));
             down_cycles  = s_ha_rx_ready !== 1'b1 ? down_cycles + 1 : 0;
             if (reset_cycles > 3 && (s_ev_ready !== 1'b0 || s_upd_valid !== 1'b0 || s_ha_tx_valid !== 1'b0
                                      || s_ha_rx_ready !== 1'b0))
@@ -534,7 +539,7 @@ module sre_tb;
     task automatic start_up();
         reference = new();
         peer      = new(reference);
-        flow      = new(reference, peer, ORD_DEPTH);
+        flow      = new(reference, peer);
         peer.verbose = $test$plusargs("verbose");
         peer.engine_restart(0);
         flow.engine_restart(0);
@@ -562,6 +567,21 @@ module sre_tb;
         wait_engine_up("start-up");
         u_tap.monitor = 1'b1;
         u_tap.go_reset();
+        read_params();
+    endtask
+
+    // The window depth is a build parameter, so every window case is sized from PARAMS
+    task automatic read_params();
+        bit [31:0] params;
+        reg_read(REG_PARAMS, params);
+        ord_depth = int'(params[7:0]);
+        if (params[31:8] != 24'h0 || ord_depth < 32 || ord_depth > 96) begin
+            bench_error($sformatf("PARAMS reads %08h, ORD_DEPTH outside 32 to 96", params));
+            ord_depth = 64;
+        end
+        flow.window_depth = ord_depth;
+        flow.live_limit   = ord_depth * 3 / 4;
+        $display("bench: ORD_DEPTH %0d from PARAMS", ord_depth);
     endtask
 
     // =========================================================================
@@ -918,6 +938,35 @@ module sre_tb;
         wait_events_taken(200);
     endtask
 
+    // An entry is sent between one and two age periods after it turned
+    // dirty, plus the drain's scan of 256 sets
+    task automatic age_bounds();
+        localparam int PERIOD = 200;
+        localparam int COUNT  = 8;
+        bit [23:0] sids[COUNT];
+        int        accepted[COUNT];
+        int        elapsed;
+
+        reg_write(REG_AGE_PERIOD, PERIOD);
+        wait_cycles(2 * PERIOD);
+        for (int k = 0; k < COUNT; k++) begin
+            sids[k] = {16'h4300 + 16'(k), 8'h20 + 8'(17 * k)};
+            flow.directed_events.push_back(event_of(OP_CREATE, sids[k]));
+            wait_events_taken(100);
+            accepted[k] = cycle;
+            wait_cycles(PERIOD / COUNT + 3);
+        end
+        for (int k = 0; k < COUNT; k++) begin
+            wait_received(sids[k], 1, 2 * PERIOD + 256 + 200, "age bounds");
+            if (received_count(sids[k]) > 0) begin
+                elapsed = peer.received_cycle[sids[k]][0] - accepted[k];
+                if (elapsed < PERIOD || elapsed > 2 * PERIOD + 256 + 64)
+                    bench_error($sformatf("session %06h sent %0d cycles after its create, age period %0d",
+                                          sids[k], elapsed, PERIOD));
+            end
+        end
+    endtask
+
     // A session updated in every slot, and an aged delete sharing its set
     task automatic hot_session();
         localparam int PERIOD = 64;
@@ -980,6 +1029,62 @@ module sre_tb;
         $display("bench: hot session sent %0d times in %0d cycles", index, stop - start);
     endtask
 
+    // Two sessions of one set age together. The delete of the second cancels
+    // its create and hands off the aged create of the first, and the delete of
+    // the first follows in the next cycle or after a delay swept over the event
+    // slots around that write. The peer must end with neither session.
+    task automatic handoff_race();
+        localparam int PERIOD = 16;
+        localparam int TRIALS = 64;
+        bit [23:0] first_sids[TRIALS];
+        bit [23:0] second_sids[TRIALS];
+        int        delete_cycles[TRIALS];
+        int        handoffs;
+        bit [23:0] filler_sid;
+
+        filler_sid = 24'h44_0009;
+
+        reg_write(REG_AGE_PERIOD, PERIOD);
+        for (int delay = 0; delay < TRIALS; delay++) begin
+            first_sids[delay]  = {16'h4100, 8'hA0 + 8'(delay)};
+            second_sids[delay] = {16'h4200, 8'hA0 + 8'(delay)};
+            flow.directed_events.push_back(event_of(OP_CREATE, first_sids[delay]));
+            flow.directed_events.push_back(event_of(OP_CREATE, second_sids[delay]));
+            wait_events_taken(100);
+            wait_cycles(2 * PERIOD + 2);
+            // Events to another set first, so that the FIFO has a backlog and
+            // the deletes take consecutive pipeline slots
+            for (int k = 0; k < 6; k++)
+                flow.directed_events.push_back(event_of(delay == 0 && k == 0 ? OP_CREATE : OP_UPDATE, filler_sid));
+            flow.directed_events.push_back(event_of(OP_DELETE, second_sids[delay]));
+            if (delay == 0)
+                flow.directed_events.push_back(event_of(OP_DELETE, first_sids[delay]));
+            wait_events_taken(100);
+            delete_cycles[delay] = cycle;
+            if (delay > 0) begin
+                wait_cycles(delay - 1);
+                flow.directed_events.push_back(event_of(OP_DELETE, first_sids[delay]));
+                wait_events_taken(100);
+            end
+            wait_cycles(20);
+        end
+        wait_cycles(8 * PERIOD + 300);
+
+        handoffs = 0;
+        for (int delay = 0; delay < TRIALS; delay++) begin
+            if (received_count(first_sids[delay]) > 0
+                    && peer.received_cycle[first_sids[delay]][0] >= delete_cycles[delay] - 4)
+                handoffs++;
+            if (peer.peer_table.present(first_sids[delay]) || peer.peer_table.present(second_sids[delay]))
+                bench_error($sformatf("delete %0d cycles behind a hand-off: peer holds %06h %b, %06h %b", delay,
+                                      first_sids[delay], peer.peer_table.present(first_sids[delay]),
+                                      second_sids[delay], peer.peer_table.present(second_sids[delay])));
+        end
+        $display("bench: %0d of %0d hand-off trials sent the first create with the second delete", handoffs, TRIALS);
+        if (handoffs == 0)
+            bench_error("no hand-off trial met the delete of the handed-off session");
+    endtask
+
     task automatic test_coalesce();
         watchdog_limit = 40000;
         start_up();
@@ -989,7 +1094,9 @@ module sre_tb;
 
         merge_cells();
         victims();
+        age_bounds();
         hot_session();
+        handoff_race();
 
         // Random events on few sets, so that merges, hand-offs and evictions meet
         reg_write(REG_AGE_PERIOD, 32'd32);
@@ -1025,6 +1132,10 @@ module sre_tb;
         counters_t counters;
         int        naks_before;
         int        replays_before;
+        int        faults_before;
+        int        gaps_before;
+        int        waited;
+        bit [15:0] missing;
 
         watchdog_limit = 80000;
         start_up();
@@ -1056,14 +1167,47 @@ module sre_tb;
                 wait_cycles(200);
             end
 
-        // A header's acknowledgement raised by an error must free nothing: the
-        // peer misses a message and stays silent, and the engine must replay it
+        // One NAK for each expected sequence, however many messages follow
+        // the gap. The peer neither frees nor replays until ACK_PERIOD.
+        peer.ignore_acks = 1'b1;
+        peer.size_min    = 1;
+        peer.size_max    = 2;
+        faults_before = peer.faults_to_engine;
+        peer.to_engine_fault.push_back(FAULT_DROP_MESSAGE);
+        peer.to_engine_target.push_back(TARGET_DATA);
+        while (peer.faults_to_engine == faults_before)
+            @(posedge clk);
+        naks_before = peer.stat_naks_sent;
+        gaps_before = peer.message_count;
+        wait_cycles(150);
+        if (peer.stat_naks_sent - naks_before != 1)
+            bench_error($sformatf("%0d NAKs from the engine for one gap followed by %0d messages, expected 1",
+                                  peer.stat_naks_sent - naks_before, peer.message_count - gaps_before));
+        peer.ignore_acks = 1'b0;
+        peer.size_max    = 8;
+        wait_cycles(600);
+
+        // A corrupt header whose acknowledgement covers every engine message
+        // must free nothing: the peer misses a message and stays silent, and
+        // the engine must replay it
         peer.nak_enable = 1'b0;
+        faults_before = peer.faults_from_engine;
         peer.from_engine_fault.push_back(FAULT_DROP_MESSAGE);
-        wait_cycles(60);
-        peer.to_engine_fault.push_back(FAULT_HEADER_ACK);
+        while (peer.faults_from_engine == faults_before)
+            @(posedge clk);
+        missing = peer.rx_expected;
+        faults_before = peer.faults_to_engine;
+        peer.to_engine_fault.push_back(FAULT_ACK_AHEAD);
         peer.to_engine_target.push_back(TARGET_ANY);
-        wait_cycles(1200);
+        while (peer.faults_to_engine == faults_before)
+            @(posedge clk);
+        waited = 0;
+        while (seq_diff(peer.rx_expected, missing) <= 0 && waited < 1500) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (seq_diff(peer.rx_expected, missing) <= 0)
+            bench_error($sformatf("engine message %04h never replayed after a corrupt header acknowledged it", missing));
         peer.nak_enable = 1'b1;
 
         // Timeout replay with no NAK at all
@@ -1137,9 +1281,156 @@ module sre_tb;
     // Test: restart
     // =========================================================================
 
+    // A header that acknowledges the engine's message 0 from before a core
+    // reset arrives while the restarted engine has nothing outstanding
+    task automatic restart_stale_ack();
+        bit [23:0] old_sid;
+        bit [23:0] new_sid;
+        header_t   stale;
+        int        replays_before;
+
+        old_sid = 24'h21_0001;
+        new_sid = 24'h21_0002;
+        reg_write(REG_AGE_PERIOD, 32'd16);
+        flow.directed_events.push_back(event_of(OP_CREATE, old_sid));
+        wait_received(old_sid, 1, 2000, "stale acknowledgement set-up");
+        if (!peer.engine_last_data_valid || peer.engine_last_data_seq != 16'h0)
+            bench_error($sformatf("stale acknowledgement set-up: engine message %04h, expected 0000",
+                                  peer.engine_last_data_seq));
+
+        fork
+            pulse_rst_n(16);
+            begin
+                wait_cycles(4);
+                stale      = '0;
+                stale.ackv = 1'b1;
+                stale.ack  = 16'h0;
+                stale.seq  = peer.next_seq;
+                peer.directed_headers.push_back(stale);
+                stale.nak     = 1'b1;
+                stale.nak_seq = 16'h1;
+                peer.directed_headers.push_back(stale);
+            end
+        join
+        wait_ev_ready("stale acknowledgement", 2000);
+        wait_engine_up("stale acknowledgement");
+        if (peer.directed_headers.size() != 0)
+            bench_error("stale headers not sent");
+
+        // The new message 0 is lost and only the timeout can replay it
+        reg_write(REG_AGE_PERIOD, 32'd16);
+        peer.nak_enable = 1'b0;
+        peer.from_engine_fault.push_back(FAULT_DROP_MESSAGE);
+        replays_before = peer.stat_replay_starts;
+        flow.directed_events.push_back(event_of(OP_CREATE, new_sid));
+        wait_received(new_sid, 1, 3000, "new message 0 after a stale acknowledgement");
+        peer.nak_enable = 1'b1;
+        if (peer.stat_replay_starts == replays_before)
+            bench_error("lost message 0 after a stale acknowledgement reached the peer without a replay");
+        if (!peer.engine_last_data_valid || peer.engine_last_data_seq != 16'h0)
+            bench_error($sformatf("first message after the restart is %04h, expected 0000", peer.engine_last_data_seq));
+        wait_engine_window_empty("stale acknowledgement", 2000);
+    endtask
+
+    // The peer answers both copies of the engine's restart with a replay of
+    // its message 0; only the first answer may be taken
+    task automatic restart_answer_twice();
+        bit [23:0] sid;
+        bit [31:0] duplicates;
+        int        restarts;
+        int        waited;
+
+        sid = 24'h22_0001;
+        peer.ignore_acks = 1'b1;
+        send_peer_record(make_record(OP_CREATE, MASK_ALL, {$urandom, $urandom, $urandom}, sid));
+        if (peer.window.size() != 1 || peer.window[0].seq != 16'h0)
+            bench_error($sformatf("answer twice set-up: %0d peer messages outstanding, first %04h", peer.window.size(),
+                                  peer.window.size() > 0 ? peer.window[0].seq : 16'h0));
+        wait_applied(sid, 1, 300, "answer twice set-up");
+
+        peer.answer_each_restart = 1'b1;
+        peer.send_hold = 1'b1;
+        restarts = peer.stat_restarts_seen;
+        pulse_rst_n(16);
+        waited = 0;
+        while (peer.stat_restarts_seen < restarts + 2 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (peer.stat_restarts_seen < restarts + 2)
+            bench_error("engine did not repeat its restart while unanswered");
+        peer.send_hold = 1'b0;
+        wait_ev_ready("answer twice", 2000);
+        wait_engine_up("answer twice");
+        wait_cycles(300);
+        if (peer.answer_again != 0 || peer.answer_due)
+            bench_error("peer did not answer the engine's restart twice");
+        if (!flow.applied_by_session.exists(sid) || flow.applied_by_session[sid].size() != 2)
+            bench_error($sformatf("record of %06h applied %0d times across a restart answered twice, expected 2",
+                                  sid, flow.applied_by_session.exists(sid) ? flow.applied_by_session[sid].size() : 0));
+        reg_read(REG_DUPLICATES, duplicates);
+        if (duplicates == 0)
+            bench_error("second answer to a restart not counted as a duplicate");
+        peer.answer_each_restart = 1'b0;
+        peer.ignore_acks = 1'b0;
+        wait_cycles(400);
+        if (peer.window.size() != 0)
+            bench_error("peer message 0 never acknowledged after the restart");
+    endtask
+
+    // Both sides restart. The peer's answers are lost until its message 0 has
+    // been committed, so its next answer replays a committed message.
+    task automatic restart_both_duplicate();
+        bit [23:0] sid;
+        bit [31:0] duplicates;
+        int        waited;
+
+        sid = 24'h23_0001;
+        peer.drop_answers = 1'b1;
+        fork
+            pulse_rst_n(12);
+            begin
+                wait_cycles(1);
+                peer.restart(cycle);
+            end
+        join
+        waited = 0;
+        while (peer.restarting && waited < 3000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (peer.restarting)
+            bench_error("both restart: the engine never answered the peer's restart");
+        if (peer.engine_answered)
+            bench_error("both restart: the engine took an answer that was lost");
+        send_peer_record(make_record(OP_CREATE, MASK_ALL, {$urandom, $urandom, $urandom}, sid));
+        wait_applied(sid, 1, 600, "both restart, message 0 while the engine restarts");
+        if (peer.answers_dropped == 0 || peer.engine_answered)
+            bench_error($sformatf("both restart: %0d answers dropped, engine answered %b before message 0",
+                                  peer.answers_dropped, peer.engine_answered));
+        peer.drop_answers = 1'b0;
+        wait_engine_up("both restart, answer after a commit");
+        wait_cycles(300);
+        if (flow.applied_by_session[sid].size() != 1)
+            bench_error($sformatf("record of %06h applied %0d times, the answer replayed a committed message",
+                                  sid, flow.applied_by_session[sid].size()));
+        reg_read(REG_DUPLICATES, duplicates);
+        if (duplicates == 0)
+            bench_error("answer replaying a committed message not counted as a duplicate");
+        wait_cycles(400);
+        if (peer.window.size() != 0)
+            bench_error("peer message 0 never acknowledged after both restarted");
+    endtask
+
     task automatic test_restart();
-        watchdog_limit = 40000;
+        watchdog_limit = 60000;
         start_up();
+
+        // Directed cases from the link model, on a quiet link
+        restart_answer_twice();
+        restart_stale_ack();
+        restart_both_duplicate();
+
         reg_write(REG_AGE_PERIOD, 32'd48);
         traffic_on(60);
         wait_cycles(1500);
@@ -1224,6 +1515,9 @@ module sre_tb;
         bit [23:0] sid;
         int        applied;
         int        waited;
+        int        reset_live;
+        int        resync_end;
+        bit [23:0] held_sids[2];
         bit [31:0] status;
         bit [31:0] ev_low_before;
 
@@ -1285,20 +1579,29 @@ module sre_tb;
         if (flow.records_applied - applied < 200)
             bench_error($sformatf("only %0d records applied under ordering traffic", flow.records_applied - applied));
 
-        // Overflow of the window
+        // Window sizes below follow the ORD_DEPTH read from PARAMS
         flow.push_enable   = 1'b0;
         flow.pop_enable    = 1'b0;
         flow.ready_percent = 100;
         pop_all();
         peer.sid_base = 24'h70_0000;
+        peer.sid_span = 256;
 
-        // Push and pop together at a full window: the pop goes first, so the
-        // window never overflows
-        for (int i = 0; i < ORD_DEPTH; i++)
+        // Exactly a full window: no overflow, applies go on
+        for (int i = 0; i < ord_depth; i++)
             flow.directed_pushes.push_back(24'h49_0000 + 24'(i));
         while (flow.directed_pushes.size() > 0)
             @(posedge clk);
-        wait_cycles(2);
+        wait_cycles(4);
+        applied = flow.records_applied;
+        wait_cycles(200);
+        reg_read(REG_STATUS, status);
+        if (status[4] !== 1'b0 || flow.records_applied == applied)
+            bench_error($sformatf("full window of %0d: STATUS %08h, %0d records applied", flow.live.size(), status,
+                                  flow.records_applied - applied));
+
+        // Push and pop together at a full window: the pop goes first, so the
+        // window never overflows
         for (int i = 0; i < 6; i++)
             flow.directed_pushes.push_back(24'h4A_0000 + 24'(i));
         flow.directed_pops = 6;
@@ -1309,52 +1612,111 @@ module sre_tb;
         if (status[4] !== 1'b0 || flow.records_applied == applied)
             bench_error($sformatf("pushes and pops together at a full window: %0d live, STATUS %08h, %0d records applied",
                                   flow.live.size(), status, flow.records_applied - applied));
+
+        // One push more than the window holds stops every apply, one pop resumes them
+        flow.directed_pushes.push_back(24'h4B_0000);
+        wait_cycles(6);
+        applied = flow.records_applied;
+        wait_cycles(150);
+        reg_read(REG_STATUS, status);
+        if (status[4] !== 1'b1 || flow.records_applied != applied)
+            bench_error($sformatf("one push over a window of %0d: STATUS %08h, %0d records applied", ord_depth, status,
+                                  flow.records_applied - applied));
+        flow.directed_pops = 1;
+        wait_cycles(4);
+        waited = 0;
+        while (flow.records_applied == applied && waited < 100) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (flow.records_applied == applied)
+            bench_error($sformatf("applies did not resume after one pop brought the window back to %0d", ord_depth));
+        reg_read(REG_STATUS, status);
+        if (status[4] !== 1'b0)
+            bench_error($sformatf("STATUS %08h with a full window after the overflow ended", status));
         pop_all();
 
-        // More pushes than the window holds
-        for (int i = 0; i < ORD_DEPTH + 8; i++)
+        // Eight pushes over the window: applies resume only after the eighth pop
+        for (int i = 0; i < ord_depth + 8; i++)
             flow.directed_pushes.push_back(24'h48_0000 + 24'(i));
         while (flow.directed_pushes.size() > 0)
             @(posedge clk);
-        applied = flow.records_applied;
         $display("bench: window overflowed in cycle %0d with %0d live events", cycle, flow.live.size());
+        wait_cycles(6);
+        applied = flow.records_applied;
         wait_cycles(30);
         reg_read(REG_STATUS, status);
         if (status[4] !== 1'b1)
             bench_error($sformatf("STATUS.OVERFLOW clear with %0d live events", flow.live.size()));
+        flow.directed_pops = 7;
         wait_cycles(200);
-        flow.directed_pops = flow.live.size() - ORD_DEPTH;
+        if (flow.records_applied != applied)
+            bench_error($sformatf("%0d records applied with %0d live events in a window of %0d",
+                                  flow.records_applied - applied, flow.live.size(), ord_depth));
+        flow.directed_pops = 1;
         wait_cycles(300);
         if (flow.records_applied == applied) begin
             reg_read(REG_STATUS, status);
             bench_error($sformatf("applies did not resume once the window no longer overflowed (%0d live, STATUS %08h)",
                                   flow.live.size(), status));
-            flow.directed_pops = 1;
-            wait_cycles(300);
-            $display("bench: with %0d live events %0d records were applied", flow.live.size(),
-                     flow.records_applied - applied);
         end
-        pop_all();
 
-        // Core reset with live events, and steady pushes and pops afterwards
-        peer.sid_base      = 24'h60_0000;
-        peer.sid_span      = 16;
+        // The pops went to the overflow count, so the oldest entries still
+        // hold records for their sessions
+        for (int k = 0; k < 2; k++) begin
+            held_sids[k] = flow.live[k];
+            send_peer_record(make_record(OP_DELETE, 6'h0, 96'h0, held_sids[k]));
+        end
+        wait_cycles(100);
+        pop_all();
+        for (int k = 0; k < 2; k++)
+            wait_applied(held_sids[k], 1, 200, "record held by the oldest entry after an overflow");
+        peer.size_min    = 1;
+        peer.size_max    = 8;
+        peer.send_enable = 1'b1;
+
+        // Core reset with live events under steady traffic. Pops stop at a
+        // floor, so the live count never reaches zero and the window can
+        // leave its resync state only through ord_count.
+        peer.sid_base      = 24'h70_0000;
+        peer.sid_span      = 256;
+        flow.push_sid_base = 24'h60_0000;
+        flow.push_sid_span = 16;
         flow.push_enable   = 1'b1;
         flow.pop_enable    = 1'b0;
         flow.push_percent  = 60;
-        flow.live_limit    = 40;
-        while (flow.live.size() < 30)
+        flow.live_limit    = ord_depth * 5 / 8;
+        while (flow.live.size() < ord_depth / 2)
             @(posedge clk);
         flow.pop_enable   = 1'b1;
         flow.push_percent = 40;
         flow.pop_percent  = 40;
+        flow.live_floor   = 8;
         wait_cycles(100);
         pulse_rst_n(16);
-        wait_engine_up("ordering reset");
-        applied = flow.records_applied;
-        wait_cycles(1500);
+        reset_live = flow.live.size();
+        while (flow.engine_down)
+            @(posedge clk);
+        resync_end = -1;
+        applied    = flow.records_applied;
+        waited     = 0;
+        while (flow.records_applied == applied && waited < 2000) begin
+            if (resync_end < 0 && flow.resync_left == 0)
+                resync_end = cycle;
+            if (flow.live.size() == 0)
+                bench_error("live count reached zero during the steady-traffic reset check");
+            @(posedge clk);
+            waited++;
+        end
         if (flow.records_applied == applied)
-            bench_error("applies never resumed after the core reset under steady traffic");
+            bench_error($sformatf("applies never resumed after the core reset under steady traffic (%0d live at reset)",
+                                  reset_live));
+        else
+            $display("bench: %0d events live at reset, the last of them popped in cycle %0d, applies resumed in cycle %0d",
+                     reset_live, resync_end, cycle);
+        wait_engine_up("ordering reset");
+        wait_cycles(500);
+        flow.live_floor = 0;
 
         // Pops and applies go on while ev_ready is low
         flow.push_percent = 10;
@@ -1371,7 +1733,7 @@ module sre_tb;
         if (flow.records_applied == applied)
             bench_error("no record applied while ev_ready was low");
         reg_write(REG_CTRL, 32'h1);
-        flow.live_limit = 48;
+        flow.live_limit = ord_depth * 3 / 4;
 
         drain_check("ordering", 6000);
     endtask
@@ -1381,8 +1743,12 @@ module sre_tb;
     // =========================================================================
 
     task automatic test_backpressure();
-        int previous_count;
-        int commits_before;
+        int        previous_count;
+        int        commits_before;
+        int        events_before;
+        int        records_before;
+        int        pops_before;
+        bit [23:0] held_sid;
 
         watchdog_limit = 50000;
         start_up();
@@ -1413,13 +1779,30 @@ module sre_tb;
         peer.tx_block = 1'b0;
         wait_cycles(400);
 
-        // ev_ready low through CTRL.ENABLE while pops and applies go on
+        // ev_ready low through CTRL.ENABLE. Only ingress stops: aged entries
+        // are still sent, and pops go on without ev_ready, so a record held
+        // by a live event is applied once that event pops.
+        held_sid = 24'h6F_0001;
         reg_write(REG_CTRL, 32'h0);
         wait_cycles(20);
+        flow.directed_pushes.push_back(held_sid);
+        wait_cycles(4);
+        peer.directed_records.push_back(make_record(OP_UPDATE, 6'h01, {80'h0, 16'($urandom)}, held_sid));
         previous_count = flow.records_applied;
-        wait_cycles(500);
+        events_before  = flow.events_accepted;
+        records_before = peer.stat_new_records;
+        pops_before    = flow.pops_blocked;
+        wait_cycles(600);
         if (flow.records_applied == previous_count)
             bench_error("no record applied while ev_ready was held low");
+        if (flow.pops_blocked == pops_before)
+            bench_error("flow model made no pop while an event waited on ev_ready");
+        if (!flow.applied_by_session.exists(held_sid))
+            bench_error($sformatf("record for %06h, held by a live event, not applied while ev_ready was low", held_sid));
+        if (flow.events_accepted != events_before)
+            bench_error("events accepted while CTRL.ENABLE was 0");
+        if (peer.stat_new_records == records_before)
+            bench_error("engine stopped sending aged entries while CTRL.ENABLE was 0");
         reg_write(REG_CTRL, 32'h1);
         wait_cycles(1500);
         drain_check("backpressure", 8000);
@@ -1489,6 +1872,11 @@ module sre_tb;
     endtask
 
     task automatic test_resets();
+        int        cycles;
+        int        applied;
+        bit [3:0]  captured;
+        bit [7:0]  pattern;
+        bit [63:0] out;
         bit [31:0] data;
         bit [31:0] value;
         bit [15:0] status;
@@ -1665,16 +2053,55 @@ module sre_tb;
         tap_bist_status(status);
         if (status[1:0] !== 2'b00)
             bench_error($sformatf("MBIST_STATUS %04h after trst_n with TCK stopped", status));
+
+        // trst_n cleared the request, so loading 1 again is a new start
+        tap_bist_request(1'b1);
+        bist_wait_done("TAP start after trst_n", data, cycles);
+        tap_bist_request(1'b0);
+        wait_engine_up("BIST after trst_n");
         reg_write(REG_CTRL, 32'h1);
         reg_write(REG_AGE_PERIOD, 32'd48);
         traffic_on(40);
         wait_cycles(600);
+
+        // Test mode holds every reset inactive: traffic, registers and the
+        // TAP's instruction all survive a pulse on each reset port
+        u_tap.shift_ir(IR_BYPASS, captured);
+        test_mode = 1'b1;
+        wait_cycles(4);
+        restarts = engine_restarts;
+        applied  = flow.records_applied;
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        trst_n = 1'b0;
+        wait_cycles(40);
+
+        // Test mode ends within a clock after the resets rise, before a
+        // synchronizer cleared in test mode could have released again
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+        trst_n = 1'b1;
+        #(0.3ns);
+        test_mode = 1'b0;
+        wait_cycles(40);
+        if (engine_restarts != restarts || flow.engine_down || flow.records_applied == applied)
+            bench_error($sformatf("rst_n acted in test mode: %0d restarts, %0d records applied",
+                                  engine_restarts - restarts, flow.records_applied - applied));
+        reg_expect(REG_AGE_PERIOD, 32'd48, "AGE_PERIOD after resets in test mode");
+        pattern = 8'($urandom);
+        u_tap.shift_dr(8, {56'h0, pattern}, out);
+        if (out[7:0] !== {pattern[6:0], 1'b0})
+            bench_error($sformatf("trst_n acted in test mode: the data register shifts %08b out for %08b in",
+                                  out[7:0], pattern));
         drain_check("resets", 6000);
     endtask
 
     // =========================================================================
     // Test: bist
     // =========================================================================
+
+    // Every macro has a stuck bit in the fault runs
+    bit [11:0] bist_expected_map = 12'h0;
 
     // Poll BIST_STATUS until DONE, counting core cycles from the call
     task automatic bist_wait_done(input string label, output bit [31:0] status, output int cycles);
@@ -1688,8 +2115,8 @@ module sre_tb;
             bench_error($sformatf("%s: BIST not done after %0d core cycles", label, cycles));
         else if (cycles > BIST_LIMIT)
             bench_error($sformatf("%s: BIST took %0d core cycles, limit %0d", label, cycles, BIST_LIMIT));
-        if (status[2] !== 1'b0 || status[27:16] !== 12'h0)
-            bench_error($sformatf("%s: BIST failed on good memories: BIST_STATUS %08h", label, status));
+        if (status[2] !== (bist_expected_map != 12'h0) || status[27:16] !== bist_expected_map)
+            bench_error($sformatf("%s: BIST_STATUS %08h, expected fail map %03h", label, status, bist_expected_map));
         if (status[0] !== 1'b0 || status[3] !== 1'b0)
             bench_error($sformatf("%s: BIST_STATUS %08h after the run", label, status));
     endtask
@@ -1781,11 +2208,74 @@ module sre_tb;
         drain_check("bist", 6000);
     endtask
 
+
+    // =========================================================================
+    // Test: bist_fault (with +mem_fault=1 or 0, every macro has a stuck bit)
+    // =========================================================================
+
+    task automatic bist_busy_check(input string label);
+        bit [31:0] status;
+        bit [15:0] tap_status;
+        wait_cycles(300);
+        reg_read(REG_BIST_STATUS, status);
+        if (status !== 32'h0000_0001)
+            bench_error($sformatf("%s: BIST_STATUS %08h during a run, expected BUSY alone", label, status));
+        tap_bist_status(tap_status);
+        if (tap_status !== 16'h0001)
+            bench_error($sformatf("%s: MBIST_STATUS %04h during a run, expected BUSY alone", label, tap_status));
+    endtask
+
+    task automatic test_bist_fault();
+        bit [31:0] status;
+        bit [31:0] after;
+        bit [15:0] tap_status;
+        int        cycles;
+        int        restarts;
+
+        watchdog_limit = 40000;
+        if (!$test$plusargs("mem_fault="))
+            bench_error("the bist_fault run needs +mem_fault=1 or +mem_fault=0");
+        bist_expected_map = 12'hFFF;
+        start_up();
+        reg_write(REG_CTRL, 32'h0);
+        wait_cycles(20);
+
+        // From AHB: every collar reports its own macro
+        restarts = engine_restarts;
+        reg_write(REG_BIST_CTRL, 32'h1);
+        bist_busy_check("AHB start");
+        bist_wait_done("AHB start with stuck bits", status, cycles);
+        tap_bist_status(tap_status);
+        if (tap_status[3:0] !== status[3:0] || tap_status[15:4] !== status[27:16])
+            bench_error($sformatf("MBIST_STATUS %04h disagrees with BIST_STATUS %08h", tap_status, status));
+        wait_engine_up("after a failing BIST run");
+        if (engine_restarts != restarts + 1)
+            bench_error($sformatf("%0d engine restarts for one failing BIST run", engine_restarts - restarts));
+
+        // From the TAP: the results of the first run read zero while the second runs
+        restarts = engine_restarts;
+        tap_bist_request(1'b1);
+        bist_busy_check("TAP start");
+        bist_wait_done("TAP start with stuck bits", status, cycles);
+        wait_engine_up("after a failing TAP run");
+
+        // Update-DR loading 1 over a held 1 requests nothing
+        tap_bist_request(1'b1);
+        wait_cycles(300);
+        reg_read(REG_BIST_STATUS, after);
+        if (after !== status || engine_restarts != restarts + 1)
+            bench_error($sformatf("MBIST_CTRL loaded with 1 twice: BIST_STATUS %08h after %08h, %0d runs",
+                                  after, status, engine_restarts - restarts));
+        tap_bist_request(1'b0);
+        wait_cycles(100);
+    endtask
+
     // =========================================================================
     // Test: registers
     // =========================================================================
 
     task automatic test_registers();
+        bit [11:0] timer_registers[3] = '{REG_AGE_PERIOD, REG_RETX_TIMEOUT, REG_ACK_PERIOD};
         counters_t counters;
         bit [31:0] data;
         bit        error_reply;
@@ -1807,15 +2297,15 @@ module sre_tb;
             bench_error($sformatf("counters not zero after reset: %h", counters));
         u_ahb.read_expect(REG_STATUS, 32'h0000_0004, 32'h0000_001F, "STATUS with the link up");
 
-        // Read-write registers
-        reg_write(REG_AGE_PERIOD, 32'hFFFF_FFFF);
-        reg_expect(REG_AGE_PERIOD, 32'h0000_FFFF, "AGE_PERIOD written with ones");
-        reg_write(REG_AGE_PERIOD, 32'h0000_5A5A);
-        reg_expect(REG_AGE_PERIOD, 32'h0000_5A5A, "AGE_PERIOD");
-        reg_write(REG_RETX_TIMEOUT, 32'hFFFF_A5A5);
-        reg_expect(REG_RETX_TIMEOUT, 32'h0000_A5A5, "RETX_TIMEOUT");
-        reg_write(REG_ACK_PERIOD, 32'h1234_0321);
-        reg_expect(REG_ACK_PERIOD, 32'h0000_0321, "ACK_PERIOD");
+        // Read-write registers, every bit both ways
+        foreach (timer_registers[i]) begin
+            reg_write(timer_registers[i], 32'hFFFF_FFFF);
+            reg_expect(timer_registers[i], 32'h0000_FFFF, $sformatf("register %03h written with ones", timer_registers[i]));
+            reg_write(timer_registers[i], 32'hFFFF_A5A5);
+            reg_expect(timer_registers[i], 32'h0000_A5A5, $sformatf("register %03h", timer_registers[i]));
+            reg_write(timer_registers[i], 32'h1234_5A5A);
+            reg_expect(timer_registers[i], 32'h0000_5A5A, $sformatf("register %03h", timer_registers[i]));
+        end
         reg_write(REG_CTRL, 32'hFFFF_FEFE);
         reg_expect(REG_CTRL, 32'h0000_0000, "CTRL written with ENABLE 0");
         wait_cycles(10);
@@ -1830,15 +2320,17 @@ module sre_tb;
         // Read-only registers and unused addresses
         read_only = '{REG_ID, REG_STATUS, REG_BIST_STATUS, REG_EVENTS_IN, REG_RECORDS_SENT,
                       REG_MESSAGES_SENT, REG_REPLAYS, REG_CRC_ERRORS, REG_SEQ_ERRORS, REG_DUPLICATES,
-                      REG_RECORDS_APPLIED, REG_NAKS_SENT, REG_TIMEOUTS, REG_EVICTIONS, REG_DISCARDS};
+                      REG_RECORDS_APPLIED, REG_NAKS_SENT, REG_TIMEOUTS, REG_EVICTIONS, REG_DISCARDS,
+                      REG_PARAMS};
         foreach (read_only[i]) begin
             reg_read(read_only[i], previous_value);
             reg_write(read_only[i], ~previous_value);
             if (read_only[i] != REG_STATUS)
                 reg_expect(read_only[i], previous_value, $sformatf("read-only register %03h after a write", read_only[i]));
         end
-        reg_write(12'h050, 32'hDEAD_BEEF);
-        reg_expect(12'h050, 32'h0, "unused address 050");
+        reg_expect(REG_PARAMS, 32'(ord_depth), "PARAMS after a write");
+        reg_write(12'h054, 32'hDEAD_BEEF);
+        reg_expect(12'h054, 32'h0, "unused address 054");
         reg_write(12'hFFC, 32'hDEAD_BEEF);
         reg_expect(12'hFFC, 32'h0, "unused address FFC");
         reg_expect(12'h7F0, 32'h0, "unused address 7F0");
@@ -1880,7 +2372,7 @@ module sre_tb;
         if (received_count(24'h12_3456) != 0)
             bench_error("an event with op 00 was sent");
         reg_read(REG_EVENTS_IN, data);
-        if (data != 32'(flow.events_accepted) && data != 32'(flow.events_accepted - 1))
+        if (data != 32'(flow.events_accepted))
             bench_error($sformatf("EVENTS_IN %0d after an op 00 event, %0d accepted", data, flow.events_accepted));
 
         // CLEAR empties every counter and reads 0; counting then resumes
@@ -1933,11 +2425,12 @@ module sre_tb;
             "backpressure": test_backpressure();
             "resets":       test_resets();
             "bist":         test_bist();
+            "bist_fault":   test_bist_fault();
             "registers":    test_registers();
             default: begin
                 reference = new();
                 peer      = new(reference);
-                flow      = new(reference, peer, ORD_DEPTH);
+                flow      = new(reference, peer);
                 bench_error($sformatf("unknown test %s", test_name));
             end
         endcase
