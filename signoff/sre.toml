@@ -32,6 +32,18 @@ name = "shift"
 sdc  = ["constraints/sre_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan ports outside shift
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "bist", "capture"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -62,9 +74,19 @@ reason = "scan flops are swapped after the floorplan and chains stitched after g
 # ----------------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["scan_out*"]
-reason = "scan outputs are tied low in the RTL until the chains are stitched"
+what   = "unread_input"
+names  = [
+  "haddr[0]", "haddr[1]", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]",
+  "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]",
+  "hwdata[31]"
+]
+reason = "registers are word-addressed, so haddr[1:0] is ignored; htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike; no register field lies above bit 15"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, transparent while the launching clock is low"
 
 # ----------------------------------------------------------------------------
 # Crossings
