@@ -79,3 +79,16 @@ equiv-final: eco
 # Four-state simulator for the testbench
 # ==========================================================================
 SIM_FOUR_STATE := poppy sim
+
+# ==========================================================================
+# Scan shift flush of the routed netlist (tb/scan.mk)
+# ==========================================================================
+# The kit's cell models run from X without their timing blocks.
+SCAN_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads $(SCAN_THREADS)
+
+# ==========================================================================
+# BIST and reset runs on the netlist and RTL (tb/gate.mk)
+# ==========================================================================
+# The kit's cell models run from X without their timing blocks.
+GATE_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads $(GATE_THREADS) \
+           --build-threads $(GATE_THREADS)
