@@ -159,21 +159,21 @@ if {!$sre_shift} {
   # Scan ports outside shift
   # ------------------------------------------------------------------------
   # The tester drives and reads the chain ends only in shift, where they
-  # have their budget. Outside shift they are timed with no outside delay,
-  # so that they keep a setup and hold check and need no exception. Every
-  # chain starts in clk, and only the last, which runs on through hclk into
-  # tck, ends in tck. Its scan output is timed on tck, so that no chain end
-  # counts as a crossing.
+  # have their budget. Outside shift they keep the core ports' 0.445 ns, so
+  # that the chip's pin muxes can share them and no exception is needed.
+  # Every chain starts in clk, and only the last, which runs on through hclk
+  # into tck, ends in tck. Its scan output is timed on tck with the TAP's
+  # budget, so that no chain end counts as a crossing.
   set names {}
   for {set bit 0} {$bit < 15} {incr bit} { lappend names "scan_out\[$bit\]" }
   set scan_out_clk [get_ports $names]
   set scan_out_tck [get_ports {scan_out[15]}]
-  set_input_delay  {*}$at_clk -min 0 $scan_in
-  set_input_delay  {*}$at_clk -max 0 $scan_in
-  set_output_delay {*}$at_clk -min 0 $scan_out_clk
-  set_output_delay {*}$at_clk -max 0 $scan_out_clk
-  set_output_delay {*}$at_tck -min 0 $scan_out_tck
-  set_output_delay {*}$at_tck -max 0 $scan_out_tck
+  set_input_delay  {*}$at_clk -min 0     $scan_in
+  set_input_delay  {*}$at_clk -max 445   $scan_in
+  set_output_delay {*}$at_clk -min 0     $scan_out_clk
+  set_output_delay {*}$at_clk -max 445   $scan_out_clk
+  set_output_delay {*}$at_tck -min 0     $scan_out_tck
+  set_output_delay {*}$at_tck -max 10000 $scan_out_tck
 
   # ------------------------------------------------------------------------
   # Asynchronous resets

@@ -25,7 +25,11 @@ asserted and released at any time, because each domain has its own reset
 synchronizer, and a reset of one domain alone has the effects listed in the
 specification, section 3.2. The chip's
 power-up sequence must pulse ``trst_n``, as IEEE 1149.1 requires, so that
-the TAP cannot hold a BIST request.
+the TAP cannot hold a BIST request. ``trst_n`` clears the TAP controller,
+its instruction register and the BIST request directly, without a
+synchronizer, so ``tms`` must be high while ``trst_n`` is released. The
+controller then stays in Test-Logic-Reset whichever ``tck`` edge first sees
+the release.
 
 During scan test ``test_mode`` is 1, which holds every reset inactive, and
 all three clock pins are driven at 10 ns with the same phase.

@@ -45,10 +45,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pg(m9_cut_pitch)
 # Macro grid
 # ==========================================================================
 # The macros' supply pins are M4 bars across their width. The core M5
-# straps pass over them and take them up.
+# straps, three of each net over a wide macro, left its far corner 6 to 7
+# mV below the cells beside it, so the macro grid adds M5 straps of its own
+# between them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo [lrepeat 4 $fp(macro_halo)]
+add_pdn_stripe -grid macros -layer M5 -width $pg(m5_width) -spacing $pg(m5_spacing) \
+  -pitch $pg(macro_m5_pitch) -offset $pg(macro_m5_offset)
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

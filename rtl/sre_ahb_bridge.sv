@@ -98,7 +98,9 @@ module sre_ahb_bridge (
   assign port_reset = ~(hresetn | test_mode);
   assign hreadyout  = port_reset | (hrst_n & ((state_q == Idle) | (state_q == ErrorLast)));
   assign hresp      = hrst_n & ((state_q == Error) | (state_q == ErrorLast));
-  assign sample    = hreadyout & hsel & htrans[1] & hready;
+  // The raw hresetn reaches hreadyout alone. sample takes the synchronized
+  // reset, so that it never feeds the capture gate or the request bundle.
+  assign sample    = hrst_n & ((state_q == Idle) | (state_q == ErrorLast)) & hsel & htrans[1] & hready;
   assign launch    = (state_q == Wait) & flushed_q[1] & ~ack_sync & core_ready_sync;
 
   // A transfer that can't be served is refused in its address phase, so that

@@ -6,10 +6,13 @@ include = ["signoff/sre.limits.toml", "flow/sre.sources.toml"]
 design  = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/sre_top.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$build/synth/sre_top.v"
+def   = "$build/flow/final.def"
+gds   = "$build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -38,8 +41,8 @@ sdc  = ["constraints/sre_shift.sdc"]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "bist", "capture"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5
 
@@ -93,7 +96,50 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_tap.state_q", "u_tap.ir_q", "u_tap.request_q"]
+reason = "IEEE 1149.1 clears the TAP controller and instruction register asynchronously on TRST*; TMS is held high while TRST* is released, so Test-Logic-Reset is the next state whichever edge first sees the release"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn", "trst_n"]
 modes  = ["func", "bist"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_q"]
+reason = "register request from the fabric half, held until the acknowledgement returns (four-phase handshake)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack_q", "u_bridge.armed_q"]
+reason = "acknowledgement and core-ready level of the register handshake, back to the fabric half"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.request_q"]
+reason = "BIST start level from the TAP's data register, into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.bist_active", "u_mbist.done_q", "u_mbist.refused_q"]
+reason = "BIST busy, done and refused levels, read by the TAP's status capture"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.reg_addr", "u_bridge.reg_write", "u_bridge.reg_wdata"]
+reason = "request bundle, loaded before request_q rises and held until the acknowledgement is seen; the core reads it only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.reg_rdata"]
+to     = ["u_bridge.hrdata"]
+reason = "read data, held by the core from the acknowledgement until the request falls; the fabric loads it only until the synchronized acknowledgement is seen and checks it one cycle after"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.bist_result"]
+to     = ["u_tap.dr_q"]
+reason = "per-macro fail map, still once BIST is done; the TAP shows it only while the synchronized done is high"
