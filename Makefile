@@ -19,6 +19,8 @@ include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include tb/scan.mk
+include tb/gate.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -27,8 +29,12 @@ include flow/flow.mk
 signoff-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
+# The own scripts run after the command whatever its verdict, and the
+# target fails if either failed.
 signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_J)
+	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -17,7 +17,7 @@ IR_LOGIC_MW ?= 50
 IR_SUPPLY   ?= 0.7
 
 .PHONY: floorplan place cts hold route eco final early check-floorplan check-floorplan-fails check-layout \
-        check-layout-fails clock-ports clock-ports-fails signoff-own flow-image \
+        check-layout-fails scan-chains clock-ports clock-ports-fails signoff-own flow-image \
         route-image bumps ir flow-ci
 
 # ==========================================================================
@@ -144,6 +144,12 @@ check-layout: final
 	  --figures $(FLOW_DIR)/eco_flow.figures --platform $(PLATFORM_DIR)
 	@python3 scripts/check_layout.py --def $(FLOW_DIR)/final.def --chains-out $(FLOW_DIR)/scan_chains.def.txt
 
+# Chain definitions alone, for the shift simulation: only a broken chain
+# stops it.
+scan-chains: final
+	@python3 scripts/check_layout.py --def $(FLOW_DIR)/final.def --chains-out $(FLOW_DIR)/scan_chains.def.txt \
+	  --chains-only
+
 # The check must refuse a routed layout that breaks its rules.
 check-layout-fails:
 	@mkdir -p $(FLOW_DIR)
@@ -158,7 +164,8 @@ check-layout-fails:
 # ==========================================================================
 early: place
 	@test -f $(SIGNOFF_CFG) || { echo "early: $(SIGNOFF_CFG) is missing" >&2; exit 1; }
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_DIR)/place.def --out $(FLOW_DIR)/early
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D build=$(patsubst %/,%,$(dir $(FLOW_DIR))) \
+	  --early $(FLOW_DIR)/place.def --out $(FLOW_DIR)/early
 
 # ==========================================================================
 # Picture of the placed layout
@@ -178,7 +185,8 @@ flow-image: place
 # keep the command from running.
 signoff: final bumps
 
-signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports clock-ports-fails
+signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports clock-ports-fails \
+             scan-shift scan-shift-fails gate-bist gate-bist-fails reset-x reset-x-fails
 
 # ==========================================================================
 # Insertion delay and skew at the port registers

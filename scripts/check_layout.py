@@ -188,6 +188,8 @@ def main():
     parser.add_argument("--slvt", type=float, default=0.28)
     parser.add_argument("--scan-wire", type=float, default=0.04)
     parser.add_argument("--chains-out", help="chain definitions traced from the layout")
+    parser.add_argument("--chains-only", action="store_true",
+                        help="judge only the chains, for writing their definitions")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -249,6 +251,9 @@ def main():
             # Scan flops and the TAP chain give out QN, so each inverts.
             if kind == "flop":
                 domain = netlist.clock_domain(comp)
+                # SDFL captures on the falling edge of its own clock pin.
+                if domain is not None and SCAN_FLOP.match(netlist.master(comp)).group(1) == "L":
+                    domain = (domain[0], "fall" if domain[1] == "rise" else "rise")
                 elements.append(("flop", comp, domain))
                 net = netlist.pin_net.get((comp, "QN"))
                 inversions += 1
@@ -415,6 +420,8 @@ def main():
                     clock = f"{domain[0]} {domain[1]}" if domain else "unknown"
                     handle.write(f"  {kind:5s} {comp} {clock}\n")
 
+    if args.chains_only:
+        misses.lines = [line for line in misses.lines if line.startswith("MISS chains:")]
     for line in misses.lines:
         print(line)
     print(f"check_layout: {len(cells)} cells, SLVT {100 * slvt_share:.1f}%, {len(chains)} chains of "
