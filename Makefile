@@ -27,7 +27,7 @@ include tb/gate.mk
 # ----------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 # The own scripts run after the command whatever its verdict, and the
 # target fails if either failed.

@@ -566,3 +566,13 @@ Macro clock to output at SS, 330 ps         Typical 218 ps times 1.5, with the 1
 Macro hold at FF, 165 ps                    Typical 218 ps times 0.76
 Static IR drop limit, 2.4% at the workload  3% at 1.25 times the heavier workload
 ==========================================  ==========================================
+
+13. RTL freeze
+==============
+
+The RTL under ``rtl/`` is frozen at commit ``485c9dc``, the last change that
+a sign-off report called for (the bridge's capture enable, from the reset
+crossing item). From then on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason. The frozen RTL
+passes every bench run, equivalence with the routed netlist and the
+crossing check of the whole sign-off run recorded in ``runs/signoff_whole.rst``.

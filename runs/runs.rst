@@ -26,12 +26,16 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-22    Routed (2)   +66.6     0.0       +7.6      0           0       35,333      route_first.rst
 2026-12-22    Sign-off     +79.7     0.0       -30.1     0           1       35,333      route_first.rst
 2026-12-22    Routed (3)   +71.7     0.0       +5.4      0           0       35,333      cts_hold.rst
+2026-12-22    Sign-off     +62.7     0.0       +9.7      0           0       35,333      signoff_whole.rst
+2026-12-22    Sign-off     +89.4     0.0       +6.2      0           0       35,333      signoff_whole.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
 constraints; the hold after it is the fast corner. (3) Second routed layout,
 with macro clock buffers, the shortest-path scan order and the routed shift
-hold repair; not yet signed off. Sign-off's hold figure is its worst mode
+hold repair; the first of the two sign-off rows below it judged this
+layout, and the second the same flow with the macro M5 straps and the
+bridge change of ``signoff_whole.rst``. Sign-off's hold figure is its worst mode
 (shift) and corner, and its DRC count the deck's judged markers.
 
 (1) Placement density overflow; nothing is routed yet, so there is no
@@ -53,4 +57,9 @@ Record                 Decision
 ``cts_hold.rst``       Macro clock buffers at the leaf level; hold buffers
                        19,467 to 9,840
 ``route_first.rst``    First whole sign-off run and the fixes it led to
+``signoff_whole.rst``  Whole runs on the second layout: crossings listed,
+                       macro M5 straps, scan-port budget; only mutants open
+``gate_sim.rst``       BIST on the routed netlist from TAP and AHB, and no
+                       unknown control output after reset
+``scan_shift.rst``     Shift of every chain of the routed netlist
 =====================  ============================================================
