@@ -92,7 +92,8 @@
       "+test=bist",
       "+test=bist_fault +mem_fault=1",
       "+test=bist_fault +mem_fault=0",
-      "+test=registers"
+      "+test=registers",
+      "+test=sequences"
     ]
   },
   "spec": "doc/spec.rst",

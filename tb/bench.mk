@@ -75,3 +75,32 @@ bench-4state:
 	    grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log || failed=1; \
 	done < <($(BENCH_RUNS)); \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Long sequence run against a faulty retransmit timer
+# ----------------------------------------------------------------------------
+
+SEQUENCES_BAD     := tests/cases/sequences_bad/progress_bit14.patch
+SEQUENCES_BAD_DIR := $(BENCH_DIR)/sequences_bad
+
+# An RTL copy whose progress timer drops bit 14 of the oldest sequence must
+# fail the sequences run on its idle check
+.PHONY: bench-sequences-fails
+bench-sequences-fails:
+	@rm -rf $(SEQUENCES_BAD_DIR)
+	@mkdir -p $(SEQUENCES_BAD_DIR)
+	@cp --parents $(BENCH_RTL) $(SEQUENCES_BAD_DIR)
+	@patch -s -p1 -d $(SEQUENCES_BAD_DIR) < $(SEQUENCES_BAD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(BENCH_THREADS) --top-module sre_tb -Mdir $(SEQUENCES_BAD_DIR)/verilator \
+	    $(addprefix $(SEQUENCES_BAD_DIR)/,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_SOURCES) \
+	    > $(SEQUENCES_BAD_DIR)/build.log 2>&1 || { tail -40 $(SEQUENCES_BAD_DIR)/build.log; exit 1; }
+	@$(SEQUENCES_BAD_DIR)/verilator/Vsre_tb +test=sequences +period_ns=$(BENCH_PERIOD) < /dev/null \
+	    > $(SEQUENCES_BAD_DIR)/run.log 2>&1 || true
+	@if grep -q '^BENCH PASS$$' $(SEQUENCES_BAD_DIR)/run.log; then \
+	  echo "bench-sequences-fails: the faulty timer passed" >&2; exit 1; \
+	fi
+	@grep -q '^BENCH ERROR.*window empty at sequence 40' $(SEQUENCES_BAD_DIR)/run.log || \
+	  { echo "bench-sequences-fails: no replay reported with the window empty" >&2; exit 1; }
+	@grep '^BENCH ERROR' $(SEQUENCES_BAD_DIR)/run.log | head -n 3 | sed 's/^/    /'
+	@echo "bench-sequences-fails: the faulty timer is caught"

@@ -2404,6 +2404,80 @@ module sre_tb;
     endtask
 
     // =========================================================================
+    // Test: sequences
+    // =========================================================================
+
+    // Every way of every set holds a dirty entry, so each event to a new
+    // session evicts one record, and events spaced wider than the packer's
+    // idle limit close one message each. With AGE_PERIOD at 65,535 no entry
+    // ages before about cycle 131,000, after the last event of the stream.
+    localparam int SEQUENCE_SPACING = 7;
+    localparam int SEQUENCE_TIMEOUT = 256;
+
+    int sequence_sessions = 0;
+
+    task automatic sequence_event();
+        flow.directed_events.push_back(event_of(OP_CREATE, {16'(sequence_sessions / 256), 8'(sequence_sessions)}));
+        sequence_sessions++;
+    endtask
+
+    task automatic sequence_run(input bit [15:0] target);
+        int limit;
+        int waited;
+        limit  = seq_diff(target, peer.engine_new_seq) * SEQUENCE_SPACING * 2 + 2000;
+        waited = 0;
+        while (seq_diff(peer.engine_new_seq, target) < 0 && waited < limit) begin
+            sequence_event();
+            wait_cycles(SEQUENCE_SPACING);
+            waited += SEQUENCE_SPACING;
+        end
+        if (seq_diff(peer.engine_new_seq, target) < 0)
+            bench_error($sformatf("engine sequence %04h short of %04h after %0d cycles", peer.engine_new_seq,
+                                  target, waited));
+    endtask
+
+    // The window empties and stays empty for three timeouts, in which no
+    // timeout or replay may be counted
+    task automatic sequence_idle_check();
+        bit [31:0] replays;
+        bit [31:0] timeouts;
+        bit [31:0] evictions;
+        wait_events_taken(100);
+        wait_engine_window_empty($sformatf("sequence %04h", peer.engine_new_seq), 2000);
+        wait_cycles(3 * SEQUENCE_TIMEOUT);
+        reg_read(REG_REPLAYS, replays);
+        reg_read(REG_TIMEOUTS, timeouts);
+        reg_read(REG_EVICTIONS, evictions);
+        $display("bench: engine sequence %04h idle from cycle %0d: REPLAYS %0d, TIMEOUTS %0d, EVICTIONS %0d",
+                 peer.engine_new_seq, cycle - 3 * SEQUENCE_TIMEOUT, replays, timeouts, evictions);
+        if (replays != 0 || timeouts != 0 || peer.stat_replay_starts != 0)
+            bench_error($sformatf("window empty at sequence %04h: REPLAYS %0d, TIMEOUTS %0d, %0d replays on the link",
+                                  peer.engine_new_seq, replays, timeouts, peer.stat_replay_starts));
+        counter_expect("EVICTIONS", evictions, peer.stat_new_records);
+    endtask
+
+    task automatic test_sequences();
+        watchdog_limit = 150000;
+        start_up();
+        reg_write(REG_AGE_PERIOD, 32'hFFFF);
+        reg_write(REG_RETX_TIMEOUT, SEQUENCE_TIMEOUT);
+
+        // Four sessions in each set
+        for (int k = 0; k < 1024; k++)
+            sequence_event();
+        wait_events_taken(3000);
+
+        // Idle with bits 13 to 6 of the sequence set, then with bit 14
+        sequence_run(16'h3FC0);
+        sequence_idle_check();
+        sequence_run(16'h4040);
+        sequence_idle_check();
+
+        reg_write(REG_AGE_PERIOD, 32'd16);
+        drain_check("sequences", 8000);
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
 
@@ -2427,6 +2501,7 @@ module sre_tb;
             "bist":         test_bist();
             "bist_fault":   test_bist_fault();
             "registers":    test_registers();
+            "sequences":    test_sequences();
             default: begin
                 reference = new();
                 peer      = new(reference);
