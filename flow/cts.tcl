@@ -108,6 +108,7 @@ foreach item $macro_clocks {
   $iterm connect [dict get $buffers [$macro getName]]
   puts [format "cts: %s/%s on %s" [$macro getName] [[$iterm getMTerm] getName] [[dict get $buffers [$macro getName]] getName]]
 }
+restitch_scan_chains $block $scan(chains) $out/scan_chains_cts.txt
 detailed_placement
 
 # ==========================================================================

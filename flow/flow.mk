@@ -46,8 +46,9 @@ place: floorplan
 # ==========================================================================
 cts: place
 	@flow/stage.sh --log $(FLOW_DIR)/cts.log --fail-on '$(PNR_REFUSED)' \
-	  $(FLOW_DIR)/cts.stamp $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.figures -- \
-	  $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl $(PNR_HOOK_CTS) -- \
+	  $(FLOW_DIR)/cts.stamp $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.figures $(FLOW_DIR)/scan_chains_cts.txt -- \
+	  $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/scan_order.py \
+	  $(PNR_HOOK_CTS) -- \
 	  env $(FLOW_ENV) $(PNR_RUN) flow/cts.tcl
 	@cat $(FLOW_DIR)/cts.figures
 

@@ -1,14 +1,15 @@
 # ==========================================================================
-# scan_stitch.tcl : scan chains stitched by placement
+# scan_stitch.tcl : scan chains stitched by placement and clock leaf
 # ==========================================================================
-# Sourced after the first global placement. Scan cells are sorted by clock
-# domain (clk, hclk, tck) and, within a domain, along a short path through
-# their places. The list is cut into chains of equal length, so that only
+# Sourced after the first global placement, to stitch, and again after the
+# clock trees, to stitch once more in an order that keeps neighbours on one
+# branch of the tree. Scan cells are sorted by clock domain (clk, hclk,
+# tck), cut into chains of equal length and ordered by scan_order.py. Only
 # the chains at a domain boundary cross domains, each through a lockup
 # latch.
 
 # ==========================================================================
-# Clock domain of a clock pin
+# Clock domain and clock path of a clock pin
 # ==========================================================================
 # Walks from a clock pin back through clock gates, buffers and inverters to
 # a clock port. Returns the port name, the active edge (rise or fall) and
@@ -42,22 +43,44 @@ proc clock_source {iterm} {
   return {}
 }
 
+# Names of the clock nets from a clock pin up to the port, leaf first.
+proc clock_path {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lappend nets [$net getName]
+    if {[llength [$net getBTerms]] > 0} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate; break }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    switch -regexp -- [[$inst getMaster] getName] {
+      {^ICG}            { set net [[$inst findITerm CLK] getNet] }
+      {^(BUF|HB|INV)}   { set net [[$inst findITerm A] getNet] }
+      default           { break }
+    }
+  }
+  return $nets
+}
+
 proc instance_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# ==========================================================================
-# Stitching
-# ==========================================================================
-proc stitch_scan_chains {block chain_count report} {
-  set db      [ord::get_db]
-  set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
-  set scan_en [$block findNet scan_en]
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
 
-  # Scan cells by domain
-  # An element is {name x y domain edge kind}. The TAP's asynchronously
-  # cleared flops already form a chain in the RTL and go in as one element.
+# ==========================================================================
+# Scan cells by domain
+# ==========================================================================
+# An element is {name x y domain edge kind clock_nets}. The TAP's
+# asynchronously cleared flops already form a chain in the RTL and go in as
+# one element. Returns the elements, the TAP chain's first and last flop.
+proc scan_elements {block} {
   set elements {}
   set tap_flops {}
   foreach inst [$block getInsts] {
@@ -73,7 +96,7 @@ proc stitch_scan_chains {block chain_count report} {
     lassign $source domain edge
     if {[string match SDFL* $master]} { set edge [expr {$edge eq "rise" ? "fall" : "rise"}] }
     lassign [instance_centre $inst] x y
-    lappend elements [list $name $x $y $domain $edge flop]
+    lappend elements [list $name $x $y $domain $edge flop [clock_path [$inst findITerm CLK]]]
   }
   if {[llength $tap_flops] != 9} {
     error "scan_stitch: [llength $tap_flops] asynchronously cleared TAP flops, 9 expected"
@@ -87,57 +110,61 @@ proc stitch_scan_chains {block chain_count report} {
   }
   if {$tap_first eq "NULL" || $tap_last eq ""} { error "scan_stitch: TAP chain ends not found" }
   lassign [instance_centre $tap_first] x y
-  lappend elements [list tap_chain $x $y tck rise tap]
+  lappend elements [list tap_chain $x $y tck rise tap [clock_path [$tap_first findITerm CLK]]]
+  return [list $elements $tap_first $tap_last]
+}
 
-  # Placement order
-  # Groups in the order clk, hclk, tck, rising edge before falling within a
-  # domain. The TAP chain comes last, behind the falling-edge TDO flop: a
-  # chain that ended on TDO would give the tester's budget only half a
-  # period. Within a group the cells follow a short path through their
-  # places, which scan_order.py finds.
-  set lines {}
-  set index 0
+# ==========================================================================
+# Chains and their order
+# ==========================================================================
+# Groups in the order clk, hclk, tck, rising edge before falling within a
+# domain. The TAP chain comes last, behind the falling-edge TDO flop: a
+# chain that ended on TDO would give the tester's budget only half a
+# period. scan_order.py cuts the chains and orders each from its scan
+# input to its scan output. With level costs it also weighs where the
+# clock paths of two neighbours part.
+proc order_scan_chains {block elements chain_count level_cost} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set text ""
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    append text "port $chain"
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} { error "scan_stitch: no port $port" }
+      set box [$bterm getBBox]
+      append text [format " %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    append text "\n"
+  }
+  set by_name {}
   foreach element $elements {
-    lassign $element name x y domain edge kind
+    lassign $element name x y domain edge kind clocks
     set rank [lsearch -exact {clk hclk tck} $domain]
     if {$rank < 0} { error "scan_stitch: $name is clocked from $domain" }
-    set group [expr {$rank * 3 + ($edge eq "fall") + 2 * ($kind eq "tap")}]
-    lappend lines [list $group $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    incr index
-  }
-  set text ""
-  foreach line [lsort -integer -index 0 $lines] {
-    lassign $line group index x y
-    append text [format "%d %.3f %.3f %d\n" $index $x $y $group]
-  }
-  set order [exec python3 [file join [file dirname [info script]] scan_order.py] << $text]
-  set ordered [lmap index $order { lindex $elements $index }]
-  if {[llength $ordered] != [llength $elements]} {
-    error "scan_stitch: the order holds [llength $ordered] of [llength $elements] cells"
+    set group  [expr {$rank * 3 + ($edge eq "fall") + 2 * ($kind eq "tap")}]
+    set weight [expr {$kind eq "tap" ? 9 : 1}]
+    if {$level_cost eq ""} { set clocks {} }
+    append text [format "cell %s %.3f %.3f %d %d %s\n" $name [expr {$x / double($dbu)}] \
+                   [expr {$y / double($dbu)}] $group $weight [join $clocks]]
+    dict set by_name $name $element
   }
 
-  # Chain lengths
-  # The TAP element holds nine cells.
-  set total 0
-  foreach element $ordered {
-    incr total [expr {[lindex $element 5] eq "tap" ? 9 : 1}]
+  set command [list python3 [file join [file dirname [info script]] scan_order.py]]
+  if {$level_cost ne ""} { lappend command --level-cost {*}$level_cost }
+  set order [exec {*}$command << $text]
+  set chains [lrepeat $chain_count {}]
+  set count 0
+  foreach line [split $order "\n"] {
+    set space [string first " " $line]
+    if {$space < 0} continue
+    set chain [string range $line 0 [expr {$space - 1}]]
+    set name  [string range $line [expr {$space + 1}] end]
+    lset chains $chain [concat [lindex $chains $chain] [list [dict get $by_name $name]]]
+    incr count
   }
-  set chains {}
-  set current {}
-  set length 0
-  foreach element $ordered {
-    lappend current $element
-    incr length [expr {[lindex $element 5] eq "tap" ? 9 : 1}]
-    set index  [llength $chains]
-    set target [expr {($total * ($index + 1) + $chain_count - 1) / $chain_count}]
-    if {$length >= $target && $index < $chain_count - 1} {
-      lappend chains $current
-      set current {}
-    }
-  }
-  lappend chains $current
-  if {[llength $chains] != $chain_count} {
-    error "scan_stitch: [llength $chains] chains built, $chain_count asked"
+  if {$count != [llength $elements]} {
+    error "scan_stitch: the order holds $count of [llength $elements] cells"
   }
 
   # No chain may end on a synchronizer's first stage: such a flop would
@@ -151,9 +178,28 @@ proc stitch_scan_chains {block chain_count report} {
     }
     lappend fixed $chain
   }
-  set chains $fixed
+  return $fixed
+}
 
-  # Connections
+# ==========================================================================
+# Connections
+# ==========================================================================
+# The net that feeds the first cell of a chain: the port's own net, or the
+# output of its port buffer once there is one.
+proc scan_head_net {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_repeater $inst] && ![string match INV* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc connect_scan_chains {block chains tap_first tap_last report} {
+  set db      [ord::get_db]
+  set scan_en [$block findNet scan_en]
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
   set mux_master   [$db findMaster AO21x1_ASAP7_75t_L]
   set latches 0
@@ -164,7 +210,7 @@ proc stitch_scan_chains {block chain_count report} {
     set in_port  [$block findBTerm "scan_in\[$chain_index\]"]
     set out_port [$block findBTerm "scan_out\[$chain_index\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan_stitch: scan ports of chain $chain_index missing" }
-    set previous_net    [$in_port getNet]
+    set previous_net    [scan_head_net $in_port]
     set previous_domain ""
     set previous_clock  ""
     set lines {}
@@ -190,18 +236,21 @@ proc stitch_scan_chains {block chain_count report} {
         # The tie of the TAP chain input was folded into state_q[0]'s
         # next-state logic, which is low while scan_en is high. An AO21
         # adds the chain input back as (scan_en and input) or next state.
-        set d_pin  [$tap_first findITerm D]
-        set d_net  [$d_pin getNet]
-        set mux    [odb::dbInst_create $block $mux_master "scan_tap_entry"]
-        $mux setLocation $x $y
-        $mux setPlacementStatus PLACED
-        $d_pin disconnect
-        [$mux findITerm A1] connect $scan_en
+        set mux [$block findInst scan_tap_entry]
+        if {$mux eq "NULL"} {
+          set d_pin  [$tap_first findITerm D]
+          set d_net  [$d_pin getNet]
+          set mux    [odb::dbInst_create $block $mux_master scan_tap_entry]
+          $mux setLocation $x $y
+          $mux setPlacementStatus PLACED
+          $d_pin disconnect
+          [$mux findITerm A1] connect $scan_en
+          [$mux findITerm B]  connect $d_net
+          set entry_net [odb::dbNet_create $block "scan_tap_entry.y"]
+          [$mux findITerm Y] connect $entry_net
+          $d_pin connect $entry_net
+        }
         [$mux findITerm A2] connect $previous_net
-        [$mux findITerm B]  connect $d_net
-        set entry_net [odb::dbNet_create $block "scan_tap_entry.y"]
-        [$mux findITerm Y] connect $entry_net
-        $d_pin connect $entry_net
         set previous_net   [[$tap_last findITerm QN] getNet]
         set previous_clock [[$tap_last findITerm CLK] getNet]
         lappend lines [format "  tap    %-48s %s %s 9" [$tap_first getName] $domain $edge]
@@ -220,13 +269,22 @@ proc stitch_scan_chains {block chain_count report} {
       set previous_domain $domain
     }
 
-    # The scan output was tied low; it now takes the last cell's output.
-    set tie_net [$out_port getNet]
-    foreach iterm [$tie_net getITerms] { $iterm disconnect }
-    $out_port disconnect
-    $out_port connect $previous_net
-    if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-      odb::dbNet_destroy $tie_net
+    # The scan output takes the last cell's output: through its port
+    # buffer once there is one, in place of the tie before the first stitch.
+    set port_net [$out_port getNet]
+    set port_buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} { set port_buffer [$iterm getInst] }
+    }
+    if {$port_buffer ne ""} {
+      [$port_buffer findITerm A] connect $previous_net
+    } else {
+      foreach iterm [$port_net getITerms] { $iterm disconnect }
+      $out_port disconnect
+      $out_port connect $previous_net
+      if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+        odb::dbNet_destroy $port_net
+      }
     }
 
     puts $file [format "%-6d %-12s %-12s %d" $chain_index [$in_port getName] [$out_port getName] $length]
@@ -234,6 +292,28 @@ proc stitch_scan_chains {block chain_count report} {
     incr chain_index
   }
   close $file
+  return $latches
+}
+
+# Every scan cell must read another cell's output.
+proc check_scan_loops {block} {
+  set loops 0
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL"} continue
+    set qn [$inst findITerm QN]
+    if {[$si getNet] ne "NULL" && [$si getNet] eq [$qn getNet]} { incr loops }
+  }
+  if {$loops > 0} { error "scan_stitch: $loops scan cells still read their own output" }
+}
+
+# ==========================================================================
+# Stitching after the first global placement
+# ==========================================================================
+proc stitch_scan_chains {block chain_count report} {
+  lassign [scan_elements $block] elements tap_first tap_last
+  set chains  [order_scan_chains $block $elements $chain_count {}]
+  set latches [connect_scan_chains $block $chains $tap_first $tap_last $report]
 
   # Ties left without a load
   foreach inst [$block getInsts] {
@@ -248,15 +328,88 @@ proc stitch_scan_chains {block chain_count report} {
     if {!$loaded} { odb::dbInst_destroy $inst }
   }
 
-  # Self loops left by the swap
-  set loops 0
-  foreach inst [$block getInsts] {
-    set si [$inst findITerm SI]
-    if {$si eq "NULL"} continue
-    set qn [$inst findITerm QN]
-    if {[$si getNet] ne "NULL" && [$si getNet] eq [$qn getNet]} { incr loops }
-  }
-  if {$loops > 0} { error "scan_stitch: $loops scan cells still read their own output" }
+  check_scan_loops $block
+  puts "scan_stitch: $chain_count chains, [llength $elements] elements, $latches lockup latches, chains in $report"
+}
 
-  puts "scan_stitch: $chain_count chains, $total cells, $latches lockup latches, chains in $report"
+# ==========================================================================
+# Stitching again after the clock trees
+# ==========================================================================
+# Neighbours on different branches of the tree see the skew and the derate
+# of the clock paths below the branch point, and most of them took a hold
+# buffer. The extra cost of a link, in micrometres of wire, by the level
+# above the registers at which the two clock paths part (0 is one leaf),
+# was measured on the routed layout of the placement order.
+set scan_level_cost {0 0.2 0.6 0.6 1.0 1.5}
+
+proc restitch_scan_chains {block chain_count report} {
+  lassign [scan_elements $block] elements tap_first tap_last
+
+  # Old links off
+  # The nets that lose a scan load are kept by name. Lockup latches are
+  # made again where the new order crosses domains.
+  set loose {}
+  set latches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+      set pin [$inst findITerm SI]
+    } elseif {$name eq "scan_tap_entry"} {
+      set pin [$inst findITerm A2]
+    } elseif {[string match scan_lockup_* $name]} {
+      lappend latches $inst
+      continue
+    } else {
+      continue
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    lappend loose [$net getName]
+    $pin disconnect
+  }
+  foreach inst $latches {
+    set q_net [[$inst findITerm Q] getNet]
+    lappend loose [[[$inst findITerm D] getNet] getName]
+    odb::dbInst_destroy $inst
+    if {[llength [$q_net getITerms]] > 0} {
+      error "scan_stitch: [$q_net getName] feeds more than the chain"
+    }
+    odb::dbNet_destroy $q_net
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set a_pin [[$iterm getInst] findITerm A]
+      if {$a_pin eq "NULL" || [$a_pin getNet] eq "NULL"} continue
+      lappend loose [[$a_pin getNet] getName]
+      $a_pin disconnect
+    }
+  }
+
+  set chains  [order_scan_chains $block $elements $chain_count $::scan_level_cost]
+  set latches [connect_scan_chains $block $chains $tap_first $tap_last $report]
+
+  # Repeaters left without a load
+  # Placement's repair buffered some links; those buffers now drive
+  # nothing and go, back to the first net that still has a load.
+  set removed 0
+  while {[llength $loose] > 0} {
+    set loose [lassign $loose name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { set loaded 1 }
+    }
+    if {$loaded || $driver eq "" || ![is_repeater $driver]} continue
+    set input [[$driver findITerm A] getNet]
+    if {$input ne "NULL"} { lappend loose [$input getName] }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+
+  check_scan_loops $block
+  puts "scan_stitch: $chain_count chains again by clock branch, $latches lockup latches, $removed repeaters removed, chains in $report"
 }

@@ -119,3 +119,10 @@ min = 0.5
 [[goal]]
 figure = "bench_last_flit_to_update_cycles"
 max = 6
+
+# Outline at RTL freeze: the frozen netlist's scan-swapped cells and the twelve macros
+# at 52% utilization in a 1.4:1 core (36,476 um2), with its 1.08 um margin (37,318 um2)
+
+[[goal]]
+figure = "die_area_um2"
+max = 37400
