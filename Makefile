@@ -6,6 +6,7 @@ SHELL      := /bin/bash
 BUILD      ?= build
 THREADS    ?= 8
 SIGNOFF_J  ?= 8
+SIGNOFF_ARGS ?=
 CONFIG     := signoff/sre.toml
 
 .PHONY: all ci test signoff signoff-ci clean
@@ -32,7 +33,7 @@ signoff-ci:
 # The own scripts run after the command whatever its verdict, and the
 # target fails if either failed.
 signoff:
-	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) || status=1; \
+	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
 	exit $$status
 
