@@ -109,10 +109,17 @@ Port                    Dir   Description
 2.5 TAP (south, ``tck``)
 ------------------------
 
-``tms`` and ``tdi`` are sampled on the rising edge of ``tck``. ``tdo`` is
-launched on the falling edge and is driven low outside Shift-IR and Shift-DR,
-because the block is one link of the chip's daisy chain and has no tri-state
-output.
+The TAP ports are listed below. ``tdo`` is driven low outside Shift-IR and
+Shift-DR, because the block is one link of the chip's daisy chain and has no
+tri-state output.
+
+======================  ====  ==========================================================
+Port                    Dir   Description
+======================  ====  ==========================================================
+``tms``                 in    Test mode select, sampled on the rising edge of ``tck``
+``tdi``                 in    Test data in, sampled on the rising edge of ``tck``
+``tdo``                 out   Test data out, launched on the falling edge of ``tck``
+======================  ====  ==========================================================
 
 3. Formats
 ==========
@@ -230,46 +237,55 @@ peer replays it.
 
 The outcome of requests that meet on one resource is listed below.
 
-==========================================  =======================================================
-Requests                                    Outcome
-==========================================  =======================================================
-Events to one session in successive cycles  Merged in order; the second sees the first's result
-                                            through the forwarding path
-Drain and an event on one table entry       The event wins; the drain never starts on a set that
-                                            an event holds, and abandons a transaction on a set
-                                            that an event reads first
-Eviction of the last clean way              The oldest dirty way is sent and the event takes it
-``ord_push`` against an offered record      See section 4.3
-``ord_push`` and ``ord_pop`` together       Pop first, then push
-BIST start from TAP and AHB together        One run; both requests see it accepted
-BIST start while a run is active            Ignored, status unchanged
-BIST start while ``CTRL.ENABLE`` is 1       Refused; ``BIST_STATUS.REFUSED`` is set
-AHB access while the core is in reset       ERROR response, no effect
-AHB access within 6 ``hclk`` cycles after   Either ERROR with no effect, or a normal transfer
-``rst_n`` rises
-AHB access during ``hresetn``               Not allowed by AHB-Lite; ``hreadyout`` is high and
-                                            ``hresp`` OKAY
-AHB access in the first cycle after         Waits two cycles, then completes normally
-``hresetn`` rises
-AHB transfer with ``hsize`` other than word ERROR, no effect
-AHB write to a read-only register           OKAY, ignored
-AHB access to an unused address             OKAY, reads zero, writes ignored
-AHB counter read while the counter moves    The value before or after the increment
-==========================================  =======================================================
+==============================================  =======================================================
+Requests                                        Outcome
+==============================================  =======================================================
+Events to one session in successive cycles      Merged in order; the second sees the first's result
+                                                through the forwarding path
+Drain and an event on one table entry           The event wins; the drain never starts on a set that
+                                                an event holds, and abandons a transaction on a set
+                                                that an event reads first
+Eviction of the last clean way                  The oldest dirty way is sent and the event takes it
+``ord_push`` against an offered record          See section 4.3
+``ord_push`` and ``ord_pop`` together           Pop first, then push
+BIST start from TAP and AHB together            One run; both requests see it accepted
+BIST start while a run is active                Ignored, status unchanged
+BIST start while ``CTRL.ENABLE`` is 1           Refused; ``BIST_STATUS.REFUSED`` is set
+AHB access while the core is in reset           ERROR response, no effect
+AHB access right after ``rst_n`` rises          Within 6 ``hclk`` cycles of the rise, either ERROR
+                                                with no effect or a normal transfer
+AHB access during ``hresetn``                   Not allowed by AHB-Lite; ``hreadyout`` is high and
+                                                ``hresp`` OKAY
+AHB access right after ``hresetn`` rises        In the first cycle, waits two cycles and then
+                                                completes normally
+AHB transfer with ``hsize`` other than word     ERROR, no effect
+AHB write to a read-only register               OKAY, ignored
+AHB access to an unused address                 OKAY, reads zero, writes ignored
+AHB counter read while the counter moves        The value before or after the increment
+==============================================  =======================================================
 
 5. Registers
 ============
 
+5.1 Access
+----------
+
 The registers sit in the core domain and are reached through the bridge from
 AHB-Lite. Every access that completes with OKAY takes between 6 and 12
-``hclk`` cycles from its address phase. An access refused in its address
-phase (wrong size, core in reset) gets an ERROR response in 3 cycles; a read
-that a core reset interrupts after the core has answered gets ERROR at the
-end of its normal length. After
-``hresetn`` rises, ``hreadyout`` stays low for two ``hclk`` cycles while the
-fabric reset synchronizer releases, so an access in the first cycle after the
-reset waits and then completes normally. Offsets are byte
-addresses. The registers are listed below; reset values apply after ``rst_n``.
+``hclk`` cycles from its address phase. An access refused in its address phase
+(wrong size, core in reset) gets an ERROR response in 3 cycles. A read that a
+core reset interrupts after the core has answered gets ERROR at the end of its
+normal length. After ``hresetn`` rises, ``hreadyout`` stays low for two
+``hclk`` cycles while the fabric reset synchronizer releases, so an access in
+the first cycle after the reset waits and then completes normally.
+
+Registers are word-addressed by ``haddr[11:2]``, and the writable fields lie
+in bits [15:0]. ``hwdata[31:16]`` is not read. Offsets are byte addresses.
+
+5.2 Register map
+----------------
+
+The registers are listed below. Reset values apply after ``rst_n``.
 
 =======  ====================  ====  ===========  ==============================================
 Offset   Name                  Type  Reset        Description
@@ -277,17 +293,15 @@ Offset   Name                  Type  Reset        Description
 0x000    ``ID``                RO    0x5352_4501  Block identifier and version
 0x004    ``CTRL``              RW    0x0000_0001  [0] ENABLE, [8] CLEAR (writes 1 to clear every
                                                   counter; reads 0)
-0x008    ``STATUS``            RO    --           [0] INIT, [1] RESTARTING, [2] LINK_UP,
-                                                  [3] RESYNC, [4] OVERFLOW
+0x008    ``STATUS``            RO    n/a          Engine state (section 5.3)
 0x00C    ``AGE_PERIOD``        RW    0x0000_0100  [15:0] cycles per age tick; values below 16
-                                                  count as 16
+                                                  read back as written and act as 16
 0x010    ``RETX_TIMEOUT``      RW    0x0000_0400  [15:0] cycles without acknowledgement
                                                   progress before a replay from the oldest
 0x014    ``ACK_PERIOD``        RW    0x0000_0100  [15:0] cycles without a sent header before an
                                                   acknowledgement (or restart) is sent
-0x018    ``BIST_CTRL``         WO    --           [0] START (write 1)
-0x01C    ``BIST_STATUS``       RO    0x0000_0000  [0] BUSY, [1] DONE, [2] FAIL, [3] REFUSED,
-                                                  [27:16] per-macro fail
+0x018    ``BIST_CTRL``         WO    n/a          [0] START (write 1), reads zero
+0x01C    ``BIST_STATUS``       RO    0x0000_0000  BIST state and result (section 5.3)
 0x020    ``EVENTS_IN``         RO    0            Events accepted
 0x024    ``RECORDS_SENT``      RO    0            Records sent in new messages
 0x028    ``MESSAGES_SENT``     RO    0            New data messages sent
@@ -300,34 +314,177 @@ Offset   Name                  Type  Reset        Description
 0x044    ``TIMEOUTS``          RO    0            Replays started by the timeout
 0x048    ``EVICTIONS``         RO    0            Dirty entries evicted to the staging FIFO
 0x04C    ``DISCARDS``          RO    0            Messages discarded for lack of apply space
-0x050    ``PARAMS``            RO    --           [7:0] ``ORD_DEPTH`` of this build
+0x050    ``PARAMS``            RO    0x0000_0060  [7:0] ``ORD_DEPTH`` of this build (96)
 =======  ====================  ====  ===========  ==============================================
 
-``BIST_STATUS`` bits [27:16] give one fail bit for each macro in this order:
-ingress FIFO low and high (16, 17), tags of ways 0 to 3 (18 to 21), records of
-ways 0 to 3 (22 to 25), retransmit window 0 and 1 (26, 27). DONE, FAIL and
-the fail map keep their values until the next accepted start; while a run is
-active they read zero. REFUSED is set
-by a refused start and cleared by an accepted one. Counters wrap at 2^32.
+Counters wrap at 2^32. Addresses from 0x054 to 0xFFC are unused.
 
-6. TAP instructions
-===================
+5.3 Status fields
+-----------------
+
+The fields of ``STATUS`` and ``BIST_STATUS`` are listed below. Both registers
+show the state of the previous core cycle. After a core reset ``STATUS`` shows
+INIT and RESTARTING, and RESYNC while live events from before the reset
+remain.
+
+===============  ========  ============  ==================================================
+Register         Bits      Field         Meaning
+===============  ========  ============  ==================================================
+``STATUS``       [0]       INIT          The init sweep writes all tag words invalid
+                                         (256 cycles after a core reset or a BIST run)
+``STATUS``       [1]       RESTARTING    The link's restart has not yet been answered
+``STATUS``       [2]       LINK_UP       The receiver is synchronized and no restart is
+                                         pending
+``STATUS``       [3]       RESYNC        The ordering window is in its resync state and
+                                         holds all applies
+``STATUS``       [4]       OVERFLOW      Live events have overflowed the ordering window,
+                                         and applies are held
+``BIST_STATUS``  [0]       BUSY          A run is active
+``BIST_STATUS``  [1]       DONE          The last accepted run has ended
+``BIST_STATUS``  [2]       FAIL          DONE and at least one macro failed
+``BIST_STATUS``  [3]       REFUSED       A start was refused because ``CTRL.ENABLE`` was 1
+``BIST_STATUS``  [27:16]   fail map      One fail bit for each macro, valid with DONE
+===============  ========  ============  ==================================================
+
+The fail map gives one bit for each macro in this order: ingress FIFO low and
+high (16, 17), tags of ways 0 to 3 (18 to 21), records of ways 0 to 3 (22 to
+25), retransmit window 0 and 1 (26, 27). DONE, FAIL and the fail map keep
+their values until the next accepted start, and read zero while a run is
+active. REFUSED is set by a refused start and cleared by an accepted one.
+
+6. TAP
+======
+
+6.1 Instructions
+----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-4'b0001. Its instructions are listed below.
+4'b0001 in Capture-IR. Instruction and data registers shift least significant
+bit first, from ``tdi`` towards ``tdo``. The block is one link of the chip's
+daisy chain and has no boundary-scan register. The boundary-scan instructions
+belong to the chip's TAP. Codes that are not listed select the bypass
+register. The instructions are listed below.
 
-===========  =============  ========  ==============================================
-Code         Instruction    DR bits   Data register
-===========  =============  ========  ==============================================
-4'b1111      BYPASS         1         Bypass; captures 0
-4'b0001      IDCODE         32        32'h1C5E_0001; selected in Test-Logic-Reset
-4'b1000      MBIST_CTRL     1         [0] START; captures 0. A start is requested when
-                                      Update-DR loads 1 after the register held 0
-4'b1001      MBIST_STATUS   16        [0] BUSY, [1] DONE, [2] FAIL, [3] REFUSED,
-                                      [15:4] per-macro fail in the order of section 5
-other        BYPASS         1         As BYPASS
-===========  =============  ========  ==============================================
+=======  ==============  ======  ==================================  ==================================
+Code     Instruction     Length  Capture-DR                          Update-DR
+=======  ==============  ======  ==================================  ==================================
+4'b0001  IDCODE          32      32'h1C5E_0001 (section 6.2)         No effect
+4'b1000  MBIST_CTRL      1       0                                   Loads the BIST request level,
+                                                                     a 0 to 1 change starts a run
+4'b1001  MBIST_STATUS    16      [0] BUSY, [1] DONE, [2] FAIL,       No effect
+                                 [3] REFUSED, [15:4] fail map
+4'b1111  BYPASS          1       0                                   No effect
+other    BYPASS          1       0                                   No effect
+=======  ==============  ======  ==================================  ==================================
+
+IDCODE is selected in Test-Logic-Reset. MBIST_STATUS captures the status of
+section 5.3 through a two-flop synchronizer in the ``tck`` domain for each of
+BUSY, DONE and REFUSED. The fail map and FAIL are captured only while the
+synchronized DONE is high and read zero otherwise. DONE is set after the fail
+bits are final, so a capture that sees DONE also sees the final fail map.
+MBIST_CTRL captures 0 whatever the request level is, and the level cannot be
+read back.
+
+6.2 IDCODE
+----------
+
+The fields of the IDCODE value are listed below.
+
+===========  ============  ==================================================
+Bits         Value         Field
+===========  ============  ==================================================
+[31:28]      4'h1          Version
+[27:12]      16'hC5E0      Part number
+[11:1]       11'h000       Manufacturer identity (none assigned)
+[0]          1'b1          Fixed by IEEE 1149.1
+===========  ============  ==================================================
+
+6.3 Clocking and reset
+----------------------
+
+The instruction register and the BIST request take their new values on the
+rising edge of ``tck`` that leaves Update-IR or Update-DR, half a cycle after
+the falling edge that IEEE 1149.1 names. The new instruction is therefore in
+place before the next Capture-DR, and a controller that drives ``tms`` and
+``tdi`` sees no difference.
 
 ``trst_n`` forces Test-Logic-Reset, IDCODE and a cleared MBIST_CTRL request at
-once, without ``tck`` edges. A start from the TAP is seen by the core within
-four core cycles and two ``tck`` cycles of Update-DR.
+once, without ``tck`` edges. The shift registers and ``tdo`` are cleared
+through the ``tck`` reset synchronizer, so they stay cleared for two ``tck``
+cycles after ``trst_n`` rises, fewer than the controller needs to reach
+Capture-DR. ``tms`` must be high while ``trst_n`` rises (integration notes,
+section 3.2).
+
+7. BIST start and status
+========================
+
+7.1 Run
+-------
+
+A run tests all twelve macros at once with March C- and takes about 2,600 core
+cycles from its start to DONE. It is accepted only while ``CTRL.ENABLE`` is 0
+and no run is active. An accepted run is an engine restart: the datapath is
+held in reset for the length of the run, unsent entries and unacknowledged
+messages are discarded, and the init sweep and the link's restart exchange
+follow the run, as after ``rst_n``. The registers, the counters and the
+collars are not reset. During the run ``ev_ready``, ``upd_valid``,
+``ha_tx_valid`` and ``ha_rx_ready`` are low.
+
+A start from either side while a run is active is ignored and leaves the
+status unchanged. Starts from the TAP and from AHB-Lite that arrive together
+give one run, which both sides see accepted. ``CTRL.ENABLE`` resets to 1, so
+after a core reset neither side can start a run until ``CTRL.ENABLE`` has been
+written 0 over AHB-Lite.
+
+7.2 From AHB-Lite
+-----------------
+
+The control CPU runs BIST with the steps below.
+
+======  ==================================  ==================================================
+Step    Access                              Effect
+======  ==================================  ==================================================
+1       Write ``CTRL`` = 0x0000_0000        Disables the engine, and ``ev_ready`` falls
+2       Write ``BIST_CTRL`` = 0x0000_0001   Starts a run, or sets REFUSED if ENABLE is still 1
+3       Read ``BIST_STATUS`` until DONE     BUSY is 1 during the run, and DONE, FAIL and
+                                            the fail map read 0 until it ends
+4       Use the same read                   FAIL and the fail map give the result
+5       Read ``STATUS`` until INIT is 0     The init sweep has ended, and the peer has
+        and LINK_UP is 1                    answered the restart
+6       Write ``CTRL`` = 0x0000_0001        Enables the engine, and ingress opens
+======  ==================================  ==================================================
+
+A run started from AHB-Lite took at most 2,610 core cycles from the address
+phase of the ``BIST_CTRL`` write to the first read that showed DONE, on the
+routed netlist (``runs/gate_sim.rst``).
+
+7.3 From the TAP
+----------------
+
+The chip's test program runs BIST through the daisy chain with the steps
+below. ``CTRL.ENABLE`` must already be 0 (section 7.1). Each scan starts
+and ends in Run-Test/Idle.
+
+======  =================================================  ==========================================
+Step    TAP operation                                      Effect
+======  =================================================  ==========================================
+1       Shift IR 4'b1000 (MBIST_CTRL)                      Selects the request register
+2       Shift DR 1'b1, through Update-DR                   The request rises, and the core starts a
+                                                           run within four core cycles and two
+                                                           ``tck`` cycles of Update-DR
+3       Shift IR 4'b1001 (MBIST_STATUS)                    Selects the status register
+4       Shift DR 16 bits until DONE (bit 1) is 1           BUSY (bit 0) is 1 during the run
+5       Use the last status shifted out                    FAIL (bit 2) and the fail map ([15:4])
+                                                           give the result
+6       Shift IR 4'b1000, then DR 1'b0                     The request falls, so that the next 0 to
+                                                           1 change can start another run
+======  =================================================  ==========================================
+
+The request is a level. The core starts a run on its rising edge, and only
+once it has seen the request low since the core's reset ended. A request left
+high across a core reset therefore starts nothing. A start that is refused
+because ``CTRL.ENABLE`` is 1 sets REFUSED (bit 3), and the request must be
+lowered and raised again once ENABLE is 0. After the run the engine stays
+disabled until ``CTRL.ENABLE`` is written 1 over AHB-Lite. A run started from
+the TAP took at most 2,597 core cycles from Update-DR to the first status read
+that showed DONE, on the routed netlist (``runs/gate_sim.rst``).

@@ -190,21 +190,21 @@ An event hits way w when that way is valid and its tag equals ``sid[23:8]``.
 The outcome of each event for each entry state is listed below. "Allocate"
 takes a victim way (section 4.4).
 
-==============  ==============================  ==============================  ==============================
-Entry state     Create                          Update                          Delete
-==============  ==============================  ==============================  ==============================
-Miss            Allocate, pending create,       Allocate, pending update with   Allocate, pending delete
-                ``reissue`` = 0                 the event's mask and fields
-Clean           Pending create, ``reissue`` = 1 Pending update with the         Pending delete
-                                                event's mask and fields
-Pending create  Pending create, all fields      Pending create, masked fields   ``reissue`` = 0: entry
-                replaced, ``reissue`` kept      replaced                        invalid (create cancelled);
-                                                                                ``reissue`` = 1: pending delete
-Pending update  Pending create, ``reissue`` = 1 Masked fields replaced, mask    Pending delete
-                                                ORed
-Pending delete  Pending create, ``reissue`` = 1 Pending update with the         Pending delete
-                                                event's mask and fields
-==============  ==============================  ==============================  ==============================
+==============  ================================  ==============================  ===============================
+Entry state     Create                            Update                          Delete
+==============  ================================  ==============================  ===============================
+Miss            Allocate, pending create,         Allocate, pending update with   Allocate, pending delete
+                ``reissue`` = 0                   the event's mask and fields
+Clean           Pending create, ``reissue`` = 1   Pending update with the         Pending delete
+                                                  event's mask and fields
+Pending create  Pending create, all fields        Pending create, masked fields   ``reissue`` = 0: entry
+                replaced, ``reissue`` kept        replaced                        invalid (create cancelled);
+                                                                                  ``reissue`` = 1: pending delete
+Pending update  Pending create, ``reissue`` = 1   Masked fields replaced, mask    Pending delete
+                                                  ORed
+Pending delete  Pending create, ``reissue`` = 1   Pending update with the         Pending delete
+                                                  event's mask and fields
+==============  ================================  ==============================  ===============================
 
 A create that overwrites a session the peer may hold sets ``reissue``, and a
 later delete then leaves a pending delete instead of cancelling, so the peer
@@ -272,10 +272,11 @@ The drain uses the odd cycles on ways that an event does not write, and both
 cycles when ingress is idle. It never starts on a set that an event holds
 between its read and its write. A drain transaction writes its tag in the
 cycle its record arrives, two cycles after the read, together with its push
-into the staging FIFO. It is abandoned, with no tag write and no push, when
-an event reads the same set first or the tag port is taken; the entry stays
-aged and is drained later. An event therefore never waits for the drain. The staging FIFO
-holds 8 records; the drain starts an entry only when a slot is free for it.
+into the staging FIFO. It is abandoned, with no tag write and no push, when an
+event reads the same set first or the tag port is taken; the entry stays aged
+and is drained later. An event therefore never waits for the drain. The
+staging FIFO holds 8 records; the drain starts an entry only when a slot is
+free for it.
 
 5.2 Packer
 ----------
@@ -360,9 +361,9 @@ stale acknowledgement from before a restart is then harmless. A good header
 with ``nak`` set frees the messages before ``nak_seq`` and replays from
 ``nak_seq``, if it is outstanding. When the oldest outstanding message has
 waited ``RETX_TIMEOUT`` cycles without acknowledgement progress, the sender
-replays from it. Progress means that the oldest message moves; cycles in
-which the MAC refuses an offered flit are not counted. A replay sends every outstanding message again in order and
-then goes on with new ones.
+replays from it. Progress means that the oldest message moves; cycles in which
+the MAC refuses an offered flit are not counted. A replay sends every
+outstanding message again in order and then goes on with new ones.
 
 The CRC flit of a message leaves no earlier than N cycles after the previous
 message's CRC flit, where N is the previous message's record count. Full
@@ -518,23 +519,306 @@ Full scan uses 16 chains, ordered by placement and balanced to within 2% in
 length, sorted by clock domain, with a lockup latch (``DLLx1``) wherever a
 chain passes from one domain to another. The six reset-synchronizer flops are
 the only unscanned flops. Clock gates are ICG cells with the test enable tied
-to ``scan_en``, on the coalesce and apply registers, the ordering window
-entries, the message buffers and the MBIST logic.
+to ``scan_en`` (section 11.8).
 
 11. Floorplan and clocking
 ==========================
 
-The outline is a rectangle with height to width 1.4 to 1, so the west and east
-edges, which carry 556 of the 685 pins, are the long ones. The macros stand in
-columns across the north half in the order of the data flow: ingress FIFO,
-ways 0 and 1, tags, ways 2 and 3, retransmit window. The south band holds the
-AHB slave, the TAP, the MBIST controller and the receive pipeline. Channels
-between the macro columns hold each pair of ways' collars, read registers and
-compare logic. Macros keep a 2 um halo and are never rotated by 90 degrees.
+11.1 Outline
+------------
 
-Signal routing uses M1 to M7, with one third of the M7 tracks reserved for
-chip buses as evenly spaced vertical blockages. M8 and M9 carry power, fed
-from bumps on a 50 um pitch.
+The core holds the scan-swapped standard cells of the synthesized netlist and
+the twelve macros at the starting utilization of 52%, in a rectangle whose
+height is 1.4 times its width. The west and east edges, which carry 556 of the
+685 signal pins, are therefore the long ones. The floorplan stage computes the
+outline from the netlist in each run. Its derivation in the build of commit
+``7a9fede`` (``make final`` on 4 threads, the reference layout of this
+section) is listed below.
+
+=====================================  ======================  ======================================
+Figure                                 Value                   Derivation
+=====================================  ======================  ======================================
+Standard cells, scan flops swapped in  8,563.8 um2             Synthesized netlist, each flop
+                                                               counted as its scan twin
+Macros                                 10,393.2 um2            6 x 16.72 x 84.0, 4 x 8.36 x 42.0
+                                                               and 2 x 8.36 x 33.6 um
+Core area aimed at                     36,455.8 um2            (8,563.8 + 10,393.2) / 0.52
+Core width                             161.406 um              sqrt(36,455.8 / 1.4) = 161.37 um,
+                                                               rounded up to 2,989 sites of 0.054 um
+Core height                            225.990 um              1.4 x 161.37 = 225.92 um, rounded up
+                                                               to 837 rows of 0.270 um
+Core area                              36,476.1 um2            Height to width 1.400
+Core margin                            1.08 um                 Four rows on each side
+Die                                    163.566 x 228.150 um    37,317.6 um2, against the outline
+                                                               goal of at most 37,400 um2
+Utilization after routing              55.2%                   (9,734.7 + 10,393.2) / 36,476.1, with
+                                                               the clock trees and hold buffers
+=====================================  ======================  ======================================
+
+The core's lower left corner is at (1.08, 1.08) um in the die. All coordinates
+in this section are in um from the die's lower left corner.
+
+11.2 Macros
+-----------
+
+The macros stand in five columns across the north of the core, in the order of
+the data flow, each stacked down from 2.0 um below the north edge of the core
+with about 1.1 um between macros. No macro is rotated by 90 degrees.
+Orientation R0 puts a macro's pins on its west edge and MY on its east edge,
+so that each pin edge faces the logic it serves. The macros and their lower
+left corners in the 7a9fede build are listed below, north to south within each
+column.
+
+===========  ========================  ======================  ======  ==================  ===========
+Column       Instance                  Master                  Orient  Lower left          Pins face
+===========  ========================  ======================  ======  ==================  ===========
+FIFO         ``u_ingress.u_fifo_lo``   ``fakeregfile_128x64``  R0      (29.08, 191.47)     west band
+FIFO         ``u_ingress.u_fifo_hi``   ``fakeregfile_128x64``  R0      (29.08, 156.82)     west band
+Ways 0, 1    ``u_coalesce.u_rec0``     ``fakeram_256x128``     MY      (41.44, 141.07)     channel A
+Ways 0, 1    ``u_coalesce.u_rec1``     ``fakeram_256x128``     MY      (41.44, 56.02)      channel A
+Tags         ``u_coalesce.u_tag0``     ``fakeram7_256x32``     R0      (70.16, 183.07)     channel A
+Tags         ``u_coalesce.u_tag1``     ``fakeram7_256x32``     R0      (70.16, 140.02)     channel A
+Tags         ``u_coalesce.u_tag2``     ``fakeram7_256x32``     MY      (70.16, 96.91)      channel B
+Tags         ``u_coalesce.u_tag3``     ``fakeram7_256x32``     MY      (70.16, 53.86)      channel B
+Ways 2, 3    ``u_coalesce.u_rec2``     ``fakeram_256x128``     R0      (90.52, 141.07)     channel B
+Ways 2, 3    ``u_coalesce.u_rec3``     ``fakeram_256x128``     R0      (90.52, 56.02)      channel B
+Retransmit   ``u_retx.u_win0``         ``fakeram_256x128``     MY      (111.24, 141.07)    east band
+Retransmit   ``u_retx.u_win1``         ``fakeram_256x128``     MY      (111.24, 56.02)     east band
+===========  ========================  ======================  ======  ==================  ===========
+
+The instance names are those of the wrappers, each of which holds its macro as
+``u_ram``. The column positions follow from the west band and the gaps set in
+``flow/settings.tcl`` and from the macro widths. The column heights follow
+from the core's north edge and move with the outline.
+
+Each macro keeps a halo of 2.0 um free of standard cells, so a gap of 4.0 um
+between two columns holds no cells. The bands and channels are listed below,
+with the cell area that the 7a9fede build placed in each (cells counted by
+their centres in the routed DEF, without fill, tap and decap cells).
+
+==================  ==================  ==========  =====================  =========  ==============================
+Space               Extent              Width       Rows free of halos     Cells      Meant for
+==================  ==================  ==========  =====================  =========  ==============================
+West band           x 1.08 to 29.08     28.0 um     26.0 um wide           2,203 um2  Ingress, apply queue,
+                                                                                      ordering window
+Channel A           x 58.16 to 70.16    12.0 um     8.0 um wide, 55% used  766 um2    Collars, read registers and
+                                                                                      compare of ways 0 and 1
+Channel B           x 78.52 to 90.52    12.0 um     8.0 um wide, 41% used  571 um2    Collars, read registers and
+                                                                                      compare of ways 2 and 3
+East band           x 127.96 to 162.49  34.5 um     32.5 um wide           2,979 um2  Packer, retransmit control,
+                                                                                      TX mux and CRC, receive check
+South band          y 1.08 to 53.86     52.8 um     50.8 um high           2,855 um2  AHB slave, TAP, MBIST
+                    under the columns                                                 controller, receive pipeline
+==================  ==================  ==========  =====================  =========  ==============================
+
+The floorplan stage stops when the east band is narrower than 20 um or a
+column leaves a south band under 30 um. The channel width of 12 um leaves 8 um
+of rows between the halos, where the four 128-bit ways meet across the 8.36 um
+tag column in the merge stage. The two 4 um gaps (FIFO to ways 0 and 1, ways 2
+and 3 to the retransmit column) hold only halos.
+
+11.3 Pins
+---------
+
+The pins are placed by interface on three edges, at least two tracks apart and
+2 um from the corners. Their order along an edge is chosen by the pin placer
+from the placement of the logic behind them. The north edge has no pins. The
+count on each edge of the 7a9fede build is listed below. The positions of each
+group are given in the integration notes (Crewkerne-SRE integration notes,
+section 2.2).
+
+=======  =======  ======  ============================================================
+Edge     Layer    Pins    Ports
+=======  =======  ======  ============================================================
+West     M4       294     ``ev_*`` (130), ``ord_*`` (34), ``upd_*`` (130)
+East     M4       262     ``ha_tx_*`` (131), ``ha_rx_*`` (131)
+South    M5       129     AHB-Lite (86), TAP (3), scan and test controls (34),
+                          clocks and resets (6)
+=======  =======  ======  ============================================================
+
+11.4 Routing layers
+-------------------
+
+Signal wires run on M2 to M7, and M1 serves only to reach the cells' pins,
+because a router wire on M1 across a cell's V0 broke a rule of the deck
+(``runs/route_first.rst``). Clock wires run on M4 to M7. M8 and M9 carry power
+only.
+
+One third of the M7 tracks is reserved for chip buses that cross the block.
+The reservation is a set of M7 routing blockages in vertical stripes over the
+whole die height. The die width is divided into the whole number of periods
+nearest 25 um, and each period gets one stripe of a third of its tracks. The
+stripes are then shifted by whole tracks to keep off channels A and B, where
+the merge logic routes upwards. The figures of the 7a9fede build are listed
+below.
+
+==============================  =====================================
+Figure                          Value
+==============================  =====================================
+M7 pitch                        0.064 um (2,556 tracks across the die)
+Stripes                         7, every 23.367 um
+Stripe width                    122 tracks, 7.808 um
+Tracks reserved                 854 of 2,556 (33.4%)
+Stripes over channels A and B   0.016 um (rounding to the track grid)
+M7 power via stacks             1,638, all outside the stripes
+==============================  =====================================
+
+All signal and power shapes on M7 lie outside the stripes (``make
+check-layout`` on the 7a9fede build reports no miss of this rule).
+
+11.5 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh. M7
+holds only the via stacks between M6 and M8, outside the reserved stripes. Its
+layers are listed below (``flow/settings.tcl``, ``flow/pdn.tcl``).
+
+=======  ===========  ==========  ===================  ================================================
+Layer    Direction    Width       Pitch of each net    Notes
+=======  ===========  ==========  ===================  ================================================
+M1, M2   horizontal   0.018 um    0.54 um              Rails on the cell rows
+M5       vertical     0.120 um    5.4 um               2.7 um over the macros, tied to M6
+M6       horizontal   0.288 um    5.4 um               VDD and VSS straps half a pitch apart
+M7       vertical     0.544 um    5.4 um               Cut back to the via stacks between M6
+                                                       and M8
+M8       horizontal   1.6 um      5.4 um               One over each M6 strap of the same net
+M9       vertical     1.6 um      5.2 um               1.0 um between VDD and VSS, the least
+                                                       spacing of wide M9
+=======  ===========  ==========  ===================  ================================================
+
+The limit on static drop is 2.4% of the supply on each rail at the workload's
+power. The specification's 3% applies at 1.25 times the heavier of the
+sustained workload and concurrent BIST, and static drop is linear in current,
+so 3% / 1.25 = 2.4% at the workload. The design review (DR-13) found that a
+light mesh would drop 3% to 4%. The M8 and M9 pitches were therefore chosen by
+static analysis of the first placed design (``ORD_DEPTH`` 64, 50 mW of logic
+spread by area, the specification's 33 mW of macro power,
+``runs/ir_grid.rst``). The grids tried are listed below.
+
+================================  ===========  ===========
+Grid (straps 1.6 um wide)         VDD drop     VSS drop
+================================  ===========  ===========
+M8 10.8 um, M9 10.0 um pitch      2.43%        2.51%
+M8 5.4 um, M9 10.0 um pitch       1.77%        1.82%
+M8 10.8 um, M9 5.2 um pitch       1.82%        2.05%
+M8 5.4 um, M9 5.2 um pitch        1.28%        1.49%
+================================  ===========  ===========
+
+The densest mesh was taken. The first whole sign-off run with the workload's
+activity then read 2.534% on VDD at a corner of ``u_fifo_hi``. The core M5
+straps at 5.4 um left the far corners of the macros 6 to 7 mV below the cells
+beside them. The macro grid therefore adds M5 straps at 2.7 um over each
+macro. Sign-off on the layout of commit ``cf2af8c`` then read 2.165% on VDD
+and 2.106% on VSS at 81.8 mW (``runs/signoff_whole.rst``), 0.235 points inside
+the limit. Its ``ir`` check on the 7a9fede build reads 2.159% and 2.098% at
+81.5 mW, with the worst VDD point still at ``u_fifo_hi``. Drop under
+concurrent BIST has not been analysed. These figures rest on the
+specification's estimated macro power and are estimates.
+
+The grid is fed from supply bumps on a 50 um pitch, VDD and VSS in a
+checkerboard, with the first VDD bump 25 um from the die's lower left corner.
+Each rail is fed only at its bumps, at each M9 strap of the rail whose centre
+line lies under the bump's 16 um pad. On the 7a9fede die that gives 15 bumps
+(8 VDD, 7 VSS) and 26 VDD and 21 VSS feed points, which ``flow/bumps.py``
+writes to ``flow/sre.sources.toml``.
+
+11.6 Clock trees
+----------------
+
+Each clock has a separate tree from its port, built after placement. The tree
+uses a ``BUFx16f`` root and ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers, leaf
+clusters of at most 30 sinks within 30 um, a skew bound of 30 ps and a target
+slew of 45 ps at the slow corner. Sign-off holds clock pin slew to 60 ps at
+the typical corner, and long leaf nets reached 141 ps there in the first
+layout (``runs/route_first.rst``), hence the tighter target. Wires are
+estimated on M5, whose resistance is a third of the lower layers'. The port
+budgets count from the mean arrival at the port registers, so the constraints
+are read again once the tree exists, before timing repair.
+
+The trees of the 7a9fede build are listed below. Sinks, buffers and levels are
+the tree stage's figures. The latency at the port registers is measured on the
+routed database by ``make clock-ports``, in ps as mean, least and most.
+
+========  =======  ========  ======  ==============  ======================  ======================
+Clock     Sinks    Buffers   Levels  Port registers  Latency, slow           Latency, fast
+========  =======  ========  ======  ==============  ======================  ======================
+``clk``   12,815   849       6       823             268.2 (249.4 to 281.9)  160.0 (148.9 to 172.6)
+``hclk``  72       12        4       64              104.6 (99.9 to 110.6)   60.3 (57.3 to 64.0)
+``tck``   54       8         2       16              82.6 (81.0 to 83.4)     47.0 (46.4 to 47.7)
+========  =======  ========  ======  ==============  ======================  ======================
+
+All port registers lie within 30 ps of their clock's mean arrival at both
+corners, which is the limit of ``make clock-ports``.
+
+11.7 Macro clock points
+-----------------------
+
+The fourteen macro clock pins (one on each 256-word macro, and a read and a
+write clock on each regfile) are taken off ``clk`` before the tree is built,
+because the tree builder would give them a tree of their own, clocked well
+ahead of the registers around them. Once the register tree exists, each macro
+gets a separate ``BUFx8`` beside its clock pin, driven from the net that
+drives the nearest ungated rising-edge leaf buffer of ``clk``. The macro clock
+pin thus sits at the leaf level of the register tree. A macro pin hung
+straight on a leaf net came 90 to 130 ps after the registers that launch into
+it, over the wire up the macro's pin edge, and took about eight hold buffers
+on each of the 1,284 macro inputs (``runs/cts_hold.rst``).
+
+11.8 Clock gates
+----------------
+
+The clock gates are ``ICGx1`` cells in ``sre_clock_gate``, instantiated in the
+RTL, with the test enable on ``scan_en`` so that gated registers shift.
+Synthesis infers no further gates. The 186 gates are listed below.
+
+==================================================  ===========================  ======  ========
+Registers                                           Module                       Gates   Clock
+==================================================  ===========================  ======  ========
+Ordering window entries                             ``sre_ord_window``           96      ``clk``
+Age state, one gate for 16 sets                     ``sre_drain_age``            16      ``clk``
+Apply queue slots                                   ``sre_apply``                16      ``clk``
+Update port register                                ``sre_apply``                1       ``clk``
+Counters                                            ``sre_regs``                 12      ``clk``
+Staging FIFO slots                                  ``sre_drain_stage``          8       ``clk``
+Drained entry register                              ``sre_drain``                1       ``clk``
+Coalesce event and write stages                     ``sre_coalesce``             2       ``clk``
+Collar broadcast and read data registers            ``sre_ram_*``                24      ``clk``
+Link transmit queue and packer entries              ``sre_link_tx_queue``,       5       ``clk``
+                                                    ``sre_packer``
+Receive flit, header and record registers           ``sre_rx``                   3       ``clk``
+MBIST sequencer                                     ``sre_mbist_ctrl``           1       ``clk``
+Bridge request bundle                               ``sre_ahb_bridge``           1       ``hclk``
+==================================================  ===========================  ======  ========
+
+11.9 Hold budget
+----------------
+
+The flow repairs hold at the fast corner, with 10 ps of uncertainty and the 5%
+early derate on cells and nets (10% on the macros), and sign-off checks it at
+all three corners. The macros' typical-only views ask for 50 ps of hold on
+each input at all corners. Hold is repaired in five steps, each with a margin
+above the uncertainty. The shift step times the three trees together, because
+the flow constraints leave the crossings between them without a hold check.
+The routed shift repair keeps 10 ps, because sign-off also times the typical
+corner, which the flow does not load. The steps and the hold buffers that each
+added in the 7a9fede build are listed below.
+
+==========================  ==============  ========  ===============
+Step                        Constraints     Margin    Buffers added
+==========================  ==============  ========  ===============
+After the clock trees       flow            5 ps      6,097
+Shift, placed               shift           5 ps      466
+Global routes               flow            5 ps      1,240
+Routed                      flow            2 ps      0
+Routed, shift               shift           10 ps     1,833
+==========================  ==============  ========  ===============
+
+The routed layout holds 9,636 hold buffers among its 64,728 standard cells
+(without fill, tap and decap cells). The flow reads +3.0 ps of hold with the
+flow constraints and +11.8 ps in shift at the fast corner. Sign-off on the
+layout of commit ``cf2af8c`` read +6.2 ps in the worst mode and corner and
++10.0 ps in shift (``runs/signoff_whole.rst``). Macro hold figures rest on
+typical-only views and are estimates.
 
 12. Sizes and margins
 =====================
@@ -542,10 +826,24 @@ from bumps on a 50 um pitch.
 12.1 Sizing parameter
 ---------------------
 
-``ORD_DEPTH``, the ordering window depth, is 64 as planned and may be set
-between 32 and 96. It is chosen after the first synthesis to bring the
-synthesized netlist nearest 50,000 standard cells, counted before scan, hold
-buffers and the clock tree, without fill, tap and decap cells.
+``ORD_DEPTH``, the ordering window depth, is 96. It started at 64, within the
+accepted range of 32 to 96, and was to be set after the first synthesis so
+that the synthesized netlist comes nearest 50,000 standard cells. The count is
+taken before scan, hold buffers and the clock tree, without fill, tap and
+decap cells.
+
+The first synthesis of the complete RTL gave 52,018 cells at a depth of 64, 4%
+over (``runs/synth_first.rst``). Its largest unit was the drain, near twice
+its budget of 8,000 cells, because each of the 1,024 table entries carries
+separate age state. The drain's age state was then cut to two flops per entry
+and its blocked tag writes removed. On that RTL (commit ``cb9803c``) the count
+was 46,986 at 56 and 50,080 at 96, at about 65 cells per entry on average, so
+96 is the depth that comes nearest 50,000. It is the deepest accepted window,
+which also stalls applies least often on hot sessions. No logic was added to
+reach the size, and the planned depth was corrected instead, as case DR-14 of
+the design review asks. The frozen RTL gives 49,900 cells at this depth, in
+the sign-off run of ``runs/signoff_whole.rst`` and in the 7a9fede build. The
+``PARAMS`` register reads the depth of the build.
 
 12.2 Derived figures
 --------------------
@@ -557,22 +855,27 @@ Figure                                      Derivation
 ==========================================  ==========================================
 Ingress FIFO, 128 entries                   Covers a burst of 128 events at one per
                                             cycle against a drain of one per two
-Window, 64 messages, 512 records            64 x 8 records; round trip under 500
-                                            cycles at 0.8 records per cycle
+Window, 64 messages, 512 records            64 messages of 8 records, for a round trip
+                                            under 500 cycles at 0.8 records per cycle
 Apply queue, 16 records                     Two full messages
 Sequence numbers, 16 bits                   Unambiguous for 64 outstanding
+Ordering window, 96 entries                 Nearest 50,000 cells (section 12.1)
+Core, 161.406 x 225.990 um                  52% utilization at 1.4 to 1 (section 11.1)
 Macro clock to output at SS, 330 ps         Typical 218 ps times 1.5, with the 10%
                                             derate for a typical-only view
-Macro hold at FF, 165 ps                    Typical 218 ps times 0.76
+Macro clock to output at FF, 165 ps         Typical 218 ps times 0.76, for hold on
+                                            the paths out of the macros
 Static IR drop limit, 2.4% at the workload  3% at 1.25 times the heavier workload
+M8 and M9 pitch, 5.4 and 5.2 um             Static drop of the placed grid
+                                            (section 11.5)
 ==========================================  ==========================================
 
 13. RTL freeze
 ==============
 
-The RTL under ``rtl/`` is frozen at commit ``485c9dc``, the last change that
-a sign-off report called for (the bridge's capture enable, from the reset
+The RTL under ``rtl/`` is frozen at commit ``485c9dc``, the last change that a
+sign-off report called for (the bridge's capture enable, from the reset
 crossing item). From then on an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason. The frozen RTL
-passes every bench run, equivalence with the routed netlist and the
-crossing check of the whole sign-off run recorded in ``runs/signoff_whole.rst``.
+passes every bench run, equivalence with the routed netlist and the crossing
+check of the whole sign-off run recorded in ``runs/signoff_whole.rst``.
