@@ -18,7 +18,7 @@ IR_SUPPLY   ?= 0.7
 
 .PHONY: floorplan place cts hold route eco final early check-floorplan check-floorplan-fails check-layout \
         check-layout-fails scan-chains clock-ports clock-ports-fails signoff-own flow-image \
-        route-image bumps ir flow-ci
+        route-image readme-image bumps ir flow-ci
 
 # ==========================================================================
 # Floorplan: outline, macros, pins, taps, grid, scan flops
@@ -187,7 +187,8 @@ flow-image: place
 signoff: final bumps
 
 signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports clock-ports-fails \
-             scan-shift scan-shift-fails gate-bist gate-bist-fails reset-x reset-x-fails
+             scan-shift scan-shift-fails gate-bist gate-bist-fails gate-bist-macros \
+             gate-bist-macros-fails gate-bist-table reset-x reset-x-fails
 
 # ==========================================================================
 # Insertion delay and skew at the port registers
@@ -220,6 +221,18 @@ route-image: final
 	  $(FLOW_DIR)/final.def flow/image.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FLOW_DIR)/final.def \
 	      FLOW_IMAGE=runs/sre_route.png openroad -exit flow/image.tcl
+
+# ==========================================================================
+# README picture: units, macro roles and the M7 reservation
+# ==========================================================================
+README_IMAGE ?= doc/sre_floorplan.png
+readme-image: final
+	@flow/stage.sh --log $(FLOW_DIR)/readme_image.log \
+	  $(FLOW_DIR)/readme_image.stamp $(README_IMAGE) -- \
+	  $(FLOW_DIR)/final.def flow/floorplan_image.py -- \
+	  $(PYTHON_EXE) flow/floorplan_image.py --def $(FLOW_DIR)/final.def --lef $(GDS_LEF) \
+	    --width 600 --title 'sre_top, routed layout' --out $(README_IMAGE)
+	@tail -n 1 $(FLOW_DIR)/readme_image.log
 
 # ==========================================================================
 # CI part: synthesis to placement, checks and equivalence

@@ -62,4 +62,7 @@ Record                 Decision
 ``gate_sim.rst``       BIST on the routed netlist from TAP and AHB, and no
                        unknown control output after reset
 ``scan_shift.rst``     Shift of every chain of the routed netlist
+``bist_results.rst``   BIST per macro on the routed netlist: march complete
+                       at all 12, last operation by cycle 2,572, each stuck
+                       bit reported as its own macro alone
 =====================  ============================================================

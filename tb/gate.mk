@@ -7,10 +7,11 @@ GATE_THREADS  ?= 4
 GATE_NETLIST  ?= $(FLOW_DIR)/eco.v
 # The netlist is built by this target first; GATE_LAYOUT= takes it as it is
 GATE_LAYOUT   ?= final
-GATE_MONITOR  := tb/gate/sre_bist_monitor.sv
+GATE_MONITOR  := tb/gate/sre_bist_trace_pkg.sv tb/gate/sre_bist_monitor.sv tb/gate/sre_bist_march_monitor.sv
 RESET_X_BENCH := tb/gate/sre_reset_x_tb.sv
 GATE_BAD_TIES := tests/cases/gate_bist_bad/ties.txt
 GATE_BAD_ARGS := tests/cases/gate_bist_bad/limit.args
+GATE_NO_MARCH := tests/cases/gate_bist_march_bad/ties.txt
 RESET_X_BAD   := tests/cases/reset_x_bad/bridge_state.patch
 
 # The bench's BIST runs, each with the number of runs the monitor must time
@@ -18,7 +19,17 @@ GATE_BIST_RUNS := '+test=bist +bist_runs=3' \
                   '+test=bist_fault +mem_fault=1' \
                   '+test=bist_fault +mem_fault=0'
 
-.PHONY: gate-bist gate-bist-fails reset-x reset-x-fails
+# Macros in the order of the fail map, and a stuck bit of each polarity in
+# one macro at a time
+GATE_MACROS     := u_ingress.u_fifo_lo.u_ram u_ingress.u_fifo_hi.u_ram \
+                   $(foreach way,0 1 2 3,u_coalesce.u_tag$(way).u_ram) \
+                   $(foreach way,0 1 2 3,u_coalesce.u_rec$(way).u_ram) \
+                   u_retx.u_win0.u_ram u_retx.u_win1.u_ram
+GATE_MACRO_RUNS := $(foreach macro,$(GATE_MACROS),$(foreach value,1 0, \
+                   '+test=bist_fault +mem_fault=$(value) +mem_fault_macro=$(macro)'))
+
+.PHONY: gate-bist gate-bist-fails gate-bist-macros gate-bist-macros-fails gate-bist-table \
+        reset-x reset-x-fails
 
 # ----------------------------------------------------------------------------
 # Netlist cell models and file lists
@@ -85,7 +96,52 @@ gate-bist-fails: $(GATE_LAYOUT)
 	fi
 	@grep -q '^BIST MONITOR ERROR.*limit' $(GATE_DIR)/bist_limit/test=bist.log || \
 	  { echo "gate-bist-fails: the short limit was not reported" >&2; exit 1; }
-	@echo "gate-bist-fails: the failing collar and the short limit are both caught"
+	@mkdir -p $(GATE_DIR)/bist_march_bad
+	@python3 tb/gate/netlist_tie.py --netlist $(GATE_NETLIST) --ties $(GATE_NO_MARCH) \
+	  --out $(GATE_DIR)/bist_march_bad/eco_tied.v
+	@$(call gate_netlist_files,$(GATE_DIR)/bist_march_bad,$(GATE_DIR)/bist_march_bad/eco_tied.v,$(BENCH_SOURCES) $(GATE_MONITOR))
+	@echo "gate-bist-fails: netlist with the ties of $(GATE_NO_MARCH)"
+	@if $(call gate_bist_runs,$(GATE_DIR)/bist_march_bad,'+test=bist +bist_runs=3',); then \
+	  echo "gate-bist-fails: the netlist with broken marches passed" >&2; exit 1; \
+	fi
+	@grep -q '^BIST MONITOR ERROR.*no complete March C- seen at u_coalesce.u_rec2.u_ram$$' \
+	  $(GATE_DIR)/bist_march_bad/test=bist.log || \
+	  { echo "gate-bist-fails: the macro left out was not reported" >&2; exit 1; }
+	@grep -q '^BIST MONITOR ERROR.*u_coalesce.u_tag0.u_ram: March C- element 0 expected w0 at 8, saw write at 0' \
+	  $(GATE_DIR)/bist_march_bad/test=bist.log || \
+	  { echo "gate-bist-fails: the march out of order was not reported" >&2; exit 1; }
+	@echo "gate-bist-fails: the failing collar, the short limit, the macro left out and the march out of order are all caught"
+
+# ----------------------------------------------------------------------------
+# Stuck bits in one macro at a time
+# ----------------------------------------------------------------------------
+
+# Each run must report exactly the macro with the stuck bit, from AHB and
+# from the TAP
+gate-bist-macros: $(GATE_LAYOUT)
+	@$(call gate_netlist_files,$(GATE_DIR)/bist_macros,$(GATE_NETLIST),$(BENCH_SOURCES) $(GATE_MONITOR))
+	@$(call gate_bist_runs,$(GATE_DIR)/bist_macros,$(GATE_MACRO_RUNS),)
+
+# A stuck bit in the way 2 tags, on the netlist whose way 1 tag collar always
+# fails, names two macros and must fail
+gate-bist-macros-fails: $(GATE_LAYOUT)
+	@mkdir -p $(GATE_DIR)/bist_macros_bad
+	@python3 tb/gate/netlist_tie.py --netlist $(GATE_NETLIST) --ties $(GATE_BAD_TIES) \
+	  --out $(GATE_DIR)/bist_macros_bad/eco_tied.v
+	@$(call gate_netlist_files,$(GATE_DIR)/bist_macros_bad,$(GATE_DIR)/bist_macros_bad/eco_tied.v,$(BENCH_SOURCES) $(GATE_MONITOR))
+	@echo "gate-bist-macros-fails: netlist with the ties of $(GATE_BAD_TIES)"
+	@if $(call gate_bist_runs,$(GATE_DIR)/bist_macros_bad,'+test=bist_fault +mem_fault=1 +mem_fault_macro=u_coalesce.u_tag2.u_ram',); then \
+	  echo "gate-bist-macros-fails: a fail map naming two macros passed" >&2; exit 1; \
+	fi
+	@grep -q '^BENCH ERROR.*BIST_STATUS 00180006, expected fail map 010$$' \
+	  $(GATE_DIR)/bist_macros_bad/test=bist_fault,mem_fault=1,mem_fault_macro=u_coalesce.u_tag2.u_ram.log || \
+	  { echo "gate-bist-macros-fails: the extra macro was not reported" >&2; exit 1; }
+	@echo "gate-bist-macros-fails: a fail map naming a second macro is caught"
+
+# Per-macro table from the logs of both targets
+gate-bist-table: gate-bist gate-bist-macros
+	@python3 tb/gate/bist_table.py --bist $(GATE_DIR)/bist --macros $(GATE_DIR)/bist_macros \
+	  --netlist $(GATE_NETLIST) --order '$(GATE_MACROS)' --out $(GATE_DIR)/bist_table.txt
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset, RTL and routed netlist

@@ -2210,8 +2210,32 @@ module sre_tb;
 
 
     // =========================================================================
-    // Test: bist_fault (with +mem_fault=1 or 0, every macro has a stuck bit)
+    // Test: bist_fault (with +mem_fault=1 or 0, every macro has a stuck bit,
+    // or only the one that +mem_fault_macro names)
     // =========================================================================
+
+    // Macro instances in the order of the fail map, bit 0 first
+    localparam string BIST_MACROS[12] = '{
+        "u_ingress.u_fifo_lo.u_ram", "u_ingress.u_fifo_hi.u_ram",
+        "u_coalesce.u_tag0.u_ram",   "u_coalesce.u_tag1.u_ram",
+        "u_coalesce.u_tag2.u_ram",   "u_coalesce.u_tag3.u_ram",
+        "u_coalesce.u_rec0.u_ram",   "u_coalesce.u_rec1.u_ram",
+        "u_coalesce.u_rec2.u_ram",   "u_coalesce.u_rec3.u_ram",
+        "u_retx.u_win0.u_ram",       "u_retx.u_win1.u_ram"
+    };
+
+    task automatic bist_fault_map(output bit [11:0] map);
+        string macro;
+        map = 12'hFFF;
+        if (!$value$plusargs("mem_fault_macro=%s", macro))
+            return;
+        map = 12'h0;
+        foreach (BIST_MACROS[i])
+            if (BIST_MACROS[i] == macro)
+                map = 12'h1 << i;
+        if (map == 12'h0)
+            bench_error($sformatf("+mem_fault_macro=%s names no macro", macro));
+    endtask
 
     task automatic bist_busy_check(input string label);
         bit [31:0] status;
@@ -2235,7 +2259,8 @@ module sre_tb;
         watchdog_limit = 40000;
         if (!$test$plusargs("mem_fault="))
             bench_error("the bist_fault run needs +mem_fault=1 or +mem_fault=0");
-        bist_expected_map = 12'hFFF;
+        bist_fault_map(bist_expected_map);
+        $display("bench: stuck bits expected in fail map %03h", bist_expected_map);
         start_up();
         reg_write(REG_CTRL, 32'h0);
         wait_cycles(20);
@@ -2257,6 +2282,9 @@ module sre_tb;
         tap_bist_request(1'b1);
         bist_busy_check("TAP start");
         bist_wait_done("TAP start with stuck bits", status, cycles);
+        tap_bist_status(tap_status);
+        if (tap_status[3:0] !== status[3:0] || tap_status[15:4] !== status[27:16])
+            bench_error($sformatf("MBIST_STATUS %04h disagrees with BIST_STATUS %08h", tap_status, status));
         wait_engine_up("after a failing TAP run");
 
         // Update-DR loading 1 over a held 1 requests nothing

@@ -24,6 +24,8 @@ module sre_bist_monitor (
     input logic        tdo
 );
 
+    import sre_bist_trace_pkg::*;
+
     localparam bit [9:0] WORD_BIST_CTRL   = 10'h006;
     localparam bit [9:0] WORD_BIST_STATUS = 10'h007;
     localparam bit [3:0] IR_IDCODE        = 4'b0001;
@@ -44,17 +46,20 @@ module sre_bist_monitor (
 
     int limit = 5000;
     int expected_runs = 2;
+    int expected_macros = 12;
+
+    string own_name = "u_bist_monitor";
 
     initial begin
         void'($value$plusargs("bist_limit=%d", limit));
         void'($value$plusargs("bist_runs=%d", expected_runs));
+        scope = $sformatf("%m");
+        scope = scope.substr(0, scope.len() - own_name.len() - 1);
     end
 
     // =========================================================================
     // Core cycle count
     // =========================================================================
-
-    longint cycle = 0;
 
     always @(posedge clk)
         cycle++;
@@ -78,24 +83,52 @@ module sre_bist_monitor (
     int      runs_ahb      = 0;
     int      runs_tap      = 0;
     longint  longest       = 0;
-    int      errors        = 0;
 
     function automatic string source_name(source_t source);
         return source == SOURCE_AHB ? "AHB" : source == SOURCE_TAP ? "the TAP" : "nowhere";
     endfunction
 
     function automatic void monitor_error(input string text);
-        errors++;
-        $display("BIST MONITOR ERROR cycle %0d: %s", cycle, text);
+        trace_error(text);
+    endfunction
+
+    // The macro monitors follow the march from the first sign of a request,
+    // which for AHB is the address phase of a BIST_CTRL write
+    function automatic void arm(input longint when);
+        if (armed)
+            return;
+        armed = 1'b1;
+        run   = runs + 1;
+        start = when;
+        foreach (finished[name])
+            finished[name] = 1'b0;
+    endfunction
+
+    function automatic void disarm();
+        if (!pending && !running)
+            armed = 1'b0;
     endfunction
 
     task automatic start_request(input source_t source, input longint when);
         if (running || pending)
             return;
+        arm(when);
         pending       = 1'b1;
         pending_cycle = when;
         pending_from  = source;
     endtask
+
+    // Every macro must have finished its march by the DONE read
+    function automatic void march_check();
+        int complete = 0;
+        foreach (finished[name]) begin
+            if (finished[name])
+                complete++;
+            else
+                monitor_error($sformatf("run %0d: no complete March C- seen at %s", runs, local_name(name)));
+        end
+        $display("bist monitor: run %0d, March C- complete at %0d of %0d macros", runs, complete, finished.num());
+    endfunction
 
     task automatic status_seen(input bit [15:0] status, input string where);
         longint length;
@@ -120,8 +153,11 @@ module sre_bist_monitor (
                      runs, source_name(run_from), where, length, status[15:4]);
             if (length >= limit)
                 monitor_error($sformatf("run %0d took %0d core cycles, limit %0d", runs, length, limit));
+            march_check();
+            disarm();
         end else if (status[0] === 1'b0 && status[3] === 1'b1 && !running) begin
             pending = 1'b0;
+            disarm();
         end else if ($isunknown(status[3:0])) begin
             monitor_error($sformatf("BIST status %04h read through %s", status, where));
         end
@@ -131,6 +167,7 @@ module sre_bist_monitor (
     always @(negedge rst_n) begin
         pending = 1'b0;
         running = 1'b0;
+        disarm();
     end
 
     // =========================================================================
@@ -151,12 +188,16 @@ module sre_bist_monitor (
                 if (!data_write && data_word == WORD_BIST_STATUS)
                     status_seen({hrdata[27:16], hrdata[3:0]}, "AHB");
             end
+            if (data_write && data_word == WORD_BIST_CTRL)
+                disarm();
         end
         if (hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1 && hreadyout === 1'b1) begin
             data_phase = 1'b1;
             data_write = hwrite;
             data_word  = haddr[11:2];
             data_cycle = cycle;
+            if (hwrite === 1'b1 && haddr[11:2] == WORD_BIST_CTRL)
+                arm(cycle);
         end
     end
 
@@ -239,6 +280,8 @@ module sre_bist_monitor (
             monitor_error("no run started from the TAP");
         if (runs < expected_runs)
             monitor_error($sformatf("%0d runs measured, %0d expected", runs, expected_runs));
+        if (finished.num() != expected_macros)
+            monitor_error($sformatf("%0d macro monitors bound, %0d expected", finished.num(), expected_macros));
         $display("bist monitor: %0d runs, %0d from AHB, %0d from the TAP, longest %0d core cycles, limit %0d",
                  runs, runs_ahb, runs_tap, longest, limit);
         if (errors == 0)
