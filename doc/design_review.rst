@@ -176,3 +176,13 @@ held for the plan as written.
      - At an event's write, another aged way of the set is handed to the
        staging FIFO and written clean
      - Pipeline model; bench ``coalesce``
+   * - DR-22
+     - One side restarts twice within one round trip. An answer to the first
+       restart, still in the link, matches the second. The side takes a
+       record that the peer had freed, the session returns to an older state
+       and the link stops on a sequence that the peer no longer holds.
+     - serious
+     - Quiet time of ``RETX_TIMEOUT`` cycles after reset, in which the side
+       sends nothing and drops every message (specification section 7.5)
+     - Link model (``link_design``); bench ``restart_twice``, also a case of
+       ``restart``

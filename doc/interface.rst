@@ -228,9 +228,9 @@ high until its flit is accepted; the flits of one
 message are sent in order, and messages are never interleaved. The CRC flit of
 a message leaves no earlier than N cycles after the previous message's CRC
 flit, where N is the previous message's record count. ``ha_rx_ready`` is high
-in every cycle outside core reset and BIST runs, including the init sweep and
-the restart exchange; a flit that the receiver cannot use is dropped and the
-peer replays it.
+in every cycle outside core reset and BIST runs, including the init sweep, the
+quiet time and the restart exchange; a flit that the receiver cannot use is
+dropped and the peer replays it.
 
 4.5 Requests that meet
 ----------------------
@@ -297,7 +297,8 @@ Offset   Name                  Type  Reset        Description
 0x00C    ``AGE_PERIOD``        RW    0x0000_0100  [15:0] cycles per age tick; values below 16
                                                   read back as written and act as 16
 0x010    ``RETX_TIMEOUT``      RW    0x0000_0400  [15:0] cycles without acknowledgement
-                                                  progress before a replay from the oldest
+                                                  progress before a replay from the oldest,
+                                                  and the quiet time after a restart
 0x014    ``ACK_PERIOD``        RW    0x0000_0100  [15:0] cycles without a sent header before an
                                                   acknowledgement (or restart) is sent
 0x018    ``BIST_CTRL``         WO    n/a          [0] START (write 1), reads zero

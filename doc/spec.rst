@@ -112,9 +112,9 @@ The behaviour when one domain alone is reset is this.
 - ``rst_n``: the whole engine restarts. Unsent entries and unacknowledged
   messages are lost. ``ev_ready``, ``upd_valid``, ``ha_tx_valid`` and
   ``ha_rx_ready`` are low during reset. After it, the init sweep writes every
-  tag word invalid in 256 cycles, with ``ev_ready`` low. The link then runs the
-  restart exchange of section 7.5. The ordering window leaves reset in its
-  resync state (section 6.2).
+  tag word invalid in 256 cycles, with ``ev_ready`` low. The link keeps its
+  quiet time and then runs the restart exchange of section 7.5. The ordering
+  window leaves reset in its resync state (section 6.2).
 - ``hresetn``: only the AHB slave and the fabric half of the bridge reset.
   Configuration and counters keep their values. The core half returns to idle
   when it sees the request low (section 9.2).
@@ -404,11 +404,12 @@ filling at that rate.
 --------------------
 
 A side that leaves ``rst_n``, or finishes a BIST run, starts its sequences at
-0 and sends ``restart`` in an acknowledgement message carrying its start
-sequence in ``seq``, with ``ackv`` clear. It repeats that message every
-``ACK_PERIOD`` cycles until the restart is answered, and sends no data
-message before that. Its receiver drops every data message until it is
-synchronized.
+0. It is first quiet for ``RETX_TIMEOUT`` cycles, in which it sends nothing
+and drops every message that it receives. It then sends ``restart`` in an
+acknowledgement message carrying its start sequence in ``seq``, with ``ackv``
+clear. It repeats that message every ``ACK_PERIOD`` cycles until the restart
+is answered, and sends no data message before that. Its receiver drops every
+data message until it is synchronized.
 
 A side that receives a good ``restart`` header sets its expected sequence to
 the carried ``seq``; its receiver is then synchronized. It answers with
@@ -441,13 +442,18 @@ queue are lost. A record carries the merged state of its session, so applying
 it twice leaves the session as applying it once. A message cut by a reset of
 the sending side reaches the peer as a corrupt message.
 
-One case is not covered. Every restart starts at sequence 0, so an answer to
-an earlier restart of the same side that is still in the link when the side
-restarts again matches the new restart. The side then takes records that the
-peer had already freed, and a session can return to an older state until its
-next update. It needs two restarts of one side within one round trip of the
-link. A start sequence that differs from one restart to the next would close
-it, which needs a register that ``rst_n`` does not clear.
+The quiet time covers two restarts of one side within one round trip of the
+link. Every restart starts at sequence 0, and an answer to the earlier restart
+that is still in the link would match the later one. The side would then take
+records that the peer had already freed, and a session could return to an
+older state. Every such answer reaches the side within one round trip of its
+reset, counted with the peer's time to answer, and is dropped in the quiet
+time. ``RETX_TIMEOUT`` must therefore exceed that round trip, as the replay
+timer needs as well. The reset value of 1,024 cycles covers the round trip
+under 500 cycles that section 7.4 assumes. A message whose header arrives in the quiet time is dropped
+whole. It is neither acknowledged nor answered with a NAK, and only a corrupt
+one is counted (``CRC_ERRORS``). A ``restart`` of the peer that is dropped
+there is repeated by the peer and taken after the quiet time.
 
 8. BIST
 =======
@@ -877,5 +883,9 @@ The RTL under ``rtl/`` is frozen at commit ``485c9dc``, the last change that a
 sign-off report called for (the bridge's capture enable, from the reset
 crossing item). From then on an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason. The frozen RTL
-passes every bench run, equivalence with the routed netlist and the crossing
-check of the whole sign-off run recorded in ``runs/signoff_whole.rst``.
+passes every bench run, equivalence with the routed netlist and the
+crossing check of the whole sign-off run recorded in ``runs/signoff_whole.rst``.
+
+The quiet time after reset (section 7.5) was added after the freeze, for
+review finding DR-22 and the bench run ``restart_twice`` that fails without
+it.

@@ -22,6 +22,7 @@ const
   SYNC_ONCE    : 0;   -- sync is an answer only while restarting
   NEW_START    : 0;   -- each restart takes a start sequence not used before
   ANSWER_KEEPS : 0;   -- an answer leaves a synchronized receiver alone
+  QUIET_START  : 0;   -- a reset side is quiet until the link is empty
 
   -- Set to 1 to take header fields before the CRC check.
   EARLY_FIELDS : 0;
@@ -72,6 +73,7 @@ type
     window      : array [0..WINDOW-1] of Entry;
     send        : Depth;
     restarting  : boolean;
+    quiet       : boolean;
     start       : Seq;
     answer      : boolean;
     echo        : Seq;
@@ -327,6 +329,7 @@ begin
     node[s].outstanding := 0;
     node[s].send        := 0;
     node[s].restarting  := false;
+    node[s].quiet       := false;
     node[s].start       := 0;
     node[s].answer      := false;
     node[s].synced      := true;
@@ -390,6 +393,7 @@ ruleset s : Side do
   -- A restart is repeated on the acknowledgement timer, which only expires
   -- after the link has been quiet for longer than the one-way latency.
   rule "send header"
+    !node[s].quiet &
     ((node[s].restarting & link[s].length = 0) |
      node[s].ack_due | node[s].nak_due |
      (node[s].answer & node[s].outstanding = 0)) &
@@ -430,6 +434,17 @@ ruleset s : Side do
     node[s].nak_sent := false;
   end;
 
+  -- The quiet time is RETX_TIMEOUT, longer than the round trip with the
+  -- peer's time to answer. It ends only once every message in flight at the
+  -- reset has arrived and the peer owes no answer.
+  rule "quiet time ends"
+    node[s].quiet & link[0].length = 0 & link[1].length = 0 &
+    !node[1 - s].answer
+  ==>
+  begin
+    node[s].quiet := false;
+  end;
+
   rule "apply one record"
     node[s].apply > 0
   ==>
@@ -455,6 +470,7 @@ ruleset s : Side do
     undefine node[s].window;
     node[s].send        := 0;
     node[s].restarting  := true;
+    node[s].quiet       := QUIET_START = 1;
     node[s].answer      := false;
     undefine node[s].echo;
     node[s].synced      := false;
@@ -478,7 +494,9 @@ ruleset s : Side do
   begin
     m := link[s].slot[0];
     drop(s, 0);
-    receive(1 - s, m);
+    if !node[1 - s].quiet then
+      receive(1 - s, m);
+    endif;
   end;
 endruleset;
 

@@ -54,14 +54,25 @@ link_progress_SOURCE     := link
 link_progress_SWITCHES   := $(LINK_FIX) $(call switch,RESTARTS,1)
 link_progress_EXPECT     := No error found.
 
-# The rules the RTL carries: every fix but a new start sequence per restart.
-# The stale answer across two restarts of one side stays open, so this
-# configuration must fail with its known counterexample.
+# The rules the RTL carries: every fix but a new start sequence per restart,
+# with the quiet time after reset in its place. Without the quiet time the
+# stale answer across two restarts of one side must still be found.
+LINK_DESIGN = $(call switch,IGNORE_STALE,1) $(call switch,SYNC_ONCE,1) \
+              $(call switch,ANSWER_KEEPS,1)
+
 link_design_SOURCE       := link
-link_design_SWITCHES     := $(call switch,IGNORE_STALE,1) $(call switch,SYNC_ONCE,1) \
-                            $(call switch,ANSWER_KEEPS,1) $(call switch,FAULTS,1) \
-                            $(call switch,PROGRESS,0)
-link_design_EXPECT       := data: record lost, repeated or out of order
+link_design_SWITCHES     := $(LINK_DESIGN) $(call switch,QUIET_START,1) \
+                            $(call switch,FAULTS,1) $(call switch,PROGRESS,0)
+link_design_EXPECT       := No error found.
+
+link_design_progress_SOURCE   := link
+link_design_progress_SWITCHES := $(LINK_DESIGN) $(call switch,QUIET_START,1) \
+                                 $(call switch,RESTARTS,1)
+link_design_progress_EXPECT   := No error found.
+
+link_no_quiet_SOURCE     := link
+link_no_quiet_SWITCHES   := $(LINK_DESIGN) $(call switch,FAULTS,1) $(call switch,PROGRESS,0)
+link_no_quiet_EXPECT     := data: record lost, repeated or out of order
 
 coalesce_spec_SOURCE     := coalesce
 coalesce_spec_SWITCHES   :=
@@ -72,7 +83,8 @@ coalesce_fix_SWITCHES    := $(call switch,FORWARD_ALL,1)
 coalesce_fix_EXPECT      := No error found.
 
 MODEL_CONFIGS := link_spec link_ignore link_sync_once link_new_start link_early \
-                 link_fix link_progress link_design coalesce_spec coalesce_fix
+                 link_fix link_progress link_design link_design_progress link_no_quiet \
+                 coalesce_spec coalesce_fix
 
 # ---------------------------------------------------------------------------
 # Rules

@@ -10,6 +10,7 @@ module sre_rx
   input  logic         scan_en,
 
   input  logic [15:0]  ack_period,
+  input  logic [15:0]  retx_timeout,
 
   // HA link receive
   input  logic         ha_rx_valid,
@@ -55,6 +56,27 @@ module sre_rx
 );
 
   localparam logic [15:0] StartSeq = 16'd0;
+
+  // --------------------------------------------------------------------------
+  // Quiet time
+  // --------------------------------------------------------------------------
+
+  // Every restart starts at sequence 0, and an answer to an earlier restart
+  // still in the link would match the new one. For RETX_TIMEOUT cycles after
+  // reset, which exceeds the round trip, nothing is sent and every message
+  // is dropped.
+  logic        quiet;
+  logic [15:0] quiet_timer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet       <= 1'b1;
+      quiet_timer <= '0;
+    end else if (quiet) begin
+      quiet       <= quiet_timer < retx_timeout;
+      quiet_timer <= quiet_timer + 16'd1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Port register
@@ -157,7 +179,7 @@ module sre_rx
   assign header_room      = {1'b0, header_count} <= aq_space;
   assign header_data      = (header_count != 4'd0) & ~header_restart;
   assign header_accept    = header_marker & header_data & (header_count <= 4'(MaxRecords)) &
-                            header_synced & header_in_order & header_room;
+                            header_synced & header_in_order & header_room & ~quiet;
 
   // Held from the header flit to the CRC flit
   logic        held_marker;
@@ -175,6 +197,7 @@ module sre_rx
   logic        held_in_order;
   logic        held_duplicate;
   logic        held_accept;
+  logic        held_quiet;
   logic        header_load;
   logic        header_clk;
 
@@ -204,6 +227,7 @@ module sre_rx
       held_in_order   <= 1'b0;
       held_duplicate  <= 1'b0;
       held_accept     <= 1'b0;
+      held_quiet      <= 1'b1;
     end else begin
       held_marker     <= header_marker;
       held_count      <= header_count;
@@ -220,6 +244,7 @@ module sre_rx
       held_in_order   <= header_in_order;
       held_duplicate  <= header_duplicate;
       held_accept     <= header_accept & ~flit_last;
+      held_quiet      <= quiet;
     end
   end
 
@@ -304,7 +329,8 @@ module sre_rx
   logic expected_moves;
   logic rebase;
 
-  assign good_end  = message_end & good;
+  // A message whose header came in the quiet time is dropped whole.
+  assign good_end  = message_end & good & ~held_quiet;
   assign good_data = good_end & held_data & held_synced;
   assign duplicate = good_data & held_duplicate;
   assign discard   = good_data & held_in_order & ~held_accept;
@@ -420,7 +446,7 @@ module sre_rx
     end
   end
 
-  assign header_request = ack_due | nak_due | sync_due | ack_timer_done;
+  assign header_request = ~quiet & (ack_due | nak_due | sync_due | ack_timer_done);
 
   // Headers sent while restarting carry no acknowledgement, even once the
   // peer's own restart has synchronized this receiver.

@@ -513,6 +513,7 @@ module sre_top #(
     .rst_n             (datapath_rst_n),
     .scan_en           (scan_en),
     .ack_period        (ack_period),
+    .retx_timeout      (retx_timeout),
     .ha_rx_valid       (ha_rx_valid),
     .ha_rx_ready       (ha_rx_ready),
     .ha_rx_flit        (ha_rx_flit),

@@ -65,4 +65,6 @@ Record                 Decision
 ``bist_results.rst``   BIST per macro on the routed netlist: march complete
                        at all 12, last operation by cycle 2,572, each stuck
                        bit reported as its own macro alone
+``restart_twice.rst``  Quiet time after reset for two restarts within one round
+                       trip (DR-22); synthesized cells 49,900 to 49,815
 =====================  ============================================================

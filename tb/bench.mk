@@ -104,3 +104,32 @@ bench-sequences-fails:
 	  { echo "bench-sequences-fails: no replay reported with the window empty" >&2; exit 1; }
 	@grep '^BENCH ERROR' $(SEQUENCES_BAD_DIR)/run.log | head -n 3 | sed 's/^/    /'
 	@echo "bench-sequences-fails: the faulty timer is caught"
+
+# ----------------------------------------------------------------------------
+# Two restarts within one round trip, without the quiet time
+# ----------------------------------------------------------------------------
+
+RESTART_TWICE_BAD     := tests/cases/restart_twice_bad/no_quiet_time.patch
+RESTART_TWICE_BAD_DIR := $(BENCH_DIR)/restart_twice_bad
+
+# An RTL copy whose receiver has no quiet time after reset must take the
+# stale answer and fail the restart_twice run
+.PHONY: bench-restart-twice-fails
+bench-restart-twice-fails:
+	@rm -rf $(RESTART_TWICE_BAD_DIR)
+	@mkdir -p $(RESTART_TWICE_BAD_DIR)
+	@cp --parents $(BENCH_RTL) $(RESTART_TWICE_BAD_DIR)
+	@patch -s -p1 -d $(RESTART_TWICE_BAD_DIR) < $(RESTART_TWICE_BAD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(BENCH_THREADS) --top-module sre_tb -Mdir $(RESTART_TWICE_BAD_DIR)/verilator \
+	    $(addprefix $(RESTART_TWICE_BAD_DIR)/,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_SOURCES) \
+	    > $(RESTART_TWICE_BAD_DIR)/build.log 2>&1 || { tail -40 $(RESTART_TWICE_BAD_DIR)/build.log; exit 1; }
+	@$(RESTART_TWICE_BAD_DIR)/verilator/Vsre_tb +test=restart_twice +period_ns=$(BENCH_PERIOD) < /dev/null \
+	    > $(RESTART_TWICE_BAD_DIR)/run.log 2>&1 || true
+	@if grep -q '^BENCH PASS$$' $(RESTART_TWICE_BAD_DIR)/run.log; then \
+	  echo "bench-restart-twice-fails: the receiver without a quiet time passed" >&2; exit 1; \
+	fi
+	@grep -q '^BENCH ERROR.*restart twice: 240001 applied [0-9]* times' $(RESTART_TWICE_BAD_DIR)/run.log || \
+	  { echo "bench-restart-twice-fails: no stale record reported after the second restart" >&2; exit 1; }
+	@grep '^BENCH ERROR' $(RESTART_TWICE_BAD_DIR)/run.log | head -n 3 | sed 's/^/    /'
+	@echo "bench-restart-twice-fails: the stale answer is caught"

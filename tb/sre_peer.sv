@@ -99,6 +99,13 @@ package sre_peer_pkg;
         header_t   directed_headers[$];
         int        answers_dropped;
 
+        // A copy of an answer held back in the link and delivered late
+        bit        keep_answer;
+        bit        late_answer;
+        flit_t     kept_flits[$];
+        bit        kept_lasts[$];
+        int        late_answers;
+
         // Session IDs of the peer's own records
         bit [23:0] sid_base;
         int        sid_span;
@@ -276,6 +283,9 @@ package sre_peer_pkg;
             answer_each_restart = 1'b0;
             drop_answers     = 1'b0;
             answers_dropped  = 0;
+            keep_answer      = 1'b0;
+            late_answer      = 1'b0;
+            late_answers     = 0;
             sid_base         = 24'h80_0000;
             sid_span         = 4096;
             faults_to_engine   = 0;
@@ -472,6 +482,12 @@ package sre_peer_pkg;
             record_t       records[$];
             int            size;
             int            index;
+
+            // Kept answer, ahead of everything sent since
+            if (late_answer && kept_flits.size() > 0) begin
+                send_kept(cycle);
+                return;
+            end
 
             // Headers written by a test, sent as they are
             if (directed_headers.size() > 0) begin
@@ -682,6 +698,29 @@ package sre_peer_pkg;
                 duplicate_lasts   = tx_lasts;
                 duplicate_pending = 1'b1;
             end
+            if (keep_answer && header.sync && tx_active) begin
+                kept_flits  = flits;
+                kept_lasts  = tx_lasts;
+                keep_answer = 1'b0;
+            end
+        endfunction
+
+        // The kept answer, flit for flit, once
+        function void send_kept(int cycle);
+            tx_header     = read_header(kept_flits[0]);
+            tx_count      = tx_header.count;
+            tx_data       = 1'b0;
+            tx_message_id = 0;
+            tx_flits      = kept_flits;
+            tx_lasts      = kept_lasts;
+            tx_index      = 0;
+            tx_active     = 1'b1;
+            kept_flits.delete();
+            kept_lasts.delete();
+            late_answer   = 1'b0;
+            late_answers++;
+            if (verbose)
+                $display("bench: cycle %0d peer sends a kept answer %s", cycle, header_text(tx_header));
         endfunction
 
         // Free acknowledged messages. An acknowledgement outside the outstanding

@@ -1430,6 +1430,7 @@ module sre_tb;
         restart_answer_twice();
         restart_stale_ack();
         restart_both_duplicate();
+        restart_stale_answer();
 
         reg_write(REG_AGE_PERIOD, 32'd48);
         traffic_on(60);
@@ -1462,6 +1463,85 @@ module sre_tb;
         drain_check("restart", 6000);
         if (peer.stat_restarts_seen < 3)
             bench_error($sformatf("peer saw %0d engine restarts, expected 3", peer.stat_restarts_seen));
+    endtask
+
+    // =========================================================================
+    // Test: restart_twice
+    // =========================================================================
+
+    // The engine restarts twice while a second answer to its first restart,
+    // a replay of a message that the peer has freed since, is still in the
+    // link. The peer keeps a copy of its answer and delivers it first after
+    // the second reset, as a link with a long round trip would.
+    task automatic restart_stale_answer();
+        bit [23:0] sid;
+        record_t   older;
+        record_t   newer;
+        int        waited;
+
+        sid   = 24'h24_0001;
+        older = make_record(OP_CREATE, MASK_ALL, {$urandom, $urandom, $urandom}, sid);
+        newer = make_record(OP_UPDATE, MASK_ALL, {$urandom, $urandom, $urandom}, sid);
+
+        // Older record outstanding at the first restart, replayed by the answer
+        peer.ignore_acks = 1'b1;
+        send_peer_record(older);
+        wait_applied(sid, 1, 300, "restart twice, older record");
+        peer.keep_answer = 1'b1;
+        pulse_rst_n(16);
+        wait_ev_ready("first restart", 2000);
+        wait_engine_up("first restart");
+        wait_applied(sid, 2, 300, "restart twice, older record replayed");
+        if (peer.kept_flits.size() == 0)
+            bench_error("restart twice: no answer kept from the first restart");
+
+        // Peer frees the older record, then sends and frees the newer one
+        peer.ignore_acks = 1'b0;
+        waited = 0;
+        while (peer.window.size() != 0 && waited < 1000) begin
+            @(posedge clk);
+            waited++;
+        end
+        send_peer_record(newer);
+        wait_applied(sid, 3, 300, "restart twice, newer record");
+        waited = 0;
+        while (peer.window.size() != 0 && waited < 1000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (peer.window.size() != 0)
+            bench_error("restart twice: peer messages never acknowledged before the second restart");
+
+        // Second restart with the kept answer still in the link
+        fork
+            pulse_rst_n(16);
+            begin
+                while (s_rst_n !== 1'b0)
+                    @(posedge clk);
+                peer.late_answer = 1'b1;
+            end
+        join
+        wait_ev_ready("second restart", 2000);
+        wait_engine_up("second restart");
+        wait_cycles(300);
+        if (peer.late_answers != 1)
+            bench_error("restart twice: kept answer not delivered after the second restart");
+        if (flow.applied_by_session[sid].size() != 3 || flow.applied_by_session[sid][$] != newer)
+            bench_error($sformatf("restart twice: %06h applied %0d times, last %s, expected 3 ending with %s",
+                                  sid, flow.applied_by_session[sid].size(),
+                                  record_text(flow.applied_by_session[sid][$]), record_text(newer)));
+        peer.size_max = 8;
+    endtask
+
+    // The case alone, then traffic both ways
+    task automatic test_restart_twice();
+        watchdog_limit = 30000;
+        start_up();
+        restart_stale_answer();
+        reg_write(REG_AGE_PERIOD, 32'd48);
+        traffic_on(60);
+        wait_cycles(1500);
+        drain_check("restart_twice", 6000);
     endtask
 
     // =========================================================================
@@ -2523,6 +2603,7 @@ module sre_tb;
             "coalesce":     test_coalesce();
             "link_errors":  test_link_errors();
             "restart":      test_restart();
+            "restart_twice": test_restart_twice();
             "ordering":     test_ordering();
             "backpressure": test_backpressure();
             "resets":       test_resets();
