@@ -20,6 +20,7 @@ include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tb/scan.mk
 include tb/gate.mk
 

@@ -299,26 +299,209 @@ IDCODE is 32'h1C5E_0001.
 8. Hand-off views
 =================
 
-The block is handed to chip integration as the views below. The make target
-that writes them is not yet part of the repository, and this section names no
-files or runs.
+``make handoff`` builds the views of the routed block in ``build/handoff/``
+and reads each of them back. The views are made from the routed database
+(the ECO stage's, which ``build/flow/final.def`` copies), its netlist, the
+merged GDS and the bump feed points. Every view is generated and none is
+committed. The figures below are those of one ``make handoff THREADS=4`` on
+the layout built from commit ``7a9fede``.
 
-==========================================  ==================================================
-View                                        Content
-==========================================  ==================================================
-GDS                                         The routed layout merged with the standard cells'
-                                            layouts. The kit's SRAMs have no layout and stay
-                                            empty cells
-LEF abstract                                Outline, pins, supply straps and obstructions, with
-                                            the M7 stripes open
-Liberty                                     One timing view for each mode (``func``, ``bist``,
-                                            ``capture``, ``shift``) and corner (slow, typical,
-                                            fast)
-Netlist                                     The routed, scan-inserted netlist
-SPEF                                        Parasitics of the routed layout at each corner
-SDC                                         The constraints of each mode
-Scan chain definitions                      The cells of each chain in order, with polarity
-==========================================  ==================================================
+8.1 Views
+---------
+
+The views and the files that hold them are listed below.
+
+==================  ===============================  ===================================================
+View                File in ``build/handoff/``       Contents
+==================  ===============================  ===================================================
+Layout              ``sre_top.gds``                  The flow's merged GDS, copied unchanged
+Abstract            ``sre_top.lef``                  Outline, signal pins, obstructions, supply pins
+Timing models       ``lib/sre_top_MODE_CORNER.lib``  One cell ``sre_top`` for each of 4 modes and 3
+                                                     corners
+Netlist             ``sre_top.v``                    Routed netlist with scan, clock trees, hold
+                                                     buffers, tap, fill and decap cells
+Parasitics          ``spef/sre_top_CORNER.spef``     Extracted from the routed wires, one for each
+                                                     corner
+Constraints         ``sdc/sre_top_MODE.sdc``         Each mode's constraints as read on the routed
+                                                     block
+Scan chains         ``sre_top.chains``               16 chains in shift order, with the shift procedure
+==================  ===============================  ===================================================
+
+The netlist is the one that the routed equivalence check (``make
+equiv-final``) proves against the RTL. The three corners are slow (SS,
+0.63 V, 100 C), typical (TT) and fast (FF). The kit has one set of
+extraction rules, so the three SPEF files hold the same resistance and
+capacitance and differ only in the session that wrote them.
+
+8.2 Abstract
+------------
+
+The macro ``sre_top`` is 163.566 um wide and 228.15 um high, of class
+``BLOCK``. Its signal pins lie on the outline as follows.
+
+=========  =======  ======  ==========================================
+Edge       Layer    Pins    Ports
+=========  =======  ======  ==========================================
+West       M4       294     ``ev_*``, ``ord_*``, ``upd_*``
+East       M4       262     ``ha_*``
+South      M5       129     AHB-Lite, TAP, scan, clocks and resets
+=========  =======  ======  ==========================================
+
+M1 to M6 and M8 are blocked over the whole outline. M7 is blocked except
+over the seven reserved stripes of 7.808 um, which stay open to the chip's
+router for buses that cross the block (54.66 um of the 163.566 um width).
+Block wiring never enters a stripe, which ``make check-layout`` checks on
+the routed DEF. M9 is blocked where the block's own straps lie, outside the
+supply pins.
+
+``VDD`` and ``VSS`` are pins on M9, one shape for each strap of the rail
+that passes under one of the rail's own bumps. A shape is the strap's
+width (1.6 um) by the bump pad's 16 um. Bumps stand on a 50 um grid, VDD
+and VSS in a checkerboard with the first VDD bump 25 um from the lower left
+corner, which gives 26 VDD and 21 VSS shapes. The chip must feed each rail
+at these shapes and nowhere else, because the block's IR-drop figure was
+found with the supply entering there.
+
+8.3 Timing models
+-----------------
+
+Each model was written in a session that held only its own corner, from
+the routed database with its extracted parasitics and the mode's SDC.
+Sessions with several corners give the fast model the slow corner's
+clock-to-output, so that hold at the top would look better than it is. The
+SDC that the models are written from has no ``set_driving_cell`` lines,
+because a driver on the clock port would be counted into every arc. The
+chip's constraints give the drivers instead.
+
+The clock-to-output arcs hold the block's delays without on-chip variation,
+while the setup and hold values at the inputs include the block's 5%
+derates. The chip must therefore apply the 5% early and late cell derates
+to the ``sre_top`` instance, as the block's SDC does to every cell. The
+insertion delay of each clock tree is carried in the clock pin's clock tree
+arcs. Exceptions that name a ``-through`` or ``-to`` point are left out of
+the models, so a model can only be more pessimistic than the block. The
+macros have typical timing views only, so every model's macro paths are
+estimates that carry the 10% derate.
+
+In the ``shift`` models every port is timed against the 10 ns shift clocks
+with ``test_mode`` and ``scan_en`` held at 1. In the other modes
+``scan_en`` is 0.
+
+8.4 Constraints
+---------------
+
+Each SDC was written after the mode's constraints had been read on the
+routed block with the three corners loaded. Port delays count from the
+clock pin of the register nearest the mean clock arrival at every corner
+(``-reference_pin``), so the files read without the sign-off helper that
+the source constraints use. Every input is driven by ``BUFx2_ASAP7_75t_L``
+of whichever library is loaded, and every output carries 5 fF.
+
+8.5 Scan chains
+---------------
+
+``sre_top.chains`` gives each chain's scan input and output, its length,
+its polarity, the clock domains that it passes in order, its lockup
+latches, and its cells from the scan input on. The shift procedure is
+given below.
+
+=============================  ===============================================================
+Signal                         During scan test
+=============================  ===============================================================
+``test_mode``                  1 for the whole test, which holds ``rst_n``, ``hresetn`` and
+                               ``trst_n`` inactive
+``scan_en``                    1 while shifting, 0 in each capture cycle
+``clk``, ``hclk``, ``tck``     10 ns period, the same phase, each pulsed in every shift cycle
+``scan_in[15:0]``              Changed 2.5 ns after the rising clock edge
+``scan_out[15:0]``             Strobed 7.5 ns after the rising clock edge
+=============================  ===============================================================
+
+The chains are listed below. Chains 0 to 14 lie in ``clk`` alone. Chain 15
+passes from ``clk`` to ``hclk`` and on to ``tck`` through the lockup
+latches ``scan_lockup_15_0`` and ``scan_lockup_15_1``, each transparent
+while its launching clock is low, and ends in the TAP's nine
+asynchronously cleared flops, which shift through their own multiplexers.
+Scan flops give out their inverted state, so an inverting chain delivers
+the complement of what was shifted in.
+
+==============================  ========  ===============
+Chains                          Cells     Polarity
+==============================  ========  ===============
+0, 3, 6, 9, 12                  809       inverting
+1, 2, 4, 5, 7, 8, 10, 11, 13    808       non-inverting
+14                              808       non-inverting
+15                              808       non-inverting
+==============================  ========  ===============
+
+8.6 Read-back checks
+--------------------
+
+``make handoff`` ends with the read-back checks (``make handoff-check``),
+and ``make handoff-fails`` shows that each of them refuses a bad view
+(``tests/cases/handoff_bad/``). The checks and what the run printed are
+listed below.
+
+================================  ==================  =================================================
+Check                             Tool                Result
+================================  ==================  =================================================
+Abstract against the routed DEF   Python              685 signal pins against 685, 7 M7 stripes open,
+(``scripts/check_abstract.py``)                       47 supply shapes on M9, 0 misses
+GDS against the abstract          KLayout             Top cell ``sre_top``, 163.566 by 228.150 um,
+(``scripts/check_gds.py``)                            687 of 687 pins labelled, 0 misses
+Chains against the netlist        Python              16 chains, 12,935 cells followed, 0 misses
+(``scripts/check_chains.py``)
+Abstract and models together      OpenROAD            685 model pins against 685 abstract pins in each
+(``scripts/handoff_load.tcl``)                        of the 12 models
+Model arcs against flat timing    OpenROAD, OpenSTA   312 arcs within 10 ps, worst 6.99 ps
+(``scripts/compare_arcs.py``)
+================================  ==================  =================================================
+
+The abstract check compares the outline, each signal pin's name,
+direction, layer and shape, and the M7 openings with the routed DEF, and
+requires every bump feed point to lie on a supply pin of its rail. The GDS
+check reads the layout with the kit's layer map and requires a label for
+every pin of the abstract on that pin's metal, inside its shape. The chain
+check follows each chain from its ``scan_in`` port through buffers and
+inverters to every listed scan input in turn and on to its ``scan_out``
+port.
+
+The model check times 13 ports (one of each interface and direction, among
+them ``scan_in[0]``, ``scan_out[0]`` and ``tdo``) for setup and hold, with
+a zero delay against their clock edge. One side is a wrapper that holds
+``sre_top`` as a model cell beside its abstract, with the SDC's clocks,
+derates, drivers and loads. The other is flat timing of the hand-off
+netlist and SPEF with the hand-off SDC. The tolerance is 10 ps, the hold
+uncertainty of the three clocks. The models are written by the router's
+timer and match its own flat timing within 0.4 ps where this was compared.
+They are read back by OpenSTA, whose delay calculation on the same SPEF
+differs by a few picoseconds on long paths. The largest difference is on
+``upd_ready``, whose port net carries 13.9 fF. There the model's setup
+slack is 6.99 ps below flat timing at the slow corner, and its hold slack
+up to 3.25 ps above it, so a chip that times hold on ``upd_ready`` from the
+model should keep that much margin. Every other arc agrees within 1.72 ps.
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1, which leaves the gated registers untimed in ``shift``. For the flat
+side of the ``shift`` check only, ``scan_en`` is therefore held at the scan
+flops' SE pins instead of at the port.
+
+Flat timing of the hand-off views, with the hand-off SDC, gave the worst
+slacks below, which are the same in ``func``, ``bist`` and ``capture``.
+
+=========  ==========================  ==========================  ==================
+Corner     Setup, functional modes     Setup, ``shift``            Hold, every mode
+=========  ==========================  ==========================  ==================
+slow       73.43 ps                    4218.82 ps                  7.64 ps
+typical    182.15 ps                   4419.40 ps                  5.23 ps
+fast       239.05 ps                   4529.39 ps                  3.02 ps
+=========  ==========================  ==========================  ==================
+
+These are OpenSTA's figures on the router's parasitics and do not replace
+the sign-off run, which extracts afresh. The whole run took 3 minutes
+52 seconds on four threads from an empty ``build/handoff/``, with the
+routed layout up to date. The views took about 1.4 minutes and the checks
+2.5, most of which went to the twelve flat timing sessions. ``make
+handoff-fails`` took one minute.
 
 9. Open items
 =============

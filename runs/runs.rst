@@ -67,4 +67,6 @@ Record                 Decision
                        bit reported as its own macro alone
 ``restart_twice.rst``  Quiet time after reset for two restarts within one round
                        trip (DR-22); synthesized cells 49,900 to 49,815
+``handoff_first.rst``  Hand-off views and their read-back, with the models
+                       within 10 ps of flat timing on 312 arcs
 =====================  ============================================================
