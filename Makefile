@@ -2,14 +2,15 @@
 # Makefile : Crewkerne-SRE build, test and sign-off
 # ============================================================================
 
-SHELL      := /bin/bash
-BUILD      ?= build
-THREADS    ?= 8
-SIGNOFF_J  ?= 8
+SHELL        := /bin/bash
+BUILD        ?= build
+THREADS      ?= 8
+SIGNOFF_J    ?= 8
 SIGNOFF_ARGS ?=
-CONFIG     := signoff/sre.toml
+CONFIG       := signoff/sre.toml
+BIST_CONFIG  := signoff/sre_bist.toml
 
-.PHONY: all ci test signoff signoff-ci clean
+.PHONY: all ci test signoff signoff-bist signoff-ci clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -31,10 +32,16 @@ include tb/gate.mk
 signoff-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-# The own scripts run after the command whatever its verdict, and the
-# target fails if either failed.
+# Power and static drop with the activity of concurrent BIST on all twelve
+# macros, beside the workload's in the whole run
+signoff-bist: final bumps
+	signoff run $(BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/bist_ir
+
+# The BIST run and the own scripts follow the command whatever its verdict,
+# and the target fails if any of the three failed.
 signoff:
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
 	exit $$status
 

@@ -106,7 +106,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - Static IR drop of 3% to 4% with a light mesh against the 2.4% limit.
      - serious
      - M8 and M9 mesh sized from an IR run on the placed design
-     - IR run at placement (runs/ record); sign-off ``ir``
+     - IR run at placement (runs/ record); sign-off ``ir`` on the workload
+       and on concurrent BIST (``signoff/sre_bist.toml``)
    * - DR-14
      - ``ORD_DEPTH`` at 96 cannot reach 50,000 cells, and the count had no
        stated netlist.

@@ -69,4 +69,6 @@ Record                 Decision
                        trip (DR-22); synthesized cells 49,900 to 49,815
 ``handoff_first.rst``  Hand-off views and their read-back, with the models
                        within 10 ps of flat timing on 312 arcs
+``ir_bist.rst``        Concurrent BIST draws 92.7 mW against the workload's
+                       81.5 mW and decides; VDD 2.191% against 2.4% (DR-13)
 =====================  ============================================================

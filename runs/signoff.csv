@@ -1,5 +1,7 @@
 name,figure,value
 sre,bench_applied_records_per_cycle,1
+sre,bench_bist_from_ns,3674.77
+sre,bench_bist_to_ns,6494.77
 sre,bench_cycles,16041
 sre,bench_ingress_events_per_cycle,0.5
 sre,bench_last_flit_to_update_cycles,5

@@ -2183,12 +2183,28 @@ module sre_tb;
     // Every macro has a stuck bit in the fault runs
     bit [11:0] bist_expected_map = 12'h0;
 
+    // Times of the first and last status reads that saw BUSY
+    realtime bist_busy_from_ns;
+    realtime bist_busy_to_ns;
+
     // Poll BIST_STATUS until DONE, counting core cycles from the call
     task automatic bist_wait_done(input string label, output bit [31:0] status, output int cycles);
-        int start;
+        int      start;
+        realtime read_start;
         start = cycle;
+        bist_busy_from_ns = 0.0;
+        bist_busy_to_ns   = 0.0;
         do begin
+            read_start = $realtime;
             reg_read(REG_BIST_STATUS, status);
+
+            // The status is sampled inside the transfer, so the span runs
+            // from the end of the first busy read to the start of the last.
+            if (status[0] === 1'b1) begin
+                if (bist_busy_from_ns == 0.0)
+                    bist_busy_from_ns = $realtime;
+                bist_busy_to_ns = read_start;
+            end
         end while (status[1] !== 1'b1 && cycle - start < 3 * BIST_LIMIT);
         cycles = cycle - start;
         if (status[1] !== 1'b1)
@@ -2238,6 +2254,10 @@ module sre_tb;
         reg_write(REG_BIST_CTRL, 32'h1);
         bist_wait_done("AHB start", status, cycles);
         $display("bench: BIST from AHB done after %0d core cycles", cycles);
+
+        // Power window of the BIST sign-off run
+        $display("FIGURE bist_from_ns %0.3f", bist_busy_from_ns);
+        $display("FIGURE bist_to_ns %0.3f", bist_busy_to_ns);
         peer.hold_ack = 1'b0;
         tap_bist_status(tap_status);
         if (tap_status[3:0] !== status[3:0] || tap_status[15:4] !== status[27:16])
