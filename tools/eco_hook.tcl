@@ -6,6 +6,7 @@
 
 if {[worst_slack -max -corner slow] < $eco(setup_margin) || [worst_slack -min -corner fast] < $eco(hold_margin)} {
   repair_routed_timing -rounds $eco(rounds) -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
+    -hold_args $hold_tool_args \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 }
 
