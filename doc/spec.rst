@@ -139,6 +139,61 @@ Mode         Clocks                   Held by case analysis
              same phase
 ===========  =======================  ===================================================
 
+3.4 Clock points and hold budget
+--------------------------------
+
+The trees of ``clk``, ``hclk`` and ``tck`` are built for the registers
+alone, with a skew bound of 30 ps. The twelve macros are taken off the tree
+before it is built. Each then gets a ``BUFx8`` of its own beside its clock
+pin, driven from the net one level above the leaf buffer nearest to it, so
+that the macro is clocked ahead of the registers that launch into it. This
+moves slack at the macro inputs from setup to hold, and at the read data
+registers from hold to setup. A second level for the FIFO macros was tried
+and not kept, because it clocked two other macros later relative to their
+launching registers (``runs/hold_classes.rst``).
+
+The slack at each macro before hold repair, with the buffer at the leaf
+level and one level above it, is listed below by wrapper instance. Input
+figures are the worst over the macro's address, data, mask and enable pins,
+and read figures the worst over the registers that capture its read data.
+Each is the worst over the flow's slow and fast corners, with the flow
+constraints and placement wires, on the tree built from the placement of
+commit ``7a9fede`` (``runs/hold_classes.rst``). These figures rest on the
+typical-only macro views and are estimates.
+
+=======================  ================  ================  ================  ================
+Macro                    Input hold (ps)   Input setup (ps)  Read hold (ps)    Read setup (ps)
+                         leaf / above      leaf / above      leaf / above      leaf / above
+=======================  ================  ================  ================  ================
+``u_rec0``               -7.6 / 16.5       158.6 / 131.5     189.5 / 154.3     742.0 / 788.0
+``u_rec1``               -28.0 / -0.9      177.5 / 131.9     173.3 / 133.6     749.4 / 795.0
+``u_rec2``               -9.0 / 11.5       119.8 / 92.3      182.8 / 152.7     714.0 / 751.4
+``u_rec3``               -13.9 / 14.2      199.8 / 159.8     182.4 / 146.7     729.1 / 778.7
+``u_tag0``               1.2 / 22.6        410.7 / 384.5     196.0 / 159.5     720.3 / 771.6
+``u_tag1``               -0.7 / 18.0       315.8 / 290.6     174.0 / 145.5     730.8 / 767.5
+``u_tag2``               -19.8 / 24.3      331.4 / 260.1     182.1 / 124.4     739.3 / 808.2
+``u_tag3``               5.7 / 33.8        277.4 / 221.4     162.2 / 106.9     788.5 / 838.9
+``u_fifo_hi``            -26.7 / -10.6     581.7 / 532.0     194.4 / 167.2     738.9 / 781.2
+``u_fifo_lo``            -19.3 / -1.2      556.0 / 505.1     192.7 / 161.4     718.1 / 763.3
+``u_win0``               -16.5 / 0.4       208.2 / 170.0     184.6 / 153.7     727.2 / 764.7
+``u_win1``               -24.1 / 6.7       310.4 / 260.4     184.5 / 142.3     739.9 / 794.7
+=======================  ================  ================  ================  ================
+
+One level gains 16 to 44 ps of input hold and costs 25 to 71 ps of input
+setup. The smallest setup slack left
+at a macro input is 92 ps (``u_rec2``), and the smallest read hold slack
+107 ps (``u_tag3``), so neither limits a further advance by these figures.
+
+Hold is budgeted as follows. The constraints' 10 ps hold uncertainty
+covers the clock. Every hold repair, after the tree, in shift, after global
+routing and on the extracted routed layout, aims at 2 ps beyond it and pads
+only the ends that miss that. The fast corner binds hold in every mode, and
+the flow's extracted figure there agrees with sign-off's to about 1 ps, so
+no wider margin is kept for the typical corner. Padding uses the kit's delay
+cells ``HB1xp67`` to ``HB4xp67``, which are barred from every other repair.
+The hold cells of the routed layout are held to a tenth of the synthesized
+cell count, 4,990 for 49,900 cells (``make hold-classes``).
+
 4. Ingress and coalesce
 =======================
 

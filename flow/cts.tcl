@@ -51,10 +51,11 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
 # Macro clock pins on the register tree
 # ==========================================================================
 # Each macro gets a buffer of its own beside its clock pin, driven by the
-# net that drives the nearest ungated leaf buffer of its clock, so that it
-# sits at the leaf level of the register tree. A macro pin hung straight
-# on a leaf net came 90 to 130 ps after the registers around it, over the
-# wire to the pin edge, and took about eight hold buffers on every input.
+# net that drives the nearest ungated leaf buffer of its clock, or by a net
+# cts(macro_levels_up) levels above it, so that the macro is clocked ahead
+# of the registers that launch into it. A macro pin hung straight on a leaf
+# net came 90 to 130 ps after the registers around it, over the wire to the
+# pin edge, and took about eight hold buffers on every input.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 set leaves {}
@@ -94,6 +95,14 @@ foreach item $macro_clocks {
       }
     }
     if {$best eq ""} { error "cts: no leaf of $root for [$macro getName]" }
+
+    # Levels toward the root
+    for {set level 0} {$level < $cts(macro_levels_up)} {incr level} {
+      set driver [$best getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+      set best [[[$driver getInst] findITerm A] getNet]
+    }
+
     set name   "macro_clock_[dict size $buffers]"
     set buffer [odb::dbInst_create $block [$db findMaster $cts(macro_buffer)] $name]
     $buffer setLocation $px $py
@@ -126,7 +135,9 @@ estimate_parasitics -placement
 # ==========================================================================
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $cts(hold_margin) {*}$hold_tool_args
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

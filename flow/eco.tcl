@@ -21,7 +21,9 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" [worst_slack -max -corne
 if {![info exists ::env(FLOW_HOOK_ECO)] || $::env(FLOW_HOOK_ECO) eq ""} {
   error "eco: no hook for the repair on routed wires (FLOW_HOOK_ECO)"
 }
+unset_dont_use $hold_cells
 source $::env(FLOW_HOOK_ECO)
+set_dont_use $hold_cells
 check_antennas -report_file $out/eco.antenna.rpt
 global_connect
 

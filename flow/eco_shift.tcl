@@ -15,12 +15,12 @@ set_propagated_clock [all_clocks]
 # Hold in shift on extracted wires
 # ==========================================================================
 # The crossings between the three trees are hold-checked only in shift.
-# Sign-off also times a typical corner, which the flow does not load, so
-# this repair keeps a wider margin.
 load_extraction eco_shift_before
 puts [format "eco_shift: before, shift hold %.1f ps" [worst_slack -min -corner fast]]
 set eco(hold_margin) $eco(shift_hold)
+unset_dont_use $hold_cells
 source $::env(FLOW_HOOK_ECO)
+set_dont_use $hold_cells
 check_antennas -report_file $out/eco.antenna.rpt
 global_connect
 

@@ -2,7 +2,7 @@
 # flow.mk : floorplan, placement and early checks of the level sre
 # ==========================================================================
 # Included by the top Makefile after tools/tools.mk, which gives PNR_RUN,
-# PNR_REFUSED, PNR_HOOK_PLACE, SYNTH_NET and the synth target.
+# PNR_REFUSED, the PNR_HOOK_* files, SYNTH_NET and the synth target.
 
 FLOW_DIR    := build/flow
 FLOW_SDC    := constraints/sre_flow.sdc
@@ -10,7 +10,8 @@ SHIFT_SDC   := constraints/sre_shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/sre_common.sdc $(FLOW_SDC)
 FLOW_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
                FLOW_OUT=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_THREADS=$(THREADS) \
-               FLOW_HOOK_PLACE=$(PNR_HOOK_PLACE) FLOW_HOOK_CTS=$(PNR_HOOK_CTS) FLOW_HOOK_ECO=$(PNR_HOOK_ECO)
+               FLOW_HOOK_PLACE=$(PNR_HOOK_PLACE) FLOW_HOOK_CTS=$(PNR_HOOK_CTS) FLOW_HOOK_ECO=$(PNR_HOOK_ECO) \
+               FLOW_HOOK_HOLD=$(PNR_HOOK_HOLD)
 SIGNOFF_CFG ?= signoff/sre.toml
 
 IR_LOGIC_MW ?= 50
@@ -18,7 +19,7 @@ IR_SUPPLY   ?= 0.7
 
 .PHONY: floorplan place cts hold route eco final early check-floorplan check-floorplan-fails check-layout \
         check-layout-fails scan-chains clock-ports clock-ports-fails signoff-own flow-image \
-        route-image readme-image bumps ir flow-ci
+        route-image readme-image bumps ir flow-ci hold-classes hold-classes-fails
 
 # ==========================================================================
 # Floorplan: outline, macros, pins, taps, grid, scan flops
@@ -48,7 +49,7 @@ cts: place
 	@flow/stage.sh --log $(FLOW_DIR)/cts.log --fail-on '$(PNR_REFUSED)' \
 	  $(FLOW_DIR)/cts.stamp $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.figures $(FLOW_DIR)/scan_chains_cts.txt -- \
 	  $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/scan_order.py \
-	  $(PNR_HOOK_CTS) -- \
+	  $(PNR_HOOK_CTS) $(PNR_HOOK_HOLD) -- \
 	  env $(FLOW_ENV) $(PNR_RUN) flow/cts.tcl
 	@cat $(FLOW_DIR)/cts.figures
 
@@ -58,7 +59,7 @@ cts: place
 hold: cts
 	@flow/stage.sh --log $(FLOW_DIR)/hold.log --fail-on '$(PNR_REFUSED)' \
 	  $(FLOW_DIR)/hold.stamp $(FLOW_DIR)/hold.odb -- \
-	  $(FLOW_DIR)/cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/hold.tcl -- \
+	  $(FLOW_DIR)/cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/hold.tcl $(PNR_HOOK_HOLD) -- \
 	  env $(FLOW_ENV) $(PNR_RUN) flow/hold.tcl
 	@grep '^hold:' $(FLOW_DIR)/hold.log
 
@@ -69,7 +70,7 @@ route: hold
 	@flow/stage.sh --log $(FLOW_DIR)/route.log --fail-on '$(PNR_REFUSED)' \
 	  $(FLOW_DIR)/route.stamp $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v \
 	  $(FLOW_DIR)/route.figures -- \
-	  $(FLOW_DIR)/hold.odb $(FLOW_COMMON) flow/route.tcl -- \
+	  $(FLOW_DIR)/hold.odb $(FLOW_COMMON) flow/route.tcl $(PNR_HOOK_HOLD) -- \
 	  env $(FLOW_ENV) $(PNR_RUN) flow/route.tcl
 	@cat $(FLOW_DIR)/groute.figures $(FLOW_DIR)/route.figures
 
@@ -85,7 +86,8 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 eco: route
 	@flow/stage.sh --log $(FLOW_DIR)/eco.log --fail-on '$(PNR_REFUSED)' \
 	  $(FLOW_DIR)/eco.stamp $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco_flow.figures -- \
-	  $(FLOW_DIR)/route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/eco_shift.tcl $(PNR_HOOK_ECO) -- \
+	  $(FLOW_DIR)/route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/eco_shift.tcl $(PNR_HOOK_ECO) \
+	  $(PNR_HOOK_HOLD) -- \
 	  env $(FLOW_ENV) sh -c '$(PNR_RUN) flow/eco.tcl && $(PNR_RUN) flow/eco_shift.tcl'
 	@grep '^eco' $(FLOW_DIR)/eco.log
 
@@ -145,6 +147,25 @@ check-layout: final
 	  --figures $(FLOW_DIR)/eco_flow.figures --platform $(PLATFORM_DIR)
 	@python3 scripts/check_layout.py --def $(FLOW_DIR)/final.def --chains-out $(FLOW_DIR)/scan_chains.def.txt
 
+# ==========================================================================
+# Hold cells by padded endpoint and by the stage that added them
+# ==========================================================================
+# The routed layout holds at most a tenth of the synthesized cell count.
+HOLD_STAGES := place cts hold route eco
+hold-classes: eco
+	@python3 scripts/hold_classes.py $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(FLOW_DIR)/$(stage).def) \
+	  --lef $(GDS_LEF) --out $(FLOW_DIR)/hold_classes.rpt \
+	  --limit $$(awk '$$1 == "cells" { print int($$2 / 10) }' $(SYNTH_DIR)/cells.rpt)
+
+# The check must refuse a layout over its limit.
+hold-classes-fails:
+	@mkdir -p $(FLOW_DIR)
+	@if python3 scripts/hold_classes.py --stage eco=tests/cases/hold_over/routed.def --lef $(GDS_LEF) \
+	    --limit $$(cat tests/cases/hold_over/limit.txt) > $(FLOW_DIR)/hold_classes_bad.log 2>&1; then \
+	  echo "hold-classes-fails: the layout over the limit passed" >&2; exit 1; \
+	fi
+	@grep '^MISS' $(FLOW_DIR)/hold_classes_bad.log | sed 's/^/hold-classes-fails: /'
+
 # Chain definitions alone, for the shift simulation: only a broken chain
 # stops it.
 scan-chains: final
@@ -187,8 +208,8 @@ flow-image: place
 signoff: final bumps
 
 signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports clock-ports-fails \
-             scan-shift scan-shift-fails gate-bist gate-bist-fails gate-bist-macros \
-             gate-bist-macros-fails gate-bist-table reset-x reset-x-fails
+             hold-classes hold-classes-fails scan-shift scan-shift-fails gate-bist gate-bist-fails \
+             gate-bist-macros gate-bist-macros-fails gate-bist-table reset-x reset-x-fails
 
 # ==========================================================================
 # Insertion delay and skew at the port registers

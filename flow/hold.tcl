@@ -19,7 +19,9 @@ estimate_parasitics -placement
 report_checks -path_delay min -corner fast -group_path_count 5 > $out/hold.before.rpt
 puts [format "hold: shift hold %.1f ps at the fast corner before repair" [worst_slack -min -corner fast]]
 
-repair_timing -hold -hold_margin $cts(hold_margin)
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $cts(hold_margin) {*}$hold_tool_args
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

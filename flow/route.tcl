@@ -28,7 +28,9 @@ report_stage groute
 # ==========================================================================
 repair_design
 repair_timing -setup -setup_margin $rt(setup_margin)
-repair_timing -hold -hold_margin $rt(hold_margin)
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $rt(hold_margin) {*}$hold_tool_args
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -99,15 +99,19 @@ set cts(max_skew)         30
 # 60 um reached 141 ps there. The tree aims at 45 ps at the slow corner.
 set cts(max_slew)         45
 set cts(macro_buffer)     BUFx8_ASAP7_75t_L
+# Macro clock buffers hang one level above the leaf. That gives a macro's
+# inputs 16 to 44 ps of hold slack for 25 to 71 ps of their setup slack,
+# which was 120 ps or more.
+set cts(macro_levels_up)  1
 set cts(setup_margin)     10
-set cts(hold_margin)      5
+set cts(hold_margin)      2
 
 # ==========================================================================
 # Routing
 # ==========================================================================
 set rt(adjustment)        0.25
 set rt(setup_margin)      5
-set rt(hold_margin)       5
+set rt(hold_margin)       2
 # Signal wires start on M2, and M1 serves only to reach the cells' pins: a
 # router wire on M1 across a cell's V0 broke the deck's V0.M1.AUX.3.
 set rt(bottom_layer)      M2
@@ -121,4 +125,4 @@ set eco(rounds)           2
 set eco(setup_margin)     0
 set eco(hold_margin)      2
 set eco(reroute_rounds)   2
-set eco(shift_hold)       10
+set eco(shift_hold)       2

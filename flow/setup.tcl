@@ -56,6 +56,20 @@ set_dont_use {
 }
 
 # ==========================================================================
+# Hold repair
+# ==========================================================================
+# The kit's delay cells fall under *xp* too. Each hold repair frees them
+# for its own run, because one pads as much as two or three BUFx2, and
+# bars them again so that no other repair buffers with them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# A hook may add the layout tool's own hold repair options.
+set hold_tool_args {}
+if {[info exists ::env(FLOW_HOOK_HOLD)] && $::env(FLOW_HOOK_HOLD) ne ""} {
+  source $::env(FLOW_HOOK_HOLD)
+}
+
+# ==========================================================================
 # Parasitics
 # ==========================================================================
 source $platform/setRC.tcl

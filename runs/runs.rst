@@ -28,6 +28,8 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-22    Routed (3)   +71.7     0.0       +5.4      0           0       35,333      cts_hold.rst
 2026-12-22    Sign-off     +62.7     0.0       +9.7      0           0       35,333      signoff_whole.rst
 2026-12-22    Sign-off     +89.4     0.0       +6.2      0           0       35,333      signoff_whole.rst
+2026-12-23    Routed (4)   +121.5    0.0       +2.2      0           0       35,333      hold_classes.rst
+2026-12-23    Sign-off     +128.8    0.0       +1.4      n/a         n/a     35,333      hold_classes.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -37,6 +39,9 @@ hold repair; the first of the two sign-off rows below it judged this
 layout, and the second the same flow with the macro M5 straps and the
 bridge change of ``signoff_whole.rst``. Sign-off's hold figure is its worst mode
 (shift) and corner, and its DRC count the deck's judged markers.
+(4) Third routed layout, with the macro clock buffers one level above the
+leaf and the hold repair of ``hold_classes.rst``; the sign-off row below it
+ran the slack check alone, so it has no overflow or DRC count.
 
 (1) Placement density overflow; nothing is routed yet, so there is no
 routing overflow and no DRC count. The synthesis slack is the tool's own
@@ -56,6 +61,9 @@ Record                 Decision
                        6.50% to 4.34%, still over 4%
 ``cts_hold.rst``       Macro clock buffers at the leaf level; hold buffers
                        19,467 to 9,840
+``hold_classes.rst``   Macros clocked one level above the leaf, HB delay
+                       cells, 2 ps hold margins, only missed ends padded;
+                       hold cells 9,636 to 2,861
 ``route_first.rst``    First whole sign-off run and the fixes it led to
 ``signoff_whole.rst``  Whole runs on the second layout: crossings listed,
                        macro M5 straps, scan-port budget; only mutants open
