@@ -77,6 +77,32 @@ equiv-final: eco
 	  "$(PHYSICAL_CELLS)"
 
 # ==========================================================================
+# Sign-off mutants that no port can tell from the design
+# ==========================================================================
+# Each mutant of MUTANT_PROVED is proved equal to the design over its scope
+# (runs/mutants.rst). The TAP reset mutant with the scan enable free does
+# differ at tdo, and mutant-equiv-fails sees the check report it.
+MUTANT_DIR    := build/mutants
+MUTANT_PROVED := tap_reset_held collar_enable
+.PHONY: mutant-equiv mutant-equiv-fails
+mutant-equiv:
+	@failed=0; \
+	for name in $(MUTANT_PROVED); do \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_NET=$(SYNTH_NET) SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	    tools/mutant_equiv.sh $$name $(MUTANT_DIR)/$$name || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+mutant-equiv-fails:
+	@if env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	    tools/mutant_equiv.sh tap_reset_scan $(MUTANT_DIR)/tap_reset_scan; then \
+	  echo "mutant-equiv-fails: a mutant that differs at tdo was proved equal" >&2; exit 1; \
+	fi
+	@grep -q 'Found difference for PO: tdo' $(MUTANT_DIR)/tap_reset_scan/eq/run.log || \
+	  { echo "mutant-equiv-fails: no difference reported at tdo" >&2; exit 1; }
+	@echo "mutant-equiv-fails: the difference at tdo is found"
+
+# ==========================================================================
 # Four-state simulator for the testbench
 # ==========================================================================
 SIM_FOUR_STATE := poppy sim
