@@ -209,7 +209,8 @@ signoff: final bumps
 
 signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports clock-ports-fails \
              hold-classes hold-classes-fails scan-shift scan-shift-fails gate-bist gate-bist-fails \
-             gate-bist-macros gate-bist-macros-fails gate-bist-table reset-x reset-x-fails
+             gate-bist-macros gate-bist-macros-fails gate-bist-table reset-x reset-x-fails \
+             mutant-equiv mutant-equiv-fails
 
 # ==========================================================================
 # Insertion delay and skew at the port registers

@@ -79,4 +79,7 @@ Record                 Decision
                        within 10 ps of flat timing on 312 arcs
 ``ir_bist.rst``        Concurrent BIST draws 92.7 mW against the workload's
                        81.5 mW and decides; VDD 2.191% against 2.4% (DR-13)
+``mutants.rst``        The four mutant survivors: 17 and 25 proved equal
+                       to the design, 21 differs only at unspecified clock
+                       ratios, 28 undecided; still 26 of 30
 =====================  ============================================================
