@@ -921,7 +921,6 @@ Window, 64 messages, 512 records            64 messages of 8 records, for a roun
 Apply queue, 16 records                     Two full messages
 Sequence numbers, 16 bits                   Unambiguous for 64 outstanding
 Ordering window, 96 entries                 Nearest 50,000 cells (section 12.1)
-Core, 161.406 x 225.990 um                  52% utilization at 1.4 to 1 (section 11.1)
 Macro clock to output at SS, 330 ps         Typical 218 ps times 1.5, with the 10%
                                             derate for a typical-only view
 Macro clock to output at FF, 165 ps         Typical 218 ps times 0.76, for hold on
@@ -929,6 +928,12 @@ Macro clock to output at FF, 165 ps         Typical 218 ps times 0.76, for hold 
 Static IR drop limit, 2.4% at the workload  3% at 1.25 times the heavier workload
 M8 and M9 pitch, 5.4 and 5.2 um             Static drop of the placed grid
                                             (section 11.5)
+Core, 161.406 x 225.990 um                  52% utilization of the frozen netlist's
+                                            scan-swapped cells (8,563.8 um2) and the
+                                            macros (10,393.2 um2) at 1.4 to 1, rounded
+                                            up to 2,989 sites and 837 rows; fixed from
+                                            RTL freeze on
+Die, 163.566 x 228.150 um (37,317.6 um2)    Core with a 1.08 um margin on every side
 ==========================================  ==========================================
 
 13. RTL freeze

@@ -17,8 +17,8 @@ set dbu   [$tech getDbUnitsPerMicron]
 # ==========================================================================
 # Outline
 # ==========================================================================
-# The core holds the scan-swapped standard cells and the macros at the
-# starting utilization, in a rectangle of the given height to width.
+# The core is fixed in the settings. The scan-swapped standard cells and
+# the macros are summed only to report the utilization of that core.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,17 +32,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area  [expr {($cell_area + $macro_area) / $fp(utilization)}]
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $fp(site)]
   if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {sqrt($core_area / $fp(aspect))}]
-set core_rows  [expr {int(ceil($core_width * $fp(aspect) / $row_height))}]
-set core_sites [expr {int(ceil($core_width / $site_width))}]
-set margin     $fp(core_margin)
+set core_sites [expr {int(round($fp(core_width) / $site_width))}]
+set core_rows  [expr {int(round($fp(core_height) / $row_height))}]
+if {abs($core_sites * $site_width - $fp(core_width)) > 1e-3 || abs($core_rows * $row_height - $fp(core_height)) > 1e-3} {
+  error "floorplan: the core of $fp(core_width) x $fp(core_height) um is not a whole number of sites and rows"
+}
+set margin $fp(core_margin)
 
 initialize_floorplan -site $fp(site) -rows $core_rows -sites $core_sites -core_space $margin
 source $platform/openRoad/make_tracks.tcl
@@ -53,8 +54,8 @@ set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set core_w [expr {[$core dx] / double($dbu)}]
 set core_h [expr {[$core dy] / double($dbu)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_w $core_h]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
+  $cell_area $macro_area $core_w $core_h [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]]
 
 # ==========================================================================
 # Macros
@@ -177,6 +178,64 @@ set_io_pin_constraint -region left:*   -pin_names $west_ports
 set_io_pin_constraint -region right:*  -pin_names $east_ports
 set_io_pin_constraint -region bottom:* -pin_names $south_ports
 place_pins -hor_layers $fp(pin_layer_h) -ver_layers $fp(pin_layer_v) -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# ==========================================================================
+# Scan ports under their strips
+# ==========================================================================
+# Each chain runs up one vertical strip of the core and back down, so its
+# scan_in and scan_out are moved to the south edge under that strip, in
+# its west and east quarters. The last chain ends in the TAP and takes the
+# strip over the TAP pins; the others take the rest in order, west to
+# east. The other pins keep the places given above, and a scan port takes
+# the nearest track that lies two tracks clear of every other pin.
+proc pin_centre_x {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc nearest_free_track {x tracks taken clearance} {
+  set best ""
+  foreach track $tracks {
+    if {$best ne "" && abs($track - $x) >= abs($best - $x)} continue
+    set free 1
+    foreach other $taken {
+      if {abs($track - $other) < $clearance} { set free 0; break }
+    }
+    if {$free} { set best $track }
+  }
+  return $best
+}
+
+set die_y  [[$block getDieArea] yMin]
+set tracks [[$block findTrackGrid [$tech findLayer $fp(pin_layer_v)]] getGridX]
+set taken  {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  if {[$box yMin] == $die_y} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
+}
+set clearance [expr {2 * ([lindex $tracks 1] - [lindex $tracks 0])}]
+
+set strip_w   [expr {$core_w / $scan(chains)}]
+set tap_x     [expr {([pin_centre_x tms] + [pin_centre_x tdi] + [pin_centre_x tdo]) / 3.0 / $dbu}]
+set tap_strip [expr {min($scan(chains) - 1, int(($tap_x - $core_x) / $strip_w))}]
+set strips    {}
+for {set strip 0} {$strip < $scan(chains)} {incr strip} {
+  if {$strip != $tap_strip} { lappend strips $strip }
+}
+lappend strips $tap_strip
+
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  set left [expr {$core_x + [lindex $strips $chain] * $strip_w}]
+  foreach {port quarter} [list "scan_in\[$chain\]" 0.25 "scan_out\[$chain\]" 0.75] {
+    set x [nearest_free_track [expr {round(($left + $quarter * $strip_w) * $dbu)}] $tracks $taken $clearance]
+    lappend taken $x
+    place_pin -pin_name $port -layer $fp(pin_layer_v) -pin_size $fp(pin_size) \
+      -location [list [expr {$x / double($dbu)}] [expr {$die_y / double($dbu)}]] -force_to_die_boundary
+  }
+}
+puts [format "floorplan: scan ports under %d strips of %.2f um, the last chain's under strip %d" \
+  $scan(chains) $strip_w $tap_strip]
 
 # ==========================================================================
 # Power grid and scan flops

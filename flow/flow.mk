@@ -128,7 +128,7 @@ ir: place bumps
 # ==========================================================================
 check-floorplan: place
 	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --settings flow/settings.tcl \
-	  --figures $(FLOW_DIR)/place.figures --platform $(PLATFORM_DIR)
+	  --platform $(PLATFORM_DIR)
 
 # The check must refuse a layout that breaks its rules.
 check-floorplan-fails:
@@ -144,7 +144,7 @@ check-floorplan-fails:
 # ==========================================================================
 check-layout: final
 	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
-	  --figures $(FLOW_DIR)/eco_flow.figures --platform $(PLATFORM_DIR)
+	  --platform $(PLATFORM_DIR)
 	@python3 scripts/check_layout.py --def $(FLOW_DIR)/final.def --chains-out $(FLOW_DIR)/scan_chains.def.txt
 
 # ==========================================================================

@@ -7,18 +7,21 @@
 usage: scan_order.py [--level-cost UM ...] < CELLS > ORDER
 
 Input lines are 'port CHAIN IN_X IN_Y OUT_X OUT_Y', one for each chain, and
-'cell NAME X Y GROUP WEIGHT [CLOCK_NET ...]', where the clock nets run from
-the cell's own clock pin towards the root of its tree. Output lines are
+'cell NAME X Y GROUP WEIGHT [CLOCK_NET ...] | [LOAD_X LOAD_Y ...]', where
+the clock nets run from the cell's own clock pin towards the root of its
+tree and the loads are the logic cells on its output net. Output lines are
 'CHAIN NAME', in scan order from the scan input.
 
 Groups go into the chains in ascending order and the chains are cut by
 weight, so that their lengths differ by one cell at most. A group shared by
-several chains is split into strips by x, so that every chain runs from the
-south edge and back. Each part of a chain is a short path from the scan
-input, or the end of the previous part, to the next part or the scan
-output. Distances are Manhattan, as the router's wires are. A link between
-two cells whose clock paths part at level N above the register costs
---level-cost[N] micrometres more than its length.
+several chains is split into strips by x, which the chains take in the
+order of their ports, so that every chain runs from the south edge and
+back. Each part of a chain is a short path from the scan input, or the end
+of the previous part, to the next part or the scan output. Distances are
+Manhattan, as the router's wires are, and a link is priced from the
+nearest pin of the launching cell's net. A link between two cells whose
+clock paths part at level N above the register costs --level-cost[N]
+micrometres more than its length.
 """
 
 import argparse
@@ -34,10 +37,15 @@ def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def centre(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
 class Grid:
     def __init__(self, points, indices, size):
         self.size = size
         self.cells = defaultdict(set)
+        self.total = len(indices)
         for index in indices:
             self.cells[self.key(points[index])].add(index)
 
@@ -46,6 +54,7 @@ class Grid:
 
     def nearest(self, point, points, count=1, exclude=None):
         cx, cy = self.key(point)
+        count = min(count, self.total - (exclude is not None))
         found = []
         radius = 0
         while True:
@@ -67,6 +76,17 @@ class Grid:
 # ==========================================================================
 # Path between two fixed ends
 # ==========================================================================
+# The level of a link is the deeper of the two cells' distances from the
+# net where their clock paths meet, so that the cost is the same both ways.
+def level_penalty(clocks, depth, level_cost, a, b):
+    if not level_cost or not clocks[a] or not clocks[b]:
+        return 0.0
+    for level, net in enumerate(clocks[b]):
+        if net in depth[a]:
+            return level_cost[min(max(level, depth[a][net]), len(level_cost) - 1)]
+    return level_cost[-1]
+
+
 def order_part(points, clocks, start, end, level_cost):
     """Cells in a short path from start to end, both (x, y) points."""
     count = len(points)
@@ -79,13 +99,7 @@ def order_part(points, clocks, start, end, level_cost):
     depth = [{net: level for level, net in enumerate(path)} for path in clocks]
 
     def cost(a, b):
-        length = manhattan(points[a], points[b])
-        if not level_cost or not clocks[a] or not clocks[b]:
-            return length
-        for level, net in enumerate(clocks[b]):
-            if net in depth[a]:
-                return length + level_cost[min(level, len(level_cost) - 1)]
-        return length + level_cost[-1]
+        return manhattan(points[a], points[b]) + level_penalty(clocks, depth, level_cost, a, b)
 
     cells = range(count)
     extent = max(max(p[0] for p in points[:count]) - min(p[0] for p in points[:count]),
@@ -110,14 +124,22 @@ def order_part(points, clocks, start, end, level_cost):
     # First path
     # Up one half of the part and down the other, by y, so that both ends
     # lie at the south, where the scan ports are. The half nearer the
-    # start goes first.
+    # start goes first. With clock paths the cells of one leaf stay
+    # together, and leaves go by the y of their centres.
+    leaves = defaultdict(list)
+    for index in cells:
+        leaves[(level_cost and clocks[index][:1]) or (index,)].append(index)
+    leaf_centre = {leaf: centre([points[index] for index in members]) for leaf, members in leaves.items()}
     middle = sorted(points[index][0] for index in cells)[count // 2]
-    west = [index for index in cells if points[index][0] < middle]
-    east = [index for index in cells if points[index][0] >= middle]
+    west = [leaf for leaf in leaves if leaf_centre[leaf][0] < middle]
+    east = [leaf for leaf in leaves if leaf_centre[leaf][0] >= middle]
     if start[0] > middle:
         west, east = east, west
-    path = [first] + sorted(west, key=lambda index: points[index][1]) \
-        + sorted(east, key=lambda index: -points[index][1]) + [last]
+    path = [first]
+    for half, sign in ((west, 1), (east, -1)):
+        for leaf in sorted(half, key=lambda leaf: sign * leaf_centre[leaf][1]):
+            path += sorted(leaves[leaf], key=lambda index: sign * points[index][1])
+    path.append(last)
 
     # 2-opt
     # Both ends stay: the first is never in a reversed run, and the last
@@ -183,6 +205,107 @@ def order_part(points, clocks, start, end, level_cost):
 
 
 # ==========================================================================
+# Links that tap the launching net
+# ==========================================================================
+def refine_by_net(points, loads, clocks, start, end, order, level_cost):
+    """Shorten a path by what each link adds to the launching cell's net.
+
+    A scan input joins the net of the cell before it, so the wire it adds
+    runs from the nearest pin of that net, not from the cell itself. The
+    cost of a link is then directed, and a reversed run is priced both
+    ways from running sums.
+    """
+    count = len(points)
+    if count <= 2:
+        return order
+    points = list(points) + [start, end]
+    taps = [[point] + list(extra) for point, extra in zip(points, list(loads) + [(), ()])]
+    clocks = list(clocks) + [(), ()]
+    depth = [{net: level for level, net in enumerate(path)} for path in clocks]
+    memo = {}
+
+    def cost(a, b):
+        key = (a, b)
+        if key not in memo:
+            memo[key] = min(manhattan(tap, points[b]) for tap in taps[a]) \
+                + level_penalty(clocks, depth, level_cost, a, b)
+        return memo[key]
+
+    # Successors of a cell: the cells near it or near its net's pins
+    size = 3.0
+    grid = defaultdict(list)
+    for index in range(count):
+        grid[(int(points[index][0] // size), int(points[index][1] // size))].append(index)
+    following = []
+    for a in range(count + 2):
+        candidates = set()
+        for x, y in taps[a]:
+            gx, gy = int(x // size), int(y // size)
+            for cx in range(gx - 1, gx + 2):
+                for cy in range(gy - 1, gy + 2):
+                    candidates.update(grid.get((cx, cy), ()))
+        candidates.discard(a)
+        following.append(sorted(candidates, key=lambda b: cost(a, b))[:NEIGHBOURS])
+
+    path = [count] + list(order) + [count + 1]
+    position = [0] * len(path)
+
+    def sums():
+        for place, index in enumerate(path):
+            position[index] = place
+        forward, backward = [0.0], [0.0]
+        for place in range(len(path) - 1):
+            forward.append(forward[-1] + cost(path[place], path[place + 1]))
+            backward.append(backward[-1] + cost(path[place + 1], path[place]))
+        return forward, backward
+
+    forward, backward = sums()
+    for _ in range(PASSES):
+        improved = 0
+
+        # 2-opt: a to c and b to d, with the run b..c reversed
+        for i in range(len(path) - 2):
+            a, b = path[i], path[i + 1]
+            for c in following[a]:
+                j = position[c]
+                if j <= i + 1 or j >= len(path) - 1:
+                    continue
+                d = path[j + 1]
+                change = cost(a, c) + cost(b, d) - cost(a, b) - cost(c, d) \
+                    + (backward[j] - backward[i + 1]) - (forward[j] - forward[i + 1])
+                if change < -1e-9:
+                    path[i + 1:j + 1] = path[i + 1:j + 1][::-1]
+                    forward, backward = sums()
+                    improved += 1
+                    break
+
+        # One cell moved behind a cell whose net it is near
+        for x in range(count):
+            i = position[x]
+            before, after = path[i - 1], path[i + 1]
+            gain = cost(before, x) + cost(x, after) - cost(before, after)
+            best = None
+            for a in following[x]:
+                j = position[a]
+                for u, v in ((path[j - 1], a) if j > 0 else (None, None), (a, path[j + 1]) if j + 1 < len(path) else (None, None)):
+                    if u is None or x in (u, v):
+                        continue
+                    added = cost(u, x) + cost(x, v) - cost(u, v)
+                    if added < gain - 1e-9 and (best is None or added < best[0]):
+                        best = (added, u)
+            if best:
+                path.pop(i)
+                path.insert(path.index(best[1]) + 1, x)
+                for place, index in enumerate(path):
+                    position[index] = place
+                improved += 1
+        forward, backward = sums()
+        if not improved:
+            break
+    return path[1:-1]
+
+
+# ==========================================================================
 # Chains
 # ==========================================================================
 def cut_chains(cells, chain_count):
@@ -200,37 +323,18 @@ def cut_chains(cells, chain_count):
     return chains
 
 
-def centre(points):
-    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-
-
 def split_group(members, shares, pulls):
-    """Strips by x: shares is [(chain, count)], pulls maps a chain to the x it should lie near."""
+    """Strips by x: shares is [(chain, count)], pulls maps a chain to the x of its ports.
+
+    Chains take the strips in the order of their ports, west to east.
+    """
     members = sorted(members, key=lambda cell: (cell["x"], cell["y"]))
-    free = [item for item in shares if item[0] not in pulls]
-    bound = [item for item in shares if item[0] in pulls]
-
-    def strips(order):
-        result = {}
-        at = 0
-        for chain, count in order:
-            result[chain] = members[at:at + count]
-            at += count
-        return result
-
-    # Each chain drawn elsewhere takes the slot whose strip centre lies
-    # nearest its pull, one after another.
-    order = free
-    for chain, count in bound:
-        best = None
-        for slot in range(len(order) + 1):
-            trial = order[:slot] + [(chain, count)] + order[slot:]
-            strip = strips(trial)[chain]
-            miss = abs(sum(cell["x"] for cell in strip) / len(strip) - pulls[chain])
-            if best is None or miss < best[0]:
-                best = (miss, trial)
-        order = best[1]
-    return strips(order)
+    result = {}
+    at = 0
+    for chain, count in sorted(shares, key=lambda item: (pulls[item[0]], item[0])):
+        result[chain] = members[at:at + count]
+        at += count
+    return result
 
 
 def main():
@@ -247,8 +351,11 @@ def main():
         if words[0] == "port" and len(words) == 6:
             ports[int(words[1])] = ((float(words[2]), float(words[3])), (float(words[4]), float(words[5])))
         elif words[0] == "cell" and len(words) >= 6:
+            clocks, _, taps = " ".join(words[6:]).partition("|")
+            taps = [float(value) for value in taps.split()]
             cells.append({"name": words[1], "x": float(words[2]), "y": float(words[3]),
-                          "group": int(words[4]), "weight": int(words[5]), "clocks": tuple(words[6:])})
+                          "group": int(words[4]), "weight": int(words[5]), "clocks": tuple(clocks.split()),
+                          "loads": list(zip(taps[0::2], taps[1::2]))})
         else:
             sys.exit(f"scan_order: cannot read '{line.strip()}'")
     chain_count = len(ports)
@@ -270,12 +377,7 @@ def main():
         if len(shares) < 2:
             continue
         members = [cell for chain, _ in shares for cell in parts[(chain, group)]]
-        pulls = {}
-        for chain, _ in shares:
-            elsewhere = [(cell["x"], cell["y"]) for (other, part_group), part in parts.items()
-                         if other == chain and part_group != group for cell in part]
-            if elsewhere:
-                pulls[chain] = centre(elsewhere)[0]
+        pulls = {chain: (ports[chain][0][0] + ports[chain][1][0]) / 2 for chain, _ in shares}
         for chain, strip in split_group(members, shares, pulls).items():
             parts[(chain, group)] = strip
 
@@ -290,7 +392,10 @@ def main():
                 end = centre([(cell["x"], cell["y"]) for cell in sequence[number + 1]])
             else:
                 end = scan_out
-            order = order_part(points, [cell["clocks"] for cell in part], start, end, args.level_cost)
+            clocks = [cell["clocks"] for cell in part]
+            order = order_part(points, clocks, start, end, args.level_cost)
+            order = refine_by_net(points, [cell["loads"] for cell in part], clocks, start, end, order,
+                                  args.level_cost)
             for index in order:
                 print(chain, part[index]["name"])
             if order:

@@ -115,6 +115,26 @@ proc scan_elements {block} {
 }
 
 # ==========================================================================
+# Logic loads of a scan cell's output
+# ==========================================================================
+# The scan input of the next cell can join the output net anywhere, so the
+# centres of the net's logic loads go to the ordering as well. Scan inputs,
+# repeaters and the chain's own latches and entry cell are left out,
+# because the stitch may move or remove them.
+proc net_taps {block inst} {
+  set net [[$inst findITerm QN] getNet]
+  set taps {}
+  if {$net eq "NULL"} { return $taps }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+    if {[[$load getMaster] isBlock] || [is_repeater $load] || [string match scan_* [$load getName]]} continue
+    lappend taps {*}[instance_centre $load]
+  }
+  return $taps
+}
+
+# ==========================================================================
 # Chains and their order
 # ==========================================================================
 # Groups in the order clk, hclk, tck, rising edge before falling within a
@@ -145,8 +165,14 @@ proc order_scan_chains {block elements chain_count level_cost} {
     set group  [expr {$rank * 3 + ($edge eq "fall") + 2 * ($kind eq "tap")}]
     set weight [expr {$kind eq "tap" ? 9 : 1}]
     if {$level_cost eq ""} { set clocks {} }
-    append text [format "cell %s %.3f %.3f %d %d %s\n" $name [expr {$x / double($dbu)}] \
-                   [expr {$y / double($dbu)}] $group $weight [join $clocks]]
+    set taps {}
+    if {$kind eq "flop"} {
+      foreach {tap_x tap_y} [net_taps $block [$block findInst $name]] {
+        lappend taps [format "%.3f %.3f" [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+      }
+    }
+    append text [format "cell %s %.3f %.3f %d %d %s | %s\n" $name [expr {$x / double($dbu)}] \
+                   [expr {$y / double($dbu)}] $group $weight [join $clocks] [join $taps]]
     dict set by_name $name $element
   }
 
@@ -335,12 +361,15 @@ proc stitch_scan_chains {block chain_count report} {
 # ==========================================================================
 # Stitching again after the clock trees
 # ==========================================================================
-# Neighbours on different branches of the tree see the skew and the derate
-# of the clock paths below the branch point, and most of them took a hold
-# buffer. The extra cost of a link, in micrometres of wire, by the level
-# above the registers at which the two clock paths part (0 is one leaf),
-# was measured on the routed layout of the placement order.
-set scan_level_cost {0 0.2 0.6 0.6 1.0 1.5}
+# Neighbours on different branches of the tree see the derate of the clock
+# paths below the branch point. On the routed layout a link within one
+# leaf took no hold buffer, a link between two leaves of one buffer took
+# half a buffer on average, and a link that parts higher took one to two.
+# Each buffer added about 0.6 um of scan wire, which sets the extra cost
+# of a link, in micrometres, by the level at which the clock paths part.
+# Higher costs kept more links within a leaf but lengthened the chains by
+# more than the buffers saved.
+set scan_level_cost {0 0.3 0.6 0.8 1.0}
 
 proc restitch_scan_chains {block chain_count report} {
   lassign [scan_elements $block] elements tap_first tap_last

@@ -8,6 +8,13 @@
 set fp(site)             asap7sc7p5t
 set fp(utilization)      0.52
 set fp(aspect)           1.4
+# Core fixed at RTL freeze, so that an ECO or a derivative keeps the
+# outline. The frozen netlist's scan-swapped cells (8,563.8 um2) and the
+# twelve macros (10,393.2 um2) at 52% utilization need 36,455.8 um2. At
+# 1.4:1 that is 161.37 um wide, rounded up to 2,989 sites of 0.054 um and
+# 837 rows of 0.27 um.
+set fp(core_width)       161.406
+set fp(core_height)      225.990
 set fp(core_margin)      1.08
 set fp(macro_halo)       2.0
 set fp(stack_gap)        1.08
@@ -18,6 +25,7 @@ set fp(tap_cell)         TAPCELL_ASAP7_75t_L
 set fp(tap_distance)     25
 set fp(pin_layer_h)      M4
 set fp(pin_layer_v)      M5
+set fp(pin_size)         {0.024 0.084}
 set fp(signal_layers)    M2-M7
 set fp(clock_layers)     M4-M7
 set fp(m7_stripe_period) 25.0

@@ -28,6 +28,8 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-22    Routed (3)   +71.7     0.0       +5.4      0           0       35,333      cts_hold.rst
 2026-12-22    Sign-off     +62.7     0.0       +9.7      0           0       35,333      signoff_whole.rst
 2026-12-22    Sign-off     +89.4     0.0       +6.2      0           0       35,333      signoff_whole.rst
+2026-12-23    Routed (4)   +114.0    0.0       +5.6      32 (5)      0       36,476      scan_stitch.rst
+2026-12-23    Sign-off     +113.0    0.0       +9.5      n/a         n/a     36,476      scan_stitch.rst
 2026-12-23    Routed (4)   +121.5    0.0       +2.2      0           0       35,333      hold_classes.rst
 2026-12-23    Sign-off     +128.8    0.0       +1.4      n/a         n/a     35,333      hold_classes.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
@@ -42,6 +44,13 @@ bridge change of ``signoff_whole.rst``. Sign-off's hold figure is its worst mode
 (4) Third routed layout, with the macro clock buffers one level above the
 leaf and the hold repair of ``hold_classes.rst``; the sign-off row below it
 ran the slack check alone, so it has no overflow or DRC count.
+
+(4) Fixed outline and scan ports under their chains' strips, on
+``7a9fede``; the sign-off row below it is the ``slack``, ``sdc`` and
+``clocks`` checks alone, its hold figure from the worst mode and corner, and
+the DRC deck was not run. (5)
+Global-route cells one track over capacity in the router's congestion
+report; the detailed route ended with no marker.
 
 (1) Placement density overflow; nothing is routed yet, so there is no
 routing overflow and no DRC count. The synthesis slack is the tool's own
@@ -58,7 +67,8 @@ Record                 Decision
 ``early_first.rst``    Early sign-off passes but for the scan port exceptions,
                        which match paths once the chains are stitched
 ``scan_stitch.rst``    Chains ordered by a shortest path; scan chain wire
-                       6.50% to 4.34%, still over 4%
+                       6.50% to 4.34%, still over 4%; scan ports under each
+                       chain's strip, 4.04% to 3.75%
 ``cts_hold.rst``       Macro clock buffers at the leaf level; hold buffers
                        19,467 to 9,840
 ``hold_classes.rst``   Macros clocked one level above the leaf, HB delay

@@ -101,3 +101,93 @@ links come from clock skew between neighbours on different leaves of the
 tree, which the stitcher, working before the tree, cannot see. A shift
 simulation through every chain is not part of this work and has not been
 run.
+
+5. Ports under the strips
+=========================
+
+5.1 Cause
+---------
+
+Commit ``7a9fede`` orders each chain within a strip of the die and again by
+clock branch after the tree, but keeps the scan ports where pin placement
+put them: every ``scan_in`` within 2 um of x = 161 um and every
+``scan_out`` near x = 66 um. Each chain therefore ran from the east corner
+to its strip and back to the middle of the south edge. Links between cells
+on different branches of the clock tree still carried most of the hold
+buffers. On the routed layout of that commit, links within one clock leaf
+took 15 buffers in 7,429 links, links between two leaves of one buffer
+about half a buffer each, and links that part higher one to two. The
+level costs of the reorder (0.2 to 1.5 um) were lower than what a buffer
+adds, and the cost of a link depended on which end it was read from.
+
+5.2 Fix
+-------
+
+The floorplan moves ``scan_in[i]`` and ``scan_out[i]`` to the south edge
+under strip i of 16 equal strips, in its west and east quarters, on the
+nearest M5 track that lies two tracks clear of every other pin. The last
+chain, which ends in the TAP, takes the strip over the TAP pins (strip 4).
+The other south pins keep the places that pin placement gives them. The
+ordering splits each shared group into strips by x and hands them to the
+chains in the order of their ports. The level cost of a link is now the same
+both ways, and is set from the measured buffer rates at about 0.6 um per
+buffer (0, 0.3, 0.6, 0.8 and 1.0 um by level). A last pass prices each link
+from the nearest logic load of the launching net, which is where the scan
+input joins that net, and moves cells and reverses runs on that directed
+cost.
+
+Two other attempts were run and dropped. Strips made of whole clock leaves,
+with level costs of 0.5 to 2.2 um, cut the scan-link buffers to 4,267 but
+lengthened the chains, because leaves of different clock gates overlap in
+place (scan wire 4.30%). Allowing ``HB1xp67`` for hold repair gave more
+buffers on the links, not fewer (scan wire 3.82%).
+
+5.3 Results
+-----------
+
+The figures below come from the flow through ``final`` on 4 threads, on
+``7a9fede`` without and with this change, in the same build folder.
+
+===================================  ======================  ======================
+Figure                               7a9fede                 Ports under strips
+===================================  ======================  ======================
+Scan chain wire, routed              19,965 um (4.04%)       18,451 um (3.75%)
+Routed signal wire                   493,790 um              492,426 um
+Buffered scan links (repeater nets)  6,273                   5,840
+Scan enable tree                     3.92%                   3.84%
+Flow setup / hold (ps)               +69.1 / +3.0            +114.0 / +5.6
+Cells (eco stage)                    62,751                  62,951
+===================================  ======================  ======================
+
+The check's report line on the new layout reads:
+
+.. code-block:: text
+
+   check_layout: 65013 cells, SLVT 2.0%, 16 chains of 808 to 809, 2 lockup latches,
+   scan wire 3.75% and scan enable 3.84% of 492426 um; 0 misses
+
+The shift flush passes on every chain (``SCAN PASS``, 1,650 shift cycles at
+10 ns). Sign-off's ``slack``, ``sdc`` and ``clocks`` checks pass on the same
+layout. The worst slacks per mode are listed below (setup at SS, hold at FF).
+
+=========  =============  ===========
+Mode       Setup (ps)     Hold (ps)
+=========  =============  ===========
+func       +113.0         +9.5
+bist       +113.0         +9.5
+capture    +113.0         +9.5
+shift      +4,512.7       +9.5
+=========  =============  ===========
+
+The scan ports keep the 0.445 ns budget outside shift. The tightest scan
+port path is the hold of ``scan_out[3]`` from ``u_regs.reg_rdata[26]``,
++82.2 ps at SS and +53.6 ps at TT.
+
+5.4 Not met, and not checked
+----------------------------
+
+The chain wire is 3.75% against the limit of 4%, short of the 3.3% aimed
+at for margin, so ``scan_wire`` stays in ``signoff/pending``. About 3,500
+um of it is still the output nets of hold buffers on links that part above
+one leaf. The rest of sign-off, equivalence of the restitched netlist, the
+BIST and reset runs and the DRC deck were not run on this layout.

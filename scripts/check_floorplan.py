@@ -5,7 +5,7 @@
 """Hold a placed DEF and the flow's settings to the floorplan targets.
 
 usage: check_floorplan.py --def PLACED.def --settings flow/settings.tcl
-                          --platform PLATFORM_DIR [--figures place.figures]
+                          --platform PLATFORM_DIR
 
 Exits 1 with a line for each miss. A file that cannot be read, or a
 section that is missing from it, is a miss too.
@@ -23,6 +23,7 @@ MACRO_MASTERS = ("fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64")
 PLAIN_FLOP = re.compile(r"^DFF[HL]QNx\d+_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 NON_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CELL_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
 TOLERANCE = 0.01
 
 
@@ -57,6 +58,27 @@ def tcl_list(text):
     if result.returncode != 0:
         sys.exit(f"check_floorplan: bad Tcl list {text!r}")
     return result.stdout.splitlines()
+
+
+def read_lef_sizes(paths):
+    """Width and height of every site and cell in the LEFs."""
+    sizes = {}
+    for path in paths:
+        name = None
+        try:
+            handle = open(path)
+        except OSError as error:
+            sys.exit(f"check_floorplan: cannot read {path}: {error}")
+        with handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    if not sizes:
+        sys.exit("check_floorplan: the standard-cell LEFs give no cell sizes")
+    return sizes
 
 
 def read_lef_macro(path):
@@ -166,7 +188,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--figures")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -183,9 +204,24 @@ def main():
     if abs(die_h / die_w - aspect) > TOLERANCE * aspect:
         misses.add("outline", f"height to width is {die_h / die_w:.3f}, not {aspect}")
 
-    # Rows and core
+    # Rows and the fixed core
+    sizes = read_lef_sizes([f"{args.platform}/lef/{name}" for name in CELL_LEFS])
+    core_w, core_h = float(settings["fp.core_width"]), float(settings["fp.core_height"])
+    margin = float(settings["fp.core_margin"])
+    if abs(die_w - core_w - 2 * margin) > 0.001 or abs(die_h - core_h - 2 * margin) > 0.001:
+        misses.add("outline", f"the die is {die_w:.3f} x {die_h:.3f} um, the settings give a core of "
+                              f"{core_w} x {core_h} um with a {margin} um margin")
     if not design["rows"]:
         misses.add("rows", "the layout has no rows")
+    else:
+        row_height = sizes[settings["fp.site"]][1]
+        left = min(row[1] for row in design["rows"]) / units
+        bottom = min(row[2] for row in design["rows"]) / units
+        right = max(row[1] + row[4] * row[5] for row in design["rows"]) / units
+        top = max(row[2] for row in design["rows"]) / units + row_height
+        if abs(right - left - core_w) > 0.001 or abs(top - bottom - core_h) > 0.001:
+            misses.add("rows", f"the rows cover {right - left:.3f} x {top - bottom:.3f} um, "
+                               f"not the core of {core_w} x {core_h} um")
     macros = {}
     cells = []
     for name, (master, x, y, orient) in design["components"].items():
@@ -262,21 +298,20 @@ def main():
                    for b in placement_blocks):
             misses.add("halo", f"{name} has no placement blockage of its {halo} um halo")
 
-    # Utilization
-    if args.figures:
-        figures = {}
-        try:
-            for line in open(args.figures):
-                words = line.split()
-                if len(words) == 2:
-                    figures[words[0]] = float(words[1])
-        except OSError as error:
-            misses.add("utilization", f"cannot read {args.figures}: {error}")
-        target = float(settings["fp.utilization"])
-        if "utilization" not in figures:
-            misses.add("utilization", f"{args.figures} gives no utilization")
-        elif not target - 0.02 <= figures["utilization"] <= target + 0.08:
-            misses.add("utilization", f"{figures['utilization']:.3f} of the core, planned {target} at the start")
+    # Utilization of the fixed core
+    cell_area = 0.0
+    for name, master, x, y, orient in cells:
+        if NON_LOGIC.match(master):
+            continue
+        if master not in sizes:
+            misses.add("utilization", f"{name} is a {master}, which the LEFs do not give")
+            continue
+        cell_area += sizes[master][0] * sizes[master][1]
+    macro_area = sum(lef[record[0]][0][0] * lef[record[0]][0][1] for record in macros.values())
+    utilization = (cell_area + macro_area) / (core_w * core_h)
+    target = float(settings["fp.utilization"])
+    if not target - 0.02 <= utilization <= target + 0.08:
+        misses.add("utilization", f"{utilization:.3f} of the fixed core, planned {target} at the start")
 
     # Pin sides
     if not design["pins"]:
@@ -346,7 +381,8 @@ def main():
     for line in misses.lines:
         print(line)
     print(f"check_floorplan: {len(macros)} macros, {len(design['pins'])} pins, {len(m7)} M7 stripes, "
-          f"{len(scan)} scan flops; {len(misses.lines)} misses")
+          f"{len(scan)} scan flops, utilization {utilization:.3f} of the {core_w} x {core_h} um core; "
+          f"{len(misses.lines)} misses")
     sys.exit(1 if misses.lines else 0)
 
 
