@@ -129,8 +129,11 @@ set rt(fill_cells)        {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_7
 # ==========================================================================
 # ECO on the routed database
 # ==========================================================================
+# The routed repair aims 4 ps above zero hold. Sign-off read the fast
+# corner 0.8 ps below the flow, and a 2 ps aim left 1.3 ps on the layout
+# of the quiet-time RTL.
 set eco(rounds)           2
 set eco(setup_margin)     0
-set eco(hold_margin)      2
+set eco(hold_margin)      4
 set eco(reroute_rounds)   2
-set eco(shift_hold)       2
+set eco(shift_hold)       4
