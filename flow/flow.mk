@@ -19,7 +19,7 @@ IR_SUPPLY   ?= 0.7
 
 .PHONY: floorplan place cts hold route eco final early check-floorplan check-floorplan-fails check-layout \
         check-layout-fails scan-chains clock-ports clock-ports-fails signoff-own flow-image \
-        route-image readme-image bumps ir flow-ci hold-classes hold-classes-fails
+        route-image readme-image congestion-image bumps ir flow-ci hold-classes hold-classes-fails
 
 # ==========================================================================
 # Floorplan: outline, macros, pins, taps, grid, scan flops
@@ -233,6 +233,19 @@ clock-ports-fails: eco
 	  echo "clock-ports-fails: the tight limits passed" >&2; exit 1; \
 	fi
 	@grep -c '^MISS' $(FLOW_DIR)/clock_ports_bad.rpt | sed 's/^/clock-ports-fails: misses found with the tight limits: /'
+
+# ==========================================================================
+# Routing congestion at global route, from the layout entering routing
+# ==========================================================================
+congestion-image: hold
+	@flow/stage.sh --log $(FLOW_DIR)/congestion.log \
+	  $(FLOW_DIR)/congestion.stamp $(FLOW_DIR)/congestion.csv runs/sre_congestion.png -- \
+	  $(FLOW_DIR)/hold.def flow/congestion_image.tcl flow/congestion_map.py flow/settings.tcl -- \
+	  sh -c 'env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FLOW_DIR)/hold.def \
+	      FLOW_CONGESTION_REPORT=$(FLOW_DIR)/congestion.rpt FLOW_CONGESTION_MAP=$(FLOW_DIR)/congestion.csv \
+	      openroad -gui flow/congestion_image.tcl && \
+	    python3 flow/congestion_map.py --csv $(FLOW_DIR)/congestion.csv --png runs/sre_congestion.png'
+	@grep '^congestion_map' $(FLOW_DIR)/congestion.log
 
 # ==========================================================================
 # Picture of the routed layout
