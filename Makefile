@@ -4,7 +4,7 @@
 
 SHELL        := /bin/bash
 BUILD        ?= build
-THREADS      ?= 8
+THREADS      ?= 4
 SIGNOFF_J    ?= 8
 SIGNOFF_ARGS ?=
 CONFIG       := signoff/sre.toml

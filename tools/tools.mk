@@ -5,7 +5,7 @@
 # gatesyn, laypnr or eqcheck, or holds their options and messages, is here.
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-THREADS      ?= 8
+THREADS      ?= 4
 TOP          := sre_top
 
 # ==========================================================================
