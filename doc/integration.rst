@@ -16,12 +16,12 @@ SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP. It routes its
 signals on M2 to M7 and carries a power grid up to M9. Chip buses can cross it
 on one third of the M7 tracks, in vertical stripes that it leaves free.
 
-The figures of these notes come from the layout built from commit ``7a9fede``
-(``make final`` on 4 threads, called the 7a9fede build below), and from the
-sign-off run on the layout of commit ``cf2af8c`` that
-``runs/signoff_whole.rst`` records, where a table says so. The block is not
-signed off (section 9). Figures that rest on the SRAMs' typical-only views or
-on estimated macro power are estimates.
+The figures of these notes come from the layout of commit ``850b6d4``
+(``make final`` on 4 threads), and from sign-off's checks on that layout
+where a table says so. The hand-off figures of section 8 come from the
+layout of commit ``7a9fede``. The block is not signed off (section 9).
+Figures that rest on the SRAMs' typical-only views or on estimated macro
+power are estimates.
 
 2. Outline and pins
 ===================
@@ -30,33 +30,35 @@ on estimated macro power are estimates.
 -----------
 
 The die is a rectangle of 163.566 x 228.150 um (37,317.6 um2), with the core
-inset by 1.08 um on all sides. The core's size follows from the netlist at 52%
-utilization and a height of 1.4 times the width (Crewkerne-SRE design
-specification, section 11.1). The macros fill the north of the core, and the
-block has no pins on its north edge. Coordinates below are in um from the
-die's lower left corner.
+inset by 1.08 um on all sides. The core's size was derived from the netlist of
+the frozen RTL at 52% utilization and a height of 1.4 times the width, and is
+fixed from then on (Crewkerne-SRE design specification, section 11.1). The
+macros fill the north of the core, and the block has no pins on its north
+edge. Coordinates below are in um from the die's lower left corner.
 
 2.2 Pin placement
 -----------------
 
 The pins of each interface lie on one edge, 2 um or more from the corners. The
 layout places them along that edge next to the logic behind them, so their
-positions move when the layout is rebuilt. The LEF abstract of the hand-off
-gives the final ones. The groups of the 7a9fede build are listed below.
+positions move when the layout is rebuilt. The scan ports are the exception.
+``scan_in[i]`` and ``scan_out[i]`` lie under the strip of the core that chain
+i runs through (design specification, section 11.3), and move only with the
+outline. The LEF abstract of the hand-off gives the final positions. The
+groups of the 850b6d4 layout are listed below.
 
 ======  =====  =====  ==================  ================================================
 Edge    Layer  Pins   Span along edge     Ports
 ======  =====  =====  ==================  ================================================
-west    M4     164    y 20.6 to 56.2      ``ord_*``, ``upd_*``
-west    M4     130    y 148.5 to 209.4    ``ev_valid``, ``ev_ready``, ``ev_data``
-east    M4     131    y 46.7 to 67.8      ``ha_rx_*``
-east    M4     131    y 101.7 to 132.1    ``ha_tx_*``
-south   M5     76     x 45.3 to 55.5      AHB-Lite (the inputs it reads and the outputs),
-                                          TAP, ``test_mode``, ``rst_n``, ``hresetn``,
-                                          ``trst_n``, ``hclk``, ``tck``
-south   M5     16     x 66.1 to 67.6      ``scan_out``
-south   M5     2      x 90.3 to 90.8      ``scan_en``, ``clk``
-south   M5     16     x 160.0 to 161.5    ``scan_in``
+west    M4     164    y 19.5 to 54.3      ``ord_*``, ``upd_*``
+west    M4     130    y 157.1 to 208.5    ``ev_valid``, ``ev_ready``, ``ev_data``
+east    M4     131    y 33.7 to 54.1      ``ha_rx_*``
+east    M4     131    y 104.0 to 129.5    ``ha_tx_*``
+south   M5     77     x 86.6 to 99.7      AHB-Lite (the inputs it reads and the outputs),
+                                          TAP, ``test_mode``, ``clk``, ``rst_n``,
+                                          ``hclk``, ``hresetn``, ``tck``, ``trst_n``
+south   M5     32     x 3.6 to 160.0      ``scan_in``, ``scan_out`` (section 7.1)
+south   M5     1      x 75.2              ``scan_en``
 south   M5     2      x 2.0 to 2.1        ``haddr[1:0]``
 south   M5     17     x 155.8 to 159.9    ``htrans[0]``, ``hwdata[31:16]``
 ======  =====  =====  ==================  ================================================
@@ -76,16 +78,16 @@ block are synchronized. Each clock has a separate tree from its pin. The port
 budgets of section 4 count from the mean arrival of the clock at the block's
 port registers. The chip's registers that talk to the block should see the
 clock at that time too. The clocks and their latency from the pin to the port
-registers are listed below. Latencies are those of the 7a9fede build (``make
+registers are listed below. Latencies are those of the 850b6d4 layout (``make
 clock-ports``), in ps as mean and spread.
 
 ========  ==========  ===========  ============  ===================  ===================
 Clock     Period      Setup        Hold          Latency, slow        Latency, fast
                       uncertainty  uncertainty
 ========  ==========  ===========  ============  ===================  ===================
-``clk``   1.111 ns    35 ps        10 ps         268.2 (249 to 282)   160.0 (149 to 173)
-``hclk``  2.0 ns      60 ps        10 ps         104.6 (100 to 111)   60.3 (57 to 64)
-``tck``   20.0 ns     60 ps        10 ps         82.6 (81 to 83)      47.0 (46 to 48)
+``clk``   1.111 ns    35 ps        10 ps         313.4 (299 to 336)   186.9 (177 to 208)
+``hclk``  2.0 ns      60 ps        10 ps         123.1 (121 to 126)   71.1 (69 to 74)
+``tck``   20.0 ns     60 ps        10 ps         63.7 (61 to 64)      37.3 (36 to 38)
 ========  ==========  ===========  ============  ===================  ===================
 
 3.2 Resets
@@ -184,7 +186,7 @@ in a checkerboard, with the first VDD bump 25 um from the die's lower left
 corner. The block's IR analysis assumes these bumps, each feeding its rail at
 all M9 straps of that rail under its 16 um pad. A chip bump grid that lands
 elsewhere changes the feed points, and the block's IR analysis must then be
-run again. The bump centres on the 7a9fede die are listed below.
+run again. The bump centres on the die are listed below.
 
 =======  ==========================================================  ==============
 Net      Bump centres (x, y)                                         Feed points
@@ -204,23 +206,24 @@ reach past the die.
 The specification allows 3% of static drop on each rail at 1.25 times the
 heavier of the sustained workload and concurrent BIST, and the block's
 analysis counts it from the bumps. Static drop is linear in current, so the
-block's limit is 2.4% at the workload's power. Sign-off's ``ir`` and ``power``
-checks on the 7a9fede build (``signoff run signoff/sre.toml --only ir,power``)
-read the figures below, at 0.7 V and 81.5 mW at the typical corner. The whole
-sign-off run on the layout of commit ``cf2af8c`` read 2.165% and 2.106%
-(``runs/signoff_whole.rst``).
+block's limit is 2.4% at the heavier case's power. Sign-off's ``power`` and
+``ir`` checks on the 850b6d4 layout, with ``signoff/sre.toml`` for the
+workload and ``signoff/sre_bist.toml`` for concurrent BIST, read the figures
+below at 0.7 V at the typical corner.
 
-=======  ================  ====================  ==========================
-Rail     Drop at workload  At 1.25 x workload    Left of 3% above the bumps
-=======  ================  ====================  ==========================
-VDD      2.159% (15.1 mV)  2.70%                 0.30 points
-VSS      2.098% (14.7 mV)  2.62%                 0.38 points
-=======  ================  ====================  ==========================
+===============  =====  ==========  =================  ===================  ==========================
+Case             Rail   Power       Drop               At 1.25 x power      Left of 3% above the bumps
+===============  =====  ==========  =================  ===================  ==========================
+Workload         VDD    80.9 mW     2.137% (15.0 mV)   2.67%                0.33 points
+Workload         VSS    80.9 mW     2.159% (15.1 mV)   2.70%                0.30 points
+Concurrent BIST  VDD    93.0 mW     2.199% (15.4 mV)   2.75%                0.25 points
+Concurrent BIST  VSS    93.0 mW     2.201% (15.4 mV)   2.75%                0.25 points
+===============  =====  ==========  =================  ===================  ==========================
 
-The block thus takes nearly all of the 3%. Where the chip's drop budget covers
-the package and bumps as well, the drops of the two levels add, and the chip's
-part must fit in the last column. Drop under concurrent BIST has not been
-analysed (section 9).
+BIST is the heavier case and decides. The block thus takes all but a quarter
+of a point of the 3%. Where the chip's drop budget covers the package and
+bumps as well, the drops of the two levels add, and the chip's part must fit
+in the last column of the BIST rows.
 
 6. M7 reservation
 =================
@@ -230,7 +233,7 @@ stripes over the whole die height. Its M7 tracks lie at x = 0.016 + 0.064 n
 um, and each stripe holds 122 whole tracks, 854 of the 2,556 in all. The block
 draws no signal or power metal on M7 inside the stripes. Because the stripes
 run north to south, chip buses can cross the block only in that direction. The
-stripes of the 7a9fede build are listed below.
+stripes are listed below.
 
 =======  =======================  =============  ==========================
 Stripe   Blockage (x)             Tracks (n)     Track centres (x)
@@ -260,17 +263,34 @@ ns clock with the same phase, because chain 15 crosses all three domains. The
 tester drives ``scan_in`` and strobes ``scan_out`` within the 5 ns budget of
 section 4.1. The block's shift test changes ``scan_in`` 2.5 ns after the
 rising edge and strobes ``scan_out`` at 7.5 ns (``runs/scan_shift.rst``). The
-chains of the 7a9fede build are listed below.
+chains of the 850b6d4 layout, as ``make check-layout`` traces them in the
+routed DEF, are listed below with the position of their ports on the south
+edge.
 
-================================  ======  =============  =========================================
-Chains                            Length  Polarity       Contents
-================================  ======  =============  =========================================
-0, 3, 6, 9, 12                    809     inverting      ``clk`` flops
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14  808     non-inverting  ``clk`` flops
-15                                808     non-inverting  687 ``clk`` flops, a lockup latch, 69
-                                                         ``hclk`` flops, a lockup latch, 43
-                                                         ``tck`` flops and the nine TAP flops
-================================  ======  =============  =========================================
+=====  ===============  ================  ======  =============
+Chain  ``scan_in`` (x)  ``scan_out`` (x)  Length  Polarity
+=====  ===============  ================  ======  =============
+0      3.61             8.65              810     non-inverting
+1      13.69            18.73             809     inverting
+2      23.77            28.81             810     non-inverting
+3      33.85            38.89             809     inverting
+4      43.93            49.02             810     non-inverting
+5      54.06            59.10             809     inverting
+6      64.14            69.18             810     non-inverting
+7      74.22            79.26             809     inverting
+8      94.57            99.76             809     inverting
+9      104.46           109.55            810     non-inverting
+10     114.59           119.63            809     inverting
+11     124.67           129.71            810     non-inverting
+12     134.75           139.79            809     inverting
+13     144.83           149.87            810     non-inverting
+14     154.91           160.04            809     inverting
+15     84.30            89.34             809     inverting
+=====  ===============  ================  ======  =============
+
+Chains 0 to 14 hold ``clk`` flops only. Chain 15 holds 688 ``clk`` flops, a
+lockup latch, 69 ``hclk`` flops, a lockup latch, 43 ``tck`` flops and the
+nine TAP flops, in that order.
 
 Chain 15 ends in the TAP and takes one capture fewer than its length, because
 its ``tdo`` flop works on the falling edge. ASAP7 scan flops have only an
@@ -304,7 +324,9 @@ and reads each of them back. The views are made from the routed database
 (the ECO stage's, which ``build/flow/final.def`` copies), its netlist, the
 merged GDS and the bump feed points. Every view is generated and none is
 committed. The figures below are those of one ``make handoff THREADS=4`` on
-the layout built from commit ``7a9fede``.
+the layout built from commit ``7a9fede``. The views have not been rebuilt
+on the 850b6d4 layout, whose scan ports, chains and clock latencies differ
+from those of the 7a9fede layout.
 
 8.1 Views
 ---------
@@ -416,22 +438,14 @@ Signal                         During scan test
 ``scan_out[15:0]``             Strobed 7.5 ns after the rising clock edge
 =============================  ===============================================================
 
-The chains are listed below. Chains 0 to 14 lie in ``clk`` alone. Chain 15
-passes from ``clk`` to ``hclk`` and on to ``tck`` through the lockup
-latches ``scan_lockup_15_0`` and ``scan_lockup_15_1``, each transparent
-while its launching clock is low, and ends in the TAP's nine
-asynchronously cleared flops, which shift through their own multiplexers.
-Scan flops give out their inverted state, so an inverting chain delivers
-the complement of what was shifted in.
-
-==============================  ========  ===============
-Chains                          Cells     Polarity
-==============================  ========  ===============
-0, 3, 6, 9, 12                  809       inverting
-1, 2, 4, 5, 7, 8, 10, 11, 13    808       non-inverting
-14                              808       non-inverting
-15                              808       non-inverting
-==============================  ========  ===============
+Chains 0 to 14 lie in ``clk`` alone. Chain 15 passes from ``clk`` to
+``hclk`` and on to ``tck`` through the lockup latches ``scan_lockup_15_0``
+and ``scan_lockup_15_1``, each transparent while its launching clock is
+low, and ends in the TAP's nine asynchronously cleared flops, which shift
+through their own multiplexers. Scan flops give out their inverted state,
+so an inverting chain delivers the complement of what was shifted in. The
+file lists the chains of the layout that the views are made from, and
+section 7.1 gives those of the 850b6d4 layout.
 
 8.6 Read-back checks
 --------------------
@@ -507,32 +521,30 @@ handoff-fails`` took one minute.
 =============
 
 The open items that concern integration are listed below. Those of the
-sign-off configuration stand in ``signoff/pending``.
+sign-off configuration stand in ``signoff/pending``, which is empty.
 
 ==========================================  ==================================================
 Item                                        State
 ==========================================  ==================================================
-Sign-off                                    Not signed off. The last whole run (layout of
-                                            commit ``cf2af8c``) passed all checks but
-                                            mutants, which a later bench run took to 26 of 30
-                                            in sign-off's mutants check alone.
-Scan chain wire                             Limit of 4% of the routed signal wire. The
-                                            pending row gives 4.55% on the layout of commit
-                                            ``cf2af8c``. On the 7a9fede build, with chains
-                                            ordered by die strip, ``make check-layout``
-                                            gives 4.04% (19,965 of 493,790 um), still over
-                                            the limit.
-IR drop under concurrent BIST               Not analysed. The sign-off figures of section 5.3
-                                            are the workload's.
-Stale restart answer                        Two restarts of one side within one link round
-                                            trip can take records that the peer had freed
-                                            (design specification, section 7.5). Open by
-                                            design.
+Sign-off                                    Not signed off. The last whole run that is
+                                            recorded (layout of commit ``cf2af8c``) passed
+                                            all checks but mutants, which a later bench run
+                                            took to 26 of 30 in sign-off's mutants check
+                                            alone. On the 850b6d4 layout only sign-off's
+                                            ``slack``, ``power`` and ``ir`` checks are
+                                            quoted here, and they pass.
+Restart within one link round trip          Covered by the quiet time after reset (design
+                                            specification, section 7.5) as long as
+                                            ``RETX_TIMEOUT`` exceeds the link's round trip.
+                                            The reset value of 1,024 cycles covers round
+                                            trips under 500 cycles.
 BIST from the TAP alone                     Refused after reset until ``CTRL.ENABLE`` is
                                             written 0 over AHB-Lite (section 7.2).
 IDCODE manufacturer field                   Zero, no assigned code (interface, section 6.2).
 SRAM views                                  Typical only, with a 10% derate. Macro timing and
                                             power figures are estimates.
 Bump grid                                   The IR analysis assumes the bumps of section 5.2.
-Hand-off views                              Not yet written (section 8).
+Hand-off views                              Written and read back on the layout of commit
+                                            ``7a9fede`` (section 8), not yet rebuilt on the
+                                            850b6d4 layout.
 ==========================================  ==================================================

@@ -180,19 +180,23 @@ Macro                    Input hold (ps)   Input setup (ps)  Read hold (ps)    R
 =======================  ================  ================  ================  ================
 
 One level gains 16 to 44 ps of input hold and costs 25 to 71 ps of input
-setup. The smallest setup slack left
-at a macro input is 92 ps (``u_rec2``), and the smallest read hold slack
-107 ps (``u_tag3``), so neither limits a further advance by these figures.
+setup. The smallest setup slack left at a macro input is 92 ps (``u_rec2``),
+and the smallest read hold slack 107 ps (``u_tag3``), so neither limits a
+further advance by these figures.
 
 Hold is budgeted as follows. The constraints' 10 ps hold uncertainty
-covers the clock. Every hold repair, after the tree, in shift, after global
-routing and on the extracted routed layout, aims at 2 ps beyond it and pads
-only the ends that miss that. The fast corner binds hold in every mode, and
-the flow's extracted figure there agrees with sign-off's to about 1 ps, so
-no wider margin is kept for the typical corner. Padding uses the kit's delay
-cells ``HB1xp67`` to ``HB4xp67``, which are barred from every other repair.
-The hold cells of the routed layout are held to a tenth of the synthesized
-cell count, 4,990 for 49,900 cells (``make hold-classes``).
+covers the clock. The hold repairs after the tree, in shift and after global
+routing aim at 2 ps beyond it. The two repairs on the extracted routed
+layout, with the flow constraints and in shift, aim at 4 ps, because
+sign-off's extraction reads the fast corner up to about 2 ps below the
+flow's, and a 2 ps aim left 1.4 ps at sign-off (``runs/hold_classes.rst``).
+Every repair pads only the ends that miss its aim. The fast corner
+binds hold in every mode, so no wider margin is kept for the typical
+corner. Padding uses the kit's delay cells ``HB1xp67`` to ``HB4xp67``,
+which are barred from every other repair. The hold cells of the routed
+layout are held to a tenth of the synthesized cell count, 4,981 for 49,815
+cells (``make hold-classes``). Section 11.9 gives the figures of the
+layout.
 
 4. Ingress and coalesce
 =======================
@@ -591,15 +595,15 @@ to ``scan_en`` (section 11.8).
 The core holds the scan-swapped standard cells of the synthesized netlist and
 the twelve macros at the starting utilization of 52%, in a rectangle whose
 height is 1.4 times its width. The west and east edges, which carry 556 of the
-685 signal pins, are therefore the long ones. The floorplan stage computes the
-outline from the netlist in each run. Its derivation in the build of commit
-``7a9fede`` (``make final`` on 4 threads, the reference layout of this
-section) is listed below.
+685 signal pins, are therefore the long ones. The outline was derived from the
+netlist of the frozen RTL and is fixed in ``flow/settings.tcl`` from then on,
+so that a later netlist keeps the outline, the macro positions and the M7
+stripes. The derivation is listed below.
 
 =====================================  ======================  ======================================
 Figure                                 Value                   Derivation
 =====================================  ======================  ======================================
-Standard cells, scan flops swapped in  8,563.8 um2             Synthesized netlist, each flop
+Standard cells, scan flops swapped in  8,563.8 um2             Netlist of the frozen RTL, each flop
                                                                counted as its scan twin
 Macros                                 10,393.2 um2            6 x 16.72 x 84.0, 4 x 8.36 x 42.0
                                                                and 2 x 8.36 x 33.6 um
@@ -612,9 +616,21 @@ Core area                              36,476.1 um2            Height to width 1
 Core margin                            1.08 um                 Four rows on each side
 Die                                    163.566 x 228.150 um    37,317.6 um2, against the outline
                                                                goal of at most 37,400 um2
-Utilization after routing              55.2%                   (9,734.7 + 10,393.2) / 36,476.1, with
-                                                               the clock trees and hold buffers
 =====================================  ======================  ======================================
+
+The figures of this section come from the layout of commit ``850b6d4``
+(``make final`` on 4 threads), unless a figure names another source. Its
+netlist, with the quiet time after reset, has 49,815 cells. The fixed core
+holds it as listed below.
+
+=====================================  ==========  =============================================
+Figure                                 Value       Derivation
+=====================================  ==========  =============================================
+Utilization at the floorplan           52.0%       (8,567.3 + 10,393.2) / 36,476.1, with the
+                                                   netlist's scan-swapped cells
+Utilization after routing              54.1%       (9,325.8 + 10,393.2) / 36,476.1, for 58,073
+                                                   cells with the clock trees and hold cells
+=====================================  ==========  =============================================
 
 The core's lower left corner is at (1.08, 1.08) um in the die. All coordinates
 in this section are in um from the die's lower left corner.
@@ -627,8 +643,7 @@ the data flow, each stacked down from 2.0 um below the north edge of the core
 with about 1.1 um between macros. No macro is rotated by 90 degrees.
 Orientation R0 puts a macro's pins on its west edge and MY on its east edge,
 so that each pin edge faces the logic it serves. The macros and their lower
-left corners in the 7a9fede build are listed below, north to south within each
-column.
+left corners are listed below, north to south within each column.
 
 ===========  ========================  ======================  ======  ==================  ===========
 Column       Instance                  Master                  Orient  Lower left          Pins face
@@ -650,27 +665,29 @@ Retransmit   ``u_retx.u_win1``         ``fakeram_256x128``     MY      (111.24, 
 The instance names are those of the wrappers, each of which holds its macro as
 ``u_ram``. The column positions follow from the west band and the gaps set in
 ``flow/settings.tcl`` and from the macro widths. The column heights follow
-from the core's north edge and move with the outline.
+from the core's north edge, which the fixed outline holds in place.
 
 Each macro keeps a halo of 2.0 um free of standard cells, so a gap of 4.0 um
 between two columns holds no cells. The bands and channels are listed below,
-with the cell area that the 7a9fede build placed in each (cells counted by
-their centres in the routed DEF, without fill, tap and decap cells).
+with the cell area placed in each (cells counted by their centres in the
+routed DEF, without fill, tap and decap cells).
 
-==================  ==================  ==========  =====================  =========  ==============================
-Space               Extent              Width       Rows free of halos     Cells      Meant for
-==================  ==================  ==========  =====================  =========  ==============================
-West band           x 1.08 to 29.08     28.0 um     26.0 um wide           2,203 um2  Ingress, apply queue,
-                                                                                      ordering window
-Channel A           x 58.16 to 70.16    12.0 um     8.0 um wide, 55% used  766 um2    Collars, read registers and
-                                                                                      compare of ways 0 and 1
-Channel B           x 78.52 to 90.52    12.0 um     8.0 um wide, 41% used  571 um2    Collars, read registers and
-                                                                                      compare of ways 2 and 3
-East band           x 127.96 to 162.49  34.5 um     32.5 um wide           2,979 um2  Packer, retransmit control,
-                                                                                      TX mux and CRC, receive check
-South band          y 1.08 to 53.86     52.8 um     50.8 um high           2,855 um2  AHB slave, TAP, MBIST
-                    under the columns                                                 controller, receive pipeline
-==================  ==================  ==========  =====================  =========  ==============================
+=====================  ====================  ==========  =====================  =========  ==============================
+Space                  Extent                Width       Rows free of halos     Cells      Meant for
+=====================  ====================  ==========  =====================  =========  ==============================
+West band              x 1.08 to 29.08       28.0 um     26.0 um wide           2,220 um2  Ingress, apply queue,
+                                                                                           ordering window
+Channel A              x 58.16 to 70.16      12.0 um     8.0 um wide, 49% used  681 um2    Collars, read registers and
+                                                                                           compare of ways 0 and 1
+Channel B              x 78.52 to 90.52      12.0 um     8.0 um wide, 42% used  588 um2    Collars, read registers and
+                                                                                           compare of ways 2 and 3
+East band              x 127.96 to 162.49    34.5 um     32.5 um wide           2,749 um2  Packer, retransmit control,
+                                                                                           TX mux and CRC, receive check
+South band             y 1.08 to 53.86       52.8 um     50.8 um high           2,541 um2  AHB slave, TAP, MBIST
+                       under the columns                                                   controller, receive pipeline
+Under the FIFO column  x 29.08 to 39.44,     10.4 um     10.4 um wide           542 um2    Nothing planned
+                       y 53.86 to 154.82
+=====================  ====================  ==========  =====================  =========  ==============================
 
 The floorplan stage stops when the east band is narrower than 20 um or a
 column leaves a south band under 30 um. The channel width of 12 um leaves 8 um
@@ -682,20 +699,25 @@ and 3 to the retransmit column) hold only halos.
 ---------
 
 The pins are placed by interface on three edges, at least two tracks apart and
-2 um from the corners. Their order along an edge is chosen by the pin placer
-from the placement of the logic behind them. The north edge has no pins. The
-count on each edge of the 7a9fede build is listed below. The positions of each
-group are given in the integration notes (Crewkerne-SRE integration notes,
-section 2.2).
+2 um from the corners, and the north edge has no pins. The pin placer orders
+each edge from the placement of the logic behind it. The scan ports are then
+moved, because each chain runs north from the south edge and back (section
+11.10). The core width is divided into 16 strips of 10.09 um, and
+``scan_in[i]`` and ``scan_out[i]`` are placed under the west and east quarters
+of their chain's strip, each on the nearest M5 track that lies two tracks clear
+of every other pin. Chain 15 ends in the TAP, so it takes the strip over the
+TAP pins (strip 8), and chains 8 to 14 take strips 9 to 15. The pins on each
+edge are listed below. The positions of each group are given in the
+integration notes (Crewkerne-SRE integration notes, section 2.2).
 
-=======  =======  ======  ============================================================
-Edge     Layer    Pins    Ports
-=======  =======  ======  ============================================================
-West     M4       294     ``ev_*`` (130), ``ord_*`` (34), ``upd_*`` (130)
-East     M4       262     ``ha_tx_*`` (131), ``ha_rx_*`` (131)
-South    M5       129     AHB-Lite (86), TAP (3), scan and test controls (34),
-                          clocks and resets (6)
-=======  =======  ======  ============================================================
+=======  =======  ======  ====================  ===============================================
+Edge     Layer    Pins    Extent                Ports
+=======  =======  ======  ====================  ===============================================
+West     M4       294     y 19.50 to 208.52     ``ev_*`` (130), ``ord_*`` (34), ``upd_*`` (130)
+East     M4       262     y 33.71 to 129.52     ``ha_tx_*`` (131), ``ha_rx_*`` (131)
+South    M5       129     x 2.03 to 160.04      AHB-Lite (86), TAP (3), scan and test
+                                                controls (34), clocks and resets (6)
+=======  =======  ======  ====================  ===============================================
 
 11.4 Routing layers
 -------------------
@@ -710,8 +732,7 @@ The reservation is a set of M7 routing blockages in vertical stripes over the
 whole die height. The die width is divided into the whole number of periods
 nearest 25 um, and each period gets one stripe of a third of its tracks. The
 stripes are then shifted by whole tracks to keep off channels A and B, where
-the merge logic routes upwards. The figures of the 7a9fede build are listed
-below.
+the merge logic routes upwards. The stripes are listed below.
 
 ==============================  =====================================
 Figure                          Value
@@ -724,8 +745,8 @@ Stripes over channels A and B   0.016 um (rounding to the track grid)
 M7 power via stacks             1,638, all outside the stripes
 ==============================  =====================================
 
-All signal and power shapes on M7 lie outside the stripes (``make
-check-layout`` on the 7a9fede build reports no miss of this rule).
+All signal and power shapes on M7 lie outside the stripes, and ``make
+check-layout`` reports no miss of this rule.
 
 11.5 Power grid
 ---------------
@@ -747,11 +768,11 @@ M9       vertical     1.6 um      5.2 um               1.0 um between VDD and VS
                                                        spacing of wide M9
 =======  ===========  ==========  ===================  ================================================
 
-The limit on static drop is 2.4% of the supply on each rail at the workload's
-power. The specification's 3% applies at 1.25 times the heavier of the
-sustained workload and concurrent BIST, and static drop is linear in current,
-so 3% / 1.25 = 2.4% at the workload. The design review (DR-13) found that a
-light mesh would drop 3% to 4%. The M8 and M9 pitches were therefore chosen by
+The limit on static drop is 2.4% of the supply on each rail at the heavier
+workload's power. The specification's 3% applies at 1.25 times the heavier of
+the sustained workload and concurrent BIST, and static drop is linear in
+current, so 3% / 1.25 = 2.4%. The design review (DR-13) found that a light
+mesh would drop 3% to 4%. The M8 and M9 pitches were therefore chosen by
 static analysis of the first placed design (``ORD_DEPTH`` 64, 50 mW of logic
 spread by area, the specification's 33 mW of macro power,
 ``runs/ir_grid.rst``). The grids tried are listed below.
@@ -768,20 +789,37 @@ M8 5.4 um, M9 5.2 um pitch        1.28%        1.49%
 The densest mesh was taken. The first whole sign-off run with the workload's
 activity then read 2.534% on VDD at a corner of ``u_fifo_hi``. The core M5
 straps at 5.4 um left the far corners of the macros 6 to 7 mV below the cells
-beside them. The macro grid therefore adds M5 straps at 2.7 um over each
-macro. Sign-off on the layout of commit ``cf2af8c`` then read 2.165% on VDD
-and 2.106% on VSS at 81.8 mW (``runs/signoff_whole.rst``), 0.235 points inside
-the limit. Its ``ir`` check on the 7a9fede build reads 2.159% and 2.098% at
-81.5 mW, with the worst VDD point still at ``u_fifo_hi``. Drop under
-concurrent BIST has not been analysed. These figures rest on the
-specification's estimated macro power and are estimates.
+beside them, so the macro grid adds M5 straps at 2.7 um over each macro
+(``runs/signoff_whole.rst``).
+
+Sign-off's ``power`` and ``ir`` checks were run on the layout for both cases,
+the workload with ``signoff/sre.toml`` and concurrent BIST with
+``signoff/sre_bist.toml``, at 0.7 V at the typical corner. Their figures are
+listed below.
+
+===============  ==========  ===================  ===================
+Case             Power       VDD drop             VSS drop
+===============  ==========  ===================  ===================
+Workload         80.9 mW     2.137% (15.0 mV)     2.159% (15.1 mV)
+Concurrent BIST  93.0 mW     2.199% (15.4 mV)     2.201% (15.4 mV)
+===============  ==========  ===================  ===================
+
+BIST is the heavier case and decides. Its worse rail is VSS at 2.201%, 0.199
+points under the limit of 2.4%, which is 2.75% at 1.25 times its power
+against the specification's 3%. BIST draws 12.1 mW more than the workload,
+all of it in the logic, because the register arrays of the datapath are
+clocked in every cycle of the march while the datapath is held in reset
+(``runs/ir_bist.rst``). In both cases the worst VDD point is a far corner of
+``u_fifo_hi`` at (33.26, 173.76), and the worst VSS point lies near the north
+edge at (26.62, 223.56). These figures rest on the specification's estimated
+macro power and are estimates.
 
 The grid is fed from supply bumps on a 50 um pitch, VDD and VSS in a
 checkerboard, with the first VDD bump 25 um from the die's lower left corner.
 Each rail is fed only at its bumps, at each M9 strap of the rail whose centre
-line lies under the bump's 16 um pad. On the 7a9fede die that gives 15 bumps
-(8 VDD, 7 VSS) and 26 VDD and 21 VSS feed points, which ``flow/bumps.py``
-writes to ``flow/sre.sources.toml``.
+line lies under the bump's 16 um pad. On this die that gives 15 bumps (8 VDD,
+7 VSS) and 26 VDD and 21 VSS feed points, which ``flow/bumps.py`` writes to
+``flow/sre.sources.toml``.
 
 11.6 Clock trees
 ----------------
@@ -796,20 +834,21 @@ estimated on M5, whose resistance is a third of the lower layers'. The port
 budgets count from the mean arrival at the port registers, so the constraints
 are read again once the tree exists, before timing repair.
 
-The trees of the 7a9fede build are listed below. Sinks, buffers and levels are
-the tree stage's figures. The latency at the port registers is measured on the
-routed database by ``make clock-ports``, in ps as mean, least and most.
+The trees are listed below. Sinks, buffers and levels are the tree stage's
+figures. The latency at the port registers is measured on the routed database
+by ``make clock-ports``, in ps as mean, least and most.
 
 ========  =======  ========  ======  ==============  ======================  ======================
 Clock     Sinks    Buffers   Levels  Port registers  Latency, slow           Latency, fast
 ========  =======  ========  ======  ==============  ======================  ======================
-``clk``   12,815   849       6       823             268.2 (249.4 to 281.9)  160.0 (148.9 to 172.6)
-``hclk``  72       12        4       64              104.6 (99.9 to 110.6)   60.3 (57.3 to 64.0)
-``tck``   54       8         2       16              82.6 (81.0 to 83.4)     47.0 (46.4 to 47.7)
+``clk``   12,833   926       7       821             313.4 (299.1 to 336.1)  186.9 (176.5 to 208.1)
+``hclk``  72       18        5       64              123.1 (120.6 to 126.0)  71.1 (69.1 to 73.5)
+``tck``   54       8         2       16              63.7 (61.2 to 64.2)     37.3 (36.0 to 37.7)
 ========  =======  ========  ======  ==============  ======================  ======================
 
 All port registers lie within 30 ps of their clock's mean arrival at both
-corners, which is the limit of ``make clock-ports``.
+corners, which is the limit of ``make clock-ports``. The widest spread is
+``clk`` at the slow corner, 22.7 ps above the mean.
 
 11.7 Macro clock points
 -----------------------
@@ -818,12 +857,18 @@ The fourteen macro clock pins (one on each 256-word macro, and a read and a
 write clock on each regfile) are taken off ``clk`` before the tree is built,
 because the tree builder would give them a tree of their own, clocked well
 ahead of the registers around them. Once the register tree exists, each macro
-gets a separate ``BUFx8`` beside its clock pin, driven from the net that
-drives the nearest ungated rising-edge leaf buffer of ``clk``. The macro clock
-pin thus sits at the leaf level of the register tree. A macro pin hung
-straight on a leaf net came 90 to 130 ps after the registers that launch into
-it, over the wire up the macro's pin edge, and took about eight hold buffers
-on each of the 1,284 macro inputs (``runs/cts_hold.rst``).
+gets a separate ``BUFx8`` beside its clock pin. The buffer is driven from the
+net one level above the nearest ungated rising-edge leaf buffer of ``clk``,
+which is the input net of the buffer that drives that leaf buffer. The macro is
+thus clocked one buffer ahead of the registers that launch into it, which
+moves slack at its inputs from setup to hold (section 3.4). The twelve buffers
+hang on three such nets.
+
+A macro pin hung straight on a leaf net came 90 to 130 ps after the registers
+that launch into it, over the wire up the macro's pin edge, and took about
+eight hold buffers on each of the 1,284 macro inputs (``runs/cts_hold.rst``).
+A macro buffer at the leaf level still left 459 macro inputs under 2 ps of
+hold slack before repair (``runs/hold_classes.rst``).
 
 11.8 Clock gates
 ----------------
@@ -857,29 +902,95 @@ Bridge request bundle                               ``sre_ahb_bridge``          
 The flow repairs hold at the fast corner, with 10 ps of uncertainty and the 5%
 early derate on cells and nets (10% on the macros), and sign-off checks it at
 all three corners. The macros' typical-only views ask for 50 ps of hold on
-each input at all corners. Hold is repaired in five steps, each with a margin
-above the uncertainty. The shift step times the three trees together, because
-the flow constraints leave the crossings between them without a hold check.
-The routed shift repair keeps 10 ps, because sign-off also times the typical
-corner, which the flow does not load. The steps and the hold buffers that each
-added in the 7a9fede build are listed below.
+each input at all corners. Hold is repaired in five steps, each of which pads
+only the ends whose slack is under its margin. The shift steps time the three
+trees together, because the flow constraints leave the crossings between them
+without a hold check. The margins are those of section 3.4. The steps and the
+hold cells that each inserted, from the stage logs, are listed below.
 
-==========================  ==============  ========  ===============
-Step                        Constraints     Margin    Buffers added
-==========================  ==============  ========  ===============
-After the clock trees       flow            5 ps      6,097
-Shift, placed               shift           5 ps      466
-Global routes               flow            5 ps      1,240
-Routed                      flow            2 ps      0
-Routed, shift               shift           10 ps     1,833
-==========================  ==============  ========  ===============
+==========================  ==============  ========  ==============
+Step                        Constraints     Margin    Cells inserted
+==========================  ==============  ========  ==============
+After the clock trees       flow            2 ps      1,615
+Shift, placed               shift           2 ps      173
+Global routes               flow            2 ps      404
+Routed                      flow            4 ps      678
+Routed, shift               shift           4 ps      20
+==========================  ==============  ========  ==============
 
-The routed layout holds 9,636 hold buffers among its 64,728 standard cells
-(without fill, tap and decap cells). The flow reads +3.0 ps of hold with the
-flow constraints and +11.8 ps in shift at the fast corner. Sign-off on the
-layout of commit ``cf2af8c`` read +6.2 ps in the worst mode and corner and
-+10.0 ps in shift (``runs/signoff_whole.rst``). Macro hold figures rest on
-typical-only views and are estimates.
+``make hold-classes`` classes each hold cell of the routed layout by the
+timing ends that it reaches (a macro input, then a scan input, then a port,
+and otherwise other) and counts it at the stage whose DEF first holds it, so
+the routed column holds both routed steps. The other 56 cells of the placed
+shift step were removed again in the routing stage. The report is listed
+below.
+
+=======  ===========  ==============  =============  ======  =======  ============
+Class    Tree stage   Shift, placed   Global routes  Routed  Total    Ends padded
+=======  ===========  ==============  =============  ======  =======  ============
+Macro    207          1               145            19      372      538
+Scan     942          3               234            660     1,839    1,816
+Port     464          47              8              6       525      594
+Other    2            66              17             13      98       119
+All      1,615        117             404            698     2,834    3,067
+=======  ===========  ==============  =============  ======  =======  ============
+
+The routed layout holds 2,834 hold cells among its 58,073 standard cells
+(without fill, tap and decap cells), 5.7% of the 49,815 synthesized cells
+against the limit of a tenth (4,981). Of these, 2,590 are the kit's delay
+cells (``HB1xp67`` 1,564, ``HB2xp67`` 348, ``HB3xp67`` 321, ``HB4xp67`` 357)
+and 244 are buffers. The flow reads +4.1 ps of hold with the flow constraints
+and +4.1 ps in shift at the fast corner. Sign-off's ``slack`` check on the same
+layout gives the worst slacks below, in ps.
+
+=========  ===========  =========  =========  =========
+Mode       Setup, SS    Hold, FF   Hold, TT   Hold, SS
+=========  ===========  =========  =========  =========
+func       +101.2       +2.2       +6.9       +14.7
+bist       +101.2       +2.9       +6.9       +14.7
+capture    +101.2       +2.2       +6.9       +14.7
+shift      +4,542.7     +2.2       +6.9       +14.7
+=========  ===========  =========  =========  =========
+
+The worst hold end at the fast corner is a write data input of ``u_fifo_lo``
+(from ``u_ingress.event_data_q[56]``), 1.9 ps below the flow's worst figure. Macro
+hold figures rest on typical-only views and are estimates.
+
+11.10 Scan chains
+-----------------
+
+The flops are swapped for their scan twins after the floorplan. The scan cells
+are sorted into groups by clock domain (``clk``, ``hclk``, ``tck``, rising edge
+before falling), and the groups are cut into 16 chains whose lengths differ by
+one cell at most. A group that several chains share is split into strips by x,
+which the chains take in the order of their ports (section 11.3), so that each
+chain runs north from its ``scan_in`` and back to its ``scan_out``. The chains
+are stitched after the first global placement and again after the clock trees.
+The second order also adds a cost to each link by the level of the tree at
+which the clock paths of its two cells part, from nothing for two cells on one
+leaf net to 1.0 um where the paths part four or more levels up, because links
+between branches carry most of the hold cells. A ``DLLx1`` lockup latch sits
+wherever a chain passes from one domain to the next. The chains themselves are listed in the integration notes
+(Crewkerne-SRE integration notes, section 7.1).
+
+The chains that ``make check-layout`` traces in the routed DEF are summarized
+below.
+
+==================================  ================================================
+Figure                              Value
+==================================  ================================================
+Chains                              16, of 809 and 810 cells
+Lockup latches                      2, both in chain 15
+Scan chain wire                     3.19% of 484,146 um of routed signal wire
+Scan enable tree                    3.34%, reported apart
+Hold cells at scan inputs           1,839 (section 11.9)
+==================================  ================================================
+
+The scan chain wire counts every net that serves the chains alone, and for a
+flop output that also feeds logic, the way from each scan load to the nearest
+other cell on the net. It is held to the specification's 4%. The scan enable
+tree reaches every scan flop whatever the order, so it is not held to that
+limit.
 
 12. Sizes and margins
 =====================
