@@ -18,8 +18,9 @@ on one third of the M7 tracks, in vertical stripes that it leaves free.
 
 The figures of these notes come from the layout of commit ``850b6d4``
 (``make final`` on 4 threads), and from sign-off's checks on that layout
-where a table says so. The hand-off figures of section 8 come from the
-layout of commit ``7a9fede``. The block is not signed off (section 9).
+where a table says so. That commit is release 1.0, signed off by the
+closing run of ``runs/signoff_closing.rst``, on which the hand-off views of
+section 8 were also built.
 Figures that rest on the SRAMs' typical-only views or on estimated macro
 power are estimates.
 
@@ -324,9 +325,10 @@ and reads each of them back. The views are made from the routed database
 (the ECO stage's, which ``build/flow/final.def`` copies), its netlist, the
 merged GDS and the bump feed points. Every view is generated and none is
 committed. The figures below are those of one ``make handoff THREADS=4`` on
-the layout built from commit ``7a9fede``. The views have not been rebuilt
-on the 850b6d4 layout, whose scan ports, chains and clock latencies differ
-from those of the 7a9fede layout.
+the layout built from commit ``7a9fede``. The release run rebuilt the views
+on the layout of commit ``850b6d4`` from a clean checkout, and their checks
+passed again (``runs/release_1_0.rst``: 685 pins, 16 chains with 12,953
+cells, 312 arcs within 10 ps, worst 1.30 ps).
 
 8.1 Views
 ---------
@@ -526,13 +528,12 @@ sign-off configuration stand in ``signoff/pending``, which is empty.
 ==========================================  ==================================================
 Item                                        State
 ==========================================  ==================================================
-Sign-off                                    Not signed off. The last whole run that is
-                                            recorded (layout of commit ``cf2af8c``) passed
-                                            all checks but mutants, which a later bench run
-                                            took to 26 of 30 in sign-off's mutants check
-                                            alone. On the 850b6d4 layout only sign-off's
-                                            ``slack``, ``power`` and ``ir`` checks are
-                                            quoted here, and they pass.
+Sign-off                                    Signed off at release 1.0: the whole run on
+                                            commit ``850b6d4`` ended SIGNOFF PASS with
+                                            every own script passing
+                                            (``runs/signoff_closing.rst``). Hold at the
+                                            fast corner is +2.2 ps, on typical-only
+                                            macro views.
 Restart within one link round trip          Covered by the quiet time after reset (design
                                             specification, section 7.5) as long as
                                             ``RETX_TIMEOUT`` exceeds the link's round trip.
@@ -544,7 +545,8 @@ IDCODE manufacturer field                   Zero, no assigned code (interface, s
 SRAM views                                  Typical only, with a 10% derate. Macro timing and
                                             power figures are estimates.
 Bump grid                                   The IR analysis assumes the bumps of section 5.2.
-Hand-off views                              Written and read back on the layout of commit
-                                            ``7a9fede`` (section 8), not yet rebuilt on the
-                                            850b6d4 layout.
+Hand-off views                              Built and read back on the release layout
+                                            (section 8, ``runs/release_1_0.rst``). The
+                                            models match flat timing on 312 arcs of 13
+                                            ports, not on every port.
 ==========================================  ==================================================

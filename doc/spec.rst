@@ -1013,8 +1013,9 @@ was 46,986 at 56 and 50,080 at 96, at about 65 cells per entry on average, so
 96 is the depth that comes nearest 50,000. It is the deepest accepted window,
 which also stalls applies least often on hot sessions. No logic was added to
 reach the size, and the planned depth was corrected instead, as case DR-14 of
-the design review asks. The frozen RTL gives 49,900 cells at this depth, in
-the sign-off run of ``runs/signoff_whole.rst`` and in the 7a9fede build. The
+the design review asks. The frozen RTL gave 49,900 cells at this depth, and
+with the quiet time of section 7.5 it gives 49,815 in the closing run of
+``runs/signoff_closing.rst``. The
 ``PARAMS`` register reads the depth of the build.
 
 12.2 Derived figures

@@ -185,3 +185,13 @@ port in functional operation at the specified clocks with an AHB-Lite
 master. Mutant 28 and the two control survivors are unproved. The bench
 already has twelve runs, the most that sign-off accepts, so a further test
 must join an existing run.
+
+In the closing run on commit ``850b6d4`` (``runs/signoff_closing.rst``),
+with the quiet-time RTL, the check caught 27 of 30 and 18 of 20. Mutant 25
+was set aside by rule there, and 17, 21 and 28 survived with 92 and 111 in
+control logic, as before. ``make mutant-equiv`` again proved 17 and 25.
+
+.. code-block:: text
+
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 2 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)

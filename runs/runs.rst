@@ -28,10 +28,12 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-22    Routed (3)   +71.7     0.0       +5.4      0           0       35,333      cts_hold.rst
 2026-12-22    Sign-off     +62.7     0.0       +9.7      0           0       35,333      signoff_whole.rst
 2026-12-22    Sign-off     +89.4     0.0       +6.2      0           0       35,333      signoff_whole.rst
-2026-12-23    Routed (4)   +114.0    0.0       +5.6      32 (5)      0       36,476      scan_stitch.rst
+2026-12-23    Routed (4)   +114.0    0.0       +5.6      32 (6)      0       36,476      scan_stitch.rst
 2026-12-23    Sign-off     +113.0    0.0       +9.5      n/a         n/a     36,476      scan_stitch.rst
-2026-12-23    Routed (4)   +121.5    0.0       +2.2      0           0       35,333      hold_classes.rst
-2026-12-23    Sign-off     +128.8    0.0       +1.4      n/a         n/a     35,333      hold_classes.rst
+2026-12-23    Routed (5)   +121.5    0.0       +2.2      0           0       36,476      hold_classes.rst
+2026-12-23    Sign-off     +128.8    0.0       +1.4      n/a         n/a     36,476      hold_classes.rst
+2026-12-23    Routed (7)   +100.3    0.0       +4.1      142 (6)     0       36,476      signoff_closing.rst
+2026-12-23    Sign-off     +101.2    0.0       +2.2      0           0       36,476      signoff_closing.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -40,17 +42,19 @@ with macro clock buffers, the shortest-path scan order and the routed shift
 hold repair; the first of the two sign-off rows below it judged this
 layout, and the second the same flow with the macro M5 straps and the
 bridge change of ``signoff_whole.rst``. Sign-off's hold figure is its worst mode
-(shift) and corner, and its DRC count the deck's judged markers.
-(4) Third routed layout, with the macro clock buffers one level above the
-leaf and the hold repair of ``hold_classes.rst``; the sign-off row below it
-ran the slack check alone, so it has no overflow or DRC count.
-
+and corner, and its DRC count the deck's judged markers.
 (4) Fixed outline and scan ports under their chains' strips, on
 ``7a9fede``; the sign-off row below it is the ``slack``, ``sdc`` and
-``clocks`` checks alone, its hold figure from the worst mode and corner, and
-the DRC deck was not run. (5)
-Global-route cells one track over capacity in the router's congestion
-report; the detailed route ended with no marker.
+``clocks`` checks alone, and the DRC deck was not run.
+(5) Macro clock buffers one level above the leaf and the hold repair of
+``hold_classes.rst``, on ``7a9fede``; the sign-off row below it ran the
+slack check alone.
+(6) Global-route cells one track over capacity in the route stage's
+congestion report; the detailed route ended with no marker.
+(7) Closing layout of commit ``850b6d4``: both changes above with the
+quiet-time RTL and a 4 ps routed hold aim, rebuilt from a clean checkout
+on 4 threads. The sign-off row below it is the whole run that ended
+SIGNOFF PASS.
 
 (1) Placement density overflow; nothing is routed yet, so there is no
 routing overflow and no DRC count. The synthesis slack is the tool's own
@@ -59,37 +63,41 @@ met the clock.
 
 The other runs of this stage are recorded below.
 
-=====================  ============================================================
-Record                 Decision
-=====================  ============================================================
-``ir_grid.rst``        M8 and M9 mesh at 5.4 and 5.2 um pitch; VDD 1.33% and
-                       VSS 1.49% against 2.4% (DR-13)
-``early_first.rst``    Early sign-off passes but for the scan port exceptions,
-                       which match paths once the chains are stitched
-``scan_stitch.rst``    Chains ordered by a shortest path; scan chain wire
-                       6.50% to 4.34%, still over 4%; scan ports under each
-                       chain's strip, 4.04% to 3.75%
-``cts_hold.rst``       Macro clock buffers at the leaf level; hold buffers
-                       19,467 to 9,840
-``hold_classes.rst``   Macros clocked one level above the leaf, HB delay
-                       cells, 2 ps hold margins, only missed ends padded;
-                       hold cells 9,636 to 2,861
-``route_first.rst``    First whole sign-off run and the fixes it led to
-``signoff_whole.rst``  Whole runs on the second layout: crossings listed,
-                       macro M5 straps, scan-port budget; only mutants open
-``gate_sim.rst``       BIST on the routed netlist from TAP and AHB, and no
-                       unknown control output after reset
-``scan_shift.rst``     Shift of every chain of the routed netlist
-``bist_results.rst``   BIST per macro on the routed netlist: march complete
-                       at all 12, last operation by cycle 2,572, each stuck
-                       bit reported as its own macro alone
-``restart_twice.rst``  Quiet time after reset for two restarts within one round
-                       trip (DR-22); synthesized cells 49,900 to 49,815
-``handoff_first.rst``  Hand-off views and their read-back, with the models
-                       within 10 ps of flat timing on 312 arcs
-``ir_bist.rst``        Concurrent BIST draws 92.7 mW against the workload's
-                       81.5 mW and decides; VDD 2.191% against 2.4% (DR-13)
-``mutants.rst``        The four mutant survivors: 17 and 25 proved equal
-                       to the design, 21 differs only at unspecified clock
-                       ratios, 28 undecided; still 26 of 30
-=====================  ============================================================
+========================  ============================================================
+Record                    Decision
+========================  ============================================================
+``ir_grid.rst``           M8 and M9 mesh at 5.4 and 5.2 um pitch; VDD 1.33% and
+                          VSS 1.49% against 2.4% (DR-13)
+``early_first.rst``       Early sign-off passes but for the scan port exceptions,
+                          which match paths once the chains are stitched
+``scan_stitch.rst``       Chains ordered by a shortest path; scan chain wire
+                          6.50% to 4.34%, still over 4%; scan ports under each
+                          chain's strip, 4.04% to 3.75%
+``cts_hold.rst``          Macro clock buffers at the leaf level; hold buffers
+                          19,467 to 9,840
+``hold_classes.rst``      Macros clocked one level above the leaf, HB delay
+                          cells, 2 ps hold margins, only missed ends padded;
+                          hold cells 9,636 to 2,861
+``route_first.rst``       First whole sign-off run and the fixes it led to
+``signoff_whole.rst``     Whole runs on the second layout: crossings listed,
+                          macro M5 straps, scan-port budget; only mutants open
+``gate_sim.rst``          BIST on the routed netlist from TAP and AHB, and no
+                          unknown control output after reset
+``scan_shift.rst``        Shift of every chain of the routed netlist
+``bist_results.rst``      BIST per macro on the routed netlist: march complete
+                          at all 12, last operation by cycle 2,572, each stuck
+                          bit reported as its own macro alone
+``restart_twice.rst``     Quiet time after reset for two restarts within one round
+                          trip (DR-22); synthesized cells 49,900 to 49,815
+``handoff_first.rst``     Hand-off views and their read-back, with the models
+                          within 10 ps of flat timing on 312 arcs
+``ir_bist.rst``           Concurrent BIST draws 92.7 mW against the workload's
+                          81.5 mW and decides; VDD 2.191% against 2.4% (DR-13)
+``mutants.rst``           The four mutant survivors: 17 and 25 proved equal
+                          to the design, 21 differs only at unspecified clock
+                          ratios, 28 undecided; still 26 of 30
+``signoff_closing.rst``   Closing whole run from a clean checkout: SIGNOFF PASS
+                          and every own script passing; worst paths and the
+                          congestion map
+``release_1_0.rst``       Release 1.0: the closing run and the hand-off views
+========================  ============================================================
