@@ -191,3 +191,35 @@ at for margin, so ``scan_wire`` stays in ``signoff/pending``. About 3,500
 um of it is still the output nets of hold buffers on links that part above
 one leaf. The rest of sign-off, equivalence of the restitched netlist, the
 BIST and reset runs and the DRC deck were not run on this layout.
+
+6. Closing layout
+=================
+
+On the closing layout of commit ``850b6d4`` the ports under the strips
+combine with the hold repair of ``runs/hold_classes.rst``, whose fewer hold
+buffers on scan links shorten the chains' wire further. ``make check-layout``
+in the closing run gave 3.19%, under the 3.3% aimed at, and the
+``scan_wire`` row left ``signoff/pending``.
+
+.. code-block:: text
+
+   check_layout: 58073 cells, SLVT 3.1%, 16 chains of 809 to 810, 2 lockup latches,
+                 scan wire 3.19% and scan enable 3.34% of 484146 um; 0 misses
+
+The scan ports were timed in shift on that layout with OpenSTA, on the
+hand-off netlist, SPEF and shift SDC of ``runs/release_1_0.rst``, with
+``scan_en`` held at the scan flops' SE pins as the hand-off check does. The
+worst ends are listed below, in ps, against the 5 ns port budget.
+
+==========================  ============  ============
+Ports and check             Slow corner   Fast corner
+==========================  ============  ============
+``scan_in`` setup           +4,749.9      +4,848.5
+``scan_in`` hold            +37.6         +12.9
+``scan_out`` setup          +4,642.0      +4,826.6
+``scan_out`` hold           +82.0         +35.6
+==========================  ============  ============
+
+Sign-off's slack and sdc checks of the same run passed in every mode, the
+scan ports' 0.445 ns budget outside shift included. The port timing above is
+an own run of the timing tool, not a sign-off check, and was run by hand.
