@@ -173,3 +173,20 @@ All four bad inputs failed as required.
   data. The read data compare is covered by the stuck-bit runs.
 - The register files are tested on their 128 words only. The dropped upper
   half of each element is idle time at those two macros.
+
+6. Closing layout
+=================
+
+The closing run of ``runs/signoff_closing.rst`` ran ``make gate-bist``,
+``make gate-bist-macros`` and ``make gate-bist-table`` on the routed netlist
+of commit ``850b6d4`` (release 1.0). Its table is the one above, line for
+line: every macro passes from AHB and from the TAP with its last operation
+at core cycle 2,572 (AHB) and 2,569 (TAP), the register files at 2,444 and
+2,441, and each of the 24 stuck-bit runs names its macro alone.
+
+.. code-block:: text
+
+   run 1 of test=bist from AHB: 2603 core cycles to DONE, fail map 000
+   run 2 of test=bist from TAP: 2597 core cycles to DONE, fail map 000
+   run 3 of test=bist from AHB: 2606 core cycles to DONE, fail map 000
+   bist_table: 12 macros, 0 results failed
