@@ -73,6 +73,17 @@ case $name in
     # the checker; every later reset is still proved
     extra="unset_registers: chosen_after_reset"
     ;;
+  record_counts_retx)
+    # The window alone, with the packer's window side in the unit wrapper
+    patch=record_counts_reset.patch
+    top=sre_retx_unit
+    rtl="rtl/sre_pkg.sv rtl/sre_clock_gate.sv rtl/sre_crc32.sv rtl/sre_ram_sp_256x128.sv"
+    rtl="$rtl rtl/sre_link_tx_queue.sv rtl/sre_retx.sv $cases/sre_retx_unit.sv"
+    clocks="'clk'"
+    reset="{rst_n: 0, ram_rst_n: 0}"
+    constants="{scan_en: 0}"
+    extra="unset_registers: chosen_after_reset"
+    ;;
   record_counts_top)
     patch=record_counts_reset.patch
     top=sre_top
