@@ -210,7 +210,33 @@ signoff: final bumps
 signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports clock-ports-fails \
              hold-classes hold-classes-fails scan-shift scan-shift-fails gate-bist gate-bist-fails \
              gate-bist-macros gate-bist-macros-fails gate-bist-table reset-x reset-x-fails \
-             mutant-equiv mutant-equiv-fails
+             mutant-equiv mutant-equiv-fails mutant-proof mutant-proof-fails
+
+# ==========================================================================
+# Mutant proofs by model checking
+# ==========================================================================
+# Each mutant of PROOF_NAMES is proved equal to the design by induction over
+# a miter of one scope (scripts/mutant_proof.sh, runs/mutants.rst). The
+# shifted-count mutant reads a stale count in its first message, so
+# mutant-proof-fails must see the bounded search find a difference.
+PROOF_DIR    := build/mutant_proof
+PROOF_NAMES  ?= record_counts_reset record_counts_retx
+PROOF_WALL_S ?= 1200
+.PHONY: mutant-proof mutant-proof-fails
+mutant-proof:
+	@failed=0; \
+	for name in $(PROOF_NAMES); do \
+	  env PROOF_WALL_S=$(PROOF_WALL_S) scripts/mutant_proof.sh $$name $(PROOF_DIR)/$$name prove || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+mutant-proof-fails:
+	@if env PROOF_WALL_S=600 scripts/mutant_proof.sh record_counts_shifted $(PROOF_DIR)/record_counts_shifted bmc; then \
+	  echo "mutant-proof-fails: a mutant that reads a stale count was passed" >&2; exit 1; \
+	fi
+	@grep -q 'DONE (FAIL' $(PROOF_DIR)/record_counts_shifted/bmc.log || \
+	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
+	@echo "mutant-proof-fails: the stale count is found"
 
 # ==========================================================================
 # Insertion delay and skew at the port registers

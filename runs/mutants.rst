@@ -37,10 +37,12 @@ Each mutant was worked through by hand, written as a patch in
 ``tests/cases/mutants/``, and given to the equivalence checker against the
 unchanged RTL over a scope that holds the logic deciding whether it shows
 (``tools/mutant_equiv.sh``, ``make mutant-equiv``). A scope is a unit wrapper
-in the same folder that wires the modules exactly as ``sre_top`` does. Every
-proof starts from the scope's reset and then takes any input sequence, later
-resets included. The checker's verdict lines are kept in
-``tools/mutant_equiv.txt``.
+in the same folder that wires the modules exactly as ``sre_top`` does, but
+for ``sre_retx_unit`` (section 2.4). Every proof starts from the scope's reset
+and then takes any input sequence, later resets included. The checker's
+verdict lines are kept in ``tools/mutant_equiv.txt``. Mutant 28, which the
+checker could not decide, was proved by model checking instead
+(``make mutant-proof``).
 
 2. Survivors
 ============
@@ -119,13 +121,87 @@ count is read only when a message between the oldest outstanding one and
 ``build_seq`` is sent, and the packer writes that count when it closes the
 message, after the last reset. The stale counts are never read.
 
-The checker could not decide it. The scope ``sre_link_tx_unit`` (packer and
-retransmit window as wired in ``sre_top``) ran out of its budget at 1,676 s,
-and again at 914 s with the counts' start values left to the checker. The
-whole ``sre_top`` against the synthesized netlist, with the same job keys,
-ran out at 1,424 s. The proof needs the relation between the window pointers
-and the counts written since reset, which the checker did not find. The
-mutant remains a survivor, and the reasoning above is unproved.
+The equivalence checker could not decide it. The scope ``sre_link_tx_unit``
+(packer and retransmit window as wired in ``sre_top``) ran out of its budget
+at 1,676 s, and again at 914 s with the counts' start values left to the
+checker. The whole ``sre_top`` against the synthesized netlist, with the
+same job keys, ran out at 1,424 s.
+
+A smaller scope, ``sre_retx_unit``, holds the window alone. The packer is
+reduced to its window side: ``build_seq`` advances on a close, and a close
+or a record write is taken only while fewer than 64 messages are
+outstanding, with the record index, the count and the data free. Every
+sequence that ``sre_packer`` can give is one of these, so a proof over this
+scope covers the one in ``sre_top``. With a budget of 2,400 s on commit
+``a29da16`` and two threads, the checker again found no relation and
+stopped at 2,075 s (``tools/mutant_equiv.sh record_counts_retx``, lines in
+``tools/mutant_equiv.txt``). The scope has 5,388 cells, 1,361 of them
+registers.
+
+The mutant was then proved equal to the design with SymbiYosys, on commit
+``a29da16`` (``make mutant-proof``, ``scripts/mutant_proof.sh``). Both RTL
+versions are read with Yosys over the same scope, and each macro is cut out,
+so that its pins are compared and both copies read the same free data. Each
+clock gate is turned into the enable of the flops it clocks, which is how a
+latch-based gate acts at each rising edge, so that the model has one clock
+and a solver step is one cycle. Every flop outside the counts is cut out of
+both netlists and held once in the proof top, loaded from the design's next
+value, and the mutant's next value of the same flops is asserted equal in
+every cycle. By induction over the cycles, that one state stands for both
+copies. It starts free, the design's counts start at zero and the mutant's
+counts start free and apart from the design's.
+
+Both resets are held for the first four cycles, ``scan_en`` is held low,
+and every other input is free in every cycle, later resets included. From
+the fifth cycle every output and macro pin is asserted equal. To make the
+assertions inductive, the proof top (``record_counts_proof.sv``) adds the
+invariant that a count is equal in both copies wherever it was written
+since the last reset. Until ``build_seq`` first reaches 64 after a reset,
+these are the slots below ``build_seq``, and ``oldest``, ``send``, the pending
+acknowledgement value and the pending NAK sequence stay at or below
+``next_new``, which stays at or below ``build_seq``. Afterwards every slot has
+been written. A count is therefore read only from a slot that was written.
+
+The table below gives the two scopes that were proved. The proof is
+k-induction of depth 2 with Yices, base case and induction step both
+passing, so it holds for every cycle and not only for a bounded run.
+
+==============================  ====================  ==============  =========
+Scope                           Flops held once       Proof           Time
+==============================  ====================  ==============  =========
+``sre_link_tx_unit``            1,371                 k-induction, 2  7 s
+``sre_retx_unit``               1,105                 k-induction, 2  7 s
+==============================  ====================  ==============  =========
+
+.. code-block:: text
+
+   mutant_proof.sh: record_counts_reset (prove) in build/mutant_proof/record_counts_reset
+   [mutant_proof_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
+   [mutant_proof_prove] summary: engine_0 (smtbmc yices) returned pass for induction
+   [mutant_proof_prove] summary: successful proof by k-induction.
+   [mutant_proof_prove] DONE (PASS, rc=0)
+
+What was proved is this. From any power-up state, after four cycles of
+both resets, and for every input sequence with ``scan_en`` low, the design
+and the mutant drive equal values at every output of the scope and at the
+pins of both window macros in every cycle. The macros are taken to return
+the same data to both copies whenever their pins agree, which holds because
+their pins are equal from the start. The proof does not cover scan, nor a
+clock gate that glitches, nor the first four cycles. Direct k-induction on
+the two full copies, and property directed reachability on them, had not finished
+after 9 and 8 minutes.
+
+The bad input is ``record_counts_shifted.patch``, which writes each count
+one slot ahead, so that the first message reads a stale count.
+``make mutant-proof-fails`` runs a bounded search of 40 cycles on it and
+finds, in 14 s, a written slot whose count differs in the sixth cycle. The
+same mutant with ``make mutant-proof``'s induction gives no pass (status
+UNKNOWN, exit 4).
+
+.. code-block:: text
+
+   [mutant_proof_bmc] summary:   failed assertion mutant_proof._witness_.check_assert_mutant_proof_sv_120_93279 at mutant_proof.sv:120.9-120.67 step 5
+   [mutant_proof_bmc] DONE (FAIL, rc=2)
 
 3. Control survivors
 ====================
@@ -160,16 +236,17 @@ The figures before and after this work are listed below. The RTL, the bench
 and ``design.json`` are unchanged, so the sign-off draw and its result are
 the same.
 
-=====================================  ==============  ==============
+=====================================  ==============  ==================
 Figure                                 Before          After
-=====================================  ==============  ==============
+=====================================  ==============  ==================
 Mutants caught, all modules            26 of 30        26 of 30
 Mutants caught, control logic          18 of 20        18 of 20
-Survivors proved equal to the design   0 of 4          2 of 4 (17, 25)
-Survivors shown to differ outside      0 of 4          2 of 4 (17, 21)
-functional mode or specified clocks
-Survivors undecided                    4 of 4          1 of 4 (28)
-=====================================  ==============  ==============
+Survivors proved equal to the design   2 of 4 (17,     3 of 4 (17, 25, 28)
+                                       25)
+Survivors shown to differ outside      2 of 4 (17,     2 of 4 (17, 21)
+functional mode or specified clocks    21)
+Survivors undecided                    1 of 4 (28)     0 of 4
+=====================================  ==============  ==================
 
 Mutant 17 appears twice: it is equal in functional mode and differs with
 ``scan_en`` free. The final check reads as follows.
@@ -182,7 +259,8 @@ Mutant 17 appears twice: it is equal in functional mode and differs with
 
 Left unchecked: no bench test kills any of the four, because none changes a
 port in functional operation at the specified clocks with an AHB-Lite
-master. Mutant 28 and the two control survivors are unproved. The bench
+master. The two control survivors are unproved, and mutant 28 is proved by
+model checking, not by the equivalence checker. The bench
 already has twelve runs, the most that sign-off accepts, so a further test
 must join an existing run.
 
