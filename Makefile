@@ -24,6 +24,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tb/scan.mk
 include tb/gate.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
