@@ -76,6 +76,26 @@ equiv-final: eco
 	  tools/eqcheck.sh build/flow/eco.v $(SYNTH_DIR)/stages build/flow/eqcheck_final $(SYNTH_DIR)/rtl.f \
 	  "$(PHYSICAL_CELLS)"
 
+# The release 1.1 ECO's routed netlist against the patched RTL (eco/eco.mk)
+.PHONY: eco1-equiv
+eco1-equiv: eco1 eco1-synth
+	@env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	  REMOVE_PORTS=scan_out \
+	  tools/eqcheck.sh $(ECO_FLOW)/eco.v $(ECO_SYNTH_DIR)/stages $(ECO_FLOW)/eqcheck $(ECO_SYNTH_DIR)/rtl.f \
+	  "$(PHYSICAL_CELLS)"
+
+# Release 1.0's routed netlist must differ from the patched RTL
+.PHONY: eco1-equiv-fails
+eco1-equiv-fails: eco eco1-synth
+	@if env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) REMOVE_PORTS=scan_out \
+	    tools/eqcheck.sh $(FLOW_DIR)/eco.v $(ECO_SYNTH_DIR)/stages $(ECO_FLOW)/eqcheck_bad $(ECO_SYNTH_DIR)/rtl.f \
+	    "$(PHYSICAL_CELLS)" > $(ECO_FLOW)/eqcheck_bad.log 2>&1; then \
+	  echo "eco1-equiv-fails: release 1.0 was proved equal to the patched RTL" >&2; exit 1; \
+	fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_FLOW)/eqcheck_bad/run.log || \
+	  { echo "eco1-equiv-fails: no difference reported" >&2; exit 1; }
+	@grep -o 'Found difference for PO: [^ ]*' $(ECO_FLOW)/eqcheck_bad/run.log | head -n 1 | sed 's/^/eco1-equiv-fails: /'
+
 # ==========================================================================
 # Sign-off mutants that no port can tell from the design
 # ==========================================================================
