@@ -187,3 +187,68 @@ held for the plan as written.
        sends nothing and drops every message (specification section 7.5)
      - Link model (``link_design``); bench ``restart_twice``, also a case of
        ``restart``
+
+3. Release 1.1 review
+=====================
+
+The findings below concern the release 1.1 change, which lets the TAP start
+BIST whatever ``CTRL.ENABLE`` holds. Each names the case that shows it, the
+fix, and the test or run that covers the fix. The resulting rules are those
+of the specification, section 8.2, and the interface document, section 7.
+The results of the runs named here are recorded in ``runs/release_1_1.rst``.
+
+.. list-table:: Release 1.1 review findings
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - After power-on the tester raises the MBIST_CTRL request while
+       ``rst_n`` is low or before ``clk`` runs. The core leaves reset with
+       the request already high, so no run starts, and MBIST_STATUS reads
+       BUSY, DONE and REFUSED all 0, as if the run had not yet begun. In
+       release 1.0 the AHB write that cleared ENABLE forced the order.
+     - serious
+     - One status read after Update-DR; with neither BUSY nor DONE set, the
+       request is shifted to 0 and to 1 again (interface section 7.3)
+     - Bench ``bist_tap_only`` (``hsel`` low throughout, request raised
+       while ``rst_n`` is low, then the retry); gate-level ``bist_tap_only``
+       on the ECO's routed netlist
+   * - DR-24
+     - With the ENABLE clear deleted, the TAP-only run and a mid-traffic run
+       that checks only that traffic resumes still pass, so the clear is
+       untested. The release 1.0 bench expects a TAP start while enabled to
+       be refused, so its ``bist`` and ``resets`` runs fail on release 1.1.
+     - moderate
+     - After a run started with ENABLE at 1 the bench reads ``CTRL`` = 0 and
+       checks ``ev_ready`` low until ENABLE is written 1; the refusal checks
+       are replaced by checks of the accepted run
+     - Bench ``bist``, ``resets``, ``bist_tap_traffic`` and
+       ``bist_same_cycle`` of release 1.1; ``make eco-bench-fails`` (a copy
+       without the ENABLE clear fails ``bist``, ``resets`` and
+       ``bist_tap_traffic``)
+   * - DR-25
+     - The routed database has fill and decap cells in every free site, so
+       the ECO's new cells cannot be legalized, and an upsizing repair moves
+       neighbours, which the frozen placement check fails.
+     - moderate
+     - Fill and decap removed only in a window around the changed logic, new
+       cells placed there with every other cell fixed, the window filled
+       again. Cells that the local repair pushes aside are put back before
+       the new cells are legalized.
+     - ECO stage log (23 cells moved by the repair, none after they are put
+       back); frozen check of the ECO sign-off run (``signoff/sre_eco1.toml``)
+   * - DR-26
+     - A TAP start is accepted in cycle t with ENABLE at 1. BUSY is set in
+       t+1, but the ingress ready was loaded from ENABLE in t and the
+       datapath reset comes only in t+2, so an event is accepted in t+1,
+       during the run, and then discarded.
+     - moderate
+     - The accept clears the ingress ready in its own cycle, so ``ev_ready``
+       is low from t+1 (specification section 8.2)
+     - Bench ``bist_tap_traffic`` (``ev_ready`` checked in every cycle from
+       the accept)

@@ -24,6 +24,10 @@ section 8 were also built.
 Figures that rest on the SRAMs' typical-only views or on estimated macro
 power are estimates.
 
+Release 1.1 is a functional ECO on that layout. It changes only the BIST
+start rules, so that production test can run BIST from the TAP alone
+(section 7.2). Its runs are recorded in ``runs/release_1_1.rst``.
+
 2. Outline and pins
 ===================
 
@@ -102,7 +106,8 @@ logic behind it is in reset. The chip's power-up sequence must pulse
 request. ``trst_n`` clears the TAP controller, its instruction register and
 the BIST request directly, without a synchronizer, so ``tms`` must be high
 while ``trst_n`` is released. The controller then stays in Test-Logic-Reset
-whichever ``tck`` edge first sees the release.
+whichever ``tck`` edge first sees the release. A BIST request raised before
+the core's reset has ended starts nothing (section 7.2).
 
 3.3 Modes
 ---------
@@ -308,14 +313,66 @@ that receive a crossing. No test patterns for capture are part of the block.
 --------
 
 BIST tests all twelve macros at once in about 2,600 core cycles, started and
-read either from the TAP or from AHB-Lite. The sequences from each side are
-given in the interface document (Crewkerne-SRE interface, section 7). A run is
-accepted only while ``CTRL.ENABLE`` is 0, and ``CTRL.ENABLE`` resets to 1, so
-a test program that starts BIST from the TAP must first write ``CTRL`` to 0
-over AHB-Lite. A run discards the engine's unsent entries and restarts the
-link, so the peer misses the events that were not yet sent. The TAP is one
-link of the chip's daisy chain, with a 4-bit instruction register, and its
-IDCODE is 32'h1C5E_0001.
+read either from the TAP or from AHB-Lite. The start rules and the sequences
+from each side are given in the interface document (Crewkerne-SRE interface,
+section 7). A run discards the engine's unsent entries and restarts the link,
+so the peer misses the events that were not yet sent. The TAP is one link of
+the chip's daisy chain, with a 4-bit instruction register, and its IDCODE is
+32'h1C5E_0001.
+
+Production test runs BIST from the TAP alone, with no AHB-Lite transfer and
+``hsel`` low throughout. In release 1.1 the TAP starts a run whatever
+``CTRL.ENABLE`` holds, so no register write comes first. The test begins
+after power-on, with ``trst_n`` pulsed while ``tms`` is high, ``clk``
+running and ``rst_n`` released. The test program is listed below, with the
+``tck`` cycles of each step for this block's link alone. Every other link of
+the daisy chain adds its own instruction bits, or one bypass bit, to each
+scan.
+
+======  ============================================  ==========  =========================================
+Step    TAP operation                                 ``tck``     Effect
+                                                      cycles
+======  ============================================  ==========  =========================================
+1       ``tms`` low for one cycle                     1           Test-Logic-Reset to Run-Test/Idle
+2       Shift IR 4'b1000 (MBIST_CTRL)                 10          Selects the request register
+3       Shift DR 1'b1, through Update-DR              6           The request rises and a run starts
+4       Shift IR 4'b1001 (MBIST_STATUS)               10          Selects the status register
+5       Shift DR 16 bits                              21          BUSY (bit 0) shows that the run has
+                                                                  started
+6       Only if BUSY and DONE (bit 1) are both 0:     32, then    The core missed the first rise, which
+        shift IR 4'b1000, DR 1'b0, DR 1'b1 and IR     step 5      came before its reset ended, and the
+        4'b1001                                                   second rise starts the run
+7       Shift DR 16 bits until DONE is 1              21 each     BUSY stays 1 during the run
+8       Read the last status shifted out              0           FAIL (bit 2) and the fail map (bits 15
+                                                                  to 4) give the result
+9       Shift IR 4'b1000, then DR 1'b0                16          The request falls, so that a later
+                                                                  rise can start another run
+======  ============================================  ==========  =========================================
+
+The order of the macros in the fail map is given in the interface document,
+section 6.1. If step 5 still shows neither BUSY nor DONE after step 6,
+``clk`` is stopped or the core is held in reset.
+
+A run takes about 2,600 core cycles from Update-DR to DONE. In the gate-level
+run on the routed netlist of release 1.0 the march ended 2,569 core cycles
+after Update-DR, and the first status read that showed DONE came 2,597 core
+cycles after it (``runs/bist_results.rst``). That is about 145 ``tck``
+cycles at 50 MHz. The first status scan captures 13 ``tck`` cycles after the
+request rises, and each later one 21 cycles after the one before. With the
+scans back to back, DONE first shows in the eighth status scan, whose
+capture comes 160 ``tck`` cycles after the rise. The whole program then
+takes 1 + 10 + 6 + 10 + 8 x 21 + 16 = 211 ``tck`` cycles (4.2 us), and the
+retry of step 6 adds 53. These counts are derived from the TAP state diagram
+and the run length of release 1.0. The gate-level runs of release 1.1 are
+recorded in ``runs/release_1_1.rst``.
+
+The run leaves the engine disabled. ``CTRL.ENABLE`` reads 0 and ``ev_ready``
+stays low until software writes ``CTRL`` = 0x0000_0001 over AHB-Lite, or
+until a core reset sets ENABLE to 1 again.
+
+Release 1.0 refuses a TAP start while ``CTRL.ENABLE`` is 1, its reset value,
+so with that release the test must write ``CTRL`` = 0x0000_0000 over
+AHB-Lite before step 3.
 
 8. Hand-off views
 =================
@@ -539,8 +596,11 @@ Restart within one link round trip          Covered by the quiet time after rese
                                             ``RETX_TIMEOUT`` exceeds the link's round trip.
                                             The reset value of 1,024 cycles covers round
                                             trips under 500 cycles.
-BIST from the TAP alone                     Refused after reset until ``CTRL.ENABLE`` is
-                                            written 0 over AHB-Lite (section 7.2).
+BIST from the TAP alone                     Accepted in release 1.1 whatever
+                                            ``CTRL.ENABLE`` holds (section 7.2). Release
+                                            1.0 refuses it until ``CTRL.ENABLE`` is
+                                            written 0 over AHB-Lite. The runs of release
+                                            1.1 are recorded in ``runs/release_1_1.rst``.
 IDCODE manufacturer field                   Zero, no assigned code (interface, section 6.2).
 SRAM views                                  Typical only, with a 10% derate. Macro timing and
                                             power figures are estimates.

@@ -20,6 +20,9 @@ A cycle is one period of the port's clock. A transfer on a valid/ready stream
 happens at the rising edge that ends a cycle in which both valid and ready are
 high. Cycle numbers in this document count those edges.
 
+This document describes release 1.1. Release 1.0 remains a signed-off
+database and differs only in the BIST start rules of section 7.1.
+
 2. Ports
 ========
 
@@ -183,9 +186,13 @@ sequence number, is not stored for replay and is never acknowledged.
 4.1 Events
 ----------
 
-``ev_ready`` is low while ``rst_n`` or the init sweep holds the core, while a
-BIST run is active, while ``CTRL.ENABLE`` is 0, and while the ingress FIFO has
-fewer than four free entries. An event with ``op`` = 2'b00 is accepted and
+``ev_ready`` is low while ``rst_n`` or the init sweep holds the core, from the
+cycle after a BIST start is accepted until the run ends, while
+``CTRL.ENABLE`` is 0, and while the ingress FIFO has fewer than four free
+entries. Every accepted run clears ``CTRL.ENABLE`` (section 7.1), so
+``ev_ready`` stays low after a run until ENABLE is written 1. An event
+accepted in the cycle in which a BIST start is accepted is discarded with the
+engine's unsent entries. An event with ``op`` = 2'b00 is accepted and
 dropped. Events are merged in the order they are accepted; events to one
 session are never reordered.
 
@@ -248,9 +255,13 @@ Drain and an event on one table entry           The event wins; the drain never 
 Eviction of the last clean way                  The oldest dirty way is sent and the event takes it
 ``ord_push`` against an offered record          See section 4.3
 ``ord_push`` and ``ord_pop`` together           Pop first, then push
-BIST start from TAP and AHB together            One run; both requests see it accepted
+BIST start from TAP and AHB together            One run, whatever ``CTRL.ENABLE`` holds; both
+                                                requests see it accepted and REFUSED is not set
 BIST start while a run is active                Ignored, status unchanged
-BIST start while ``CTRL.ENABLE`` is 1           Refused; ``BIST_STATUS.REFUSED`` is set
+TAP BIST start while ``CTRL.ENABLE`` is 1       Accepted, and ``CTRL.ENABLE`` is cleared
+AHB BIST start while ``CTRL.ENABLE`` is 1       Refused; ``BIST_STATUS.REFUSED`` is set
+``CTRL`` write with an accepted BIST start      The start wins and ENABLE ends 0; the write's
+                                                CLEAR bit acts as usual
 AHB access while the core is in reset           ERROR response, no effect
 AHB access right after ``rst_n`` rises          Within 6 ``hclk`` cycles of the rise, either ERROR
                                                 with no effect or a normal transfer
@@ -291,7 +302,8 @@ The registers are listed below. Reset values apply after ``rst_n``.
 Offset   Name                  Type  Reset        Description
 =======  ====================  ====  ===========  ==============================================
 0x000    ``ID``                RO    0x5352_4501  Block identifier and version
-0x004    ``CTRL``              RW    0x0000_0001  [0] ENABLE, [8] CLEAR (writes 1 to clear every
+0x004    ``CTRL``              RW    0x0000_0001  [0] ENABLE (cleared by every accepted BIST
+                                                  run), [8] CLEAR (writes 1 to clear every
                                                   counter; reads 0)
 0x008    ``STATUS``            RO    n/a          Engine state (section 5.3)
 0x00C    ``AGE_PERIOD``        RW    0x0000_0100  [15:0] cycles per age tick; values below 16
@@ -343,7 +355,8 @@ Register         Bits      Field         Meaning
 ``BIST_STATUS``  [0]       BUSY          A run is active
 ``BIST_STATUS``  [1]       DONE          The last accepted run has ended
 ``BIST_STATUS``  [2]       FAIL          DONE and at least one macro failed
-``BIST_STATUS``  [3]       REFUSED       A start was refused because ``CTRL.ENABLE`` was 1
+``BIST_STATUS``  [3]       REFUSED       An AHB-Lite start was refused because
+                                         ``CTRL.ENABLE`` was 1
 ``BIST_STATUS``  [27:16]   fail map      One fail bit for each macro, valid with DONE
 ===============  ========  ============  ==================================================
 
@@ -351,7 +364,11 @@ The fail map gives one bit for each macro in this order: ingress FIFO low and
 high (16, 17), tags of ways 0 to 3 (18 to 21), records of ways 0 to 3 (22 to
 25), retransmit window 0 and 1 (26, 27). DONE, FAIL and the fail map keep
 their values until the next accepted start, and read zero while a run is
-active. REFUSED is set by a refused start and cleared by an accepted one.
+active. REFUSED is set only when a start arrives with no run active and no
+run begins. That is an AHB-Lite start while ``CTRL.ENABLE`` is 1 with no TAP
+start in the same core cycle, so a TAP start is never refused. A start that
+an active run ignores leaves REFUSED as it was, and an accepted start clears
+it.
 
 6. TAP
 ======
@@ -372,6 +389,7 @@ Code     Instruction     Length  Capture-DR                          Update-DR
 4'b0001  IDCODE          32      32'h1C5E_0001 (section 6.2)         No effect
 4'b1000  MBIST_CTRL      1       0                                   Loads the BIST request level,
                                                                      a 0 to 1 change starts a run
+                                                                     (section 7.3)
 4'b1001  MBIST_STATUS    16      [0] BUSY, [1] DONE, [2] FAIL,       No effect
                                  [3] REFUSED, [15:4] fail map
 4'b1111  BYPASS          1       0                                   No effect
@@ -383,8 +401,9 @@ section 5.3 through a two-flop synchronizer in the ``tck`` domain for each of
 BUSY, DONE and REFUSED. The fail map and FAIL are captured only while the
 synchronized DONE is high and read zero otherwise. DONE is set after the fail
 bits are final, so a capture that sees DONE also sees the final fail map.
-MBIST_CTRL captures 0 whatever the request level is, and the level cannot be
-read back.
+The fail map holds the macros in the order of section 5.3, from the ingress
+FIFO low half in bit 4 to retransmit window 1 in bit 15. MBIST_CTRL captures 0
+whatever the request level is, and the level cannot be read back.
 
 6.2 IDCODE
 ----------
@@ -423,19 +442,37 @@ section 3.2).
 -------
 
 A run tests all twelve macros at once with March C- and takes about 2,600 core
-cycles from its start to DONE. It is accepted only while ``CTRL.ENABLE`` is 0
-and no run is active. An accepted run is an engine restart: the datapath is
-held in reset for the length of the run, unsent entries and unacknowledged
-messages are discarded, and the init sweep and the link's restart exchange
-follow the run, as after ``rst_n``. The registers, the counters and the
-collars are not reset. During the run ``ev_ready``, ``upd_valid``,
-``ha_tx_valid`` and ``ha_rx_ready`` are low.
+cycles from its start to DONE. An accepted run is an engine restart: the
+datapath is held in reset for the length of the run, unsent entries and
+unacknowledged messages are discarded, and the init sweep and the link's
+restart exchange follow the run, as after ``rst_n``. The registers, the
+counters and the collars are not reset. During the run ``ev_ready``,
+``upd_valid``, ``ha_tx_valid`` and ``ha_rx_ready`` are low.
 
-A start from either side while a run is active is ignored and leaves the
-status unchanged. Starts from the TAP and from AHB-Lite that arrive together
-give one run, which both sides see accepted. ``CTRL.ENABLE`` resets to 1, so
-after a core reset neither side can start a run until ``CTRL.ENABLE`` has been
-written 0 over AHB-Lite.
+The start rules are listed below.
+
+- A start from the TAP is accepted whenever no run is active, whatever
+  ``CTRL.ENABLE`` holds.
+- A start from AHB-Lite is accepted only while ``CTRL.ENABLE`` is 0 and no run
+  is active. While ENABLE is 1 it is refused and sets REFUSED.
+- A start from either side while a run is active is ignored and leaves the
+  status unchanged.
+- Starts from the TAP and from AHB-Lite in the same core cycle give one run,
+  which both sides see accepted, and REFUSED is not set, whatever ENABLE
+  holds.
+
+Every accepted run clears ``CTRL.ENABLE`` in the core cycle in which it is
+accepted. A ``CTRL`` write in that cycle loses its ENABLE bit, so ENABLE ends
+0, and its CLEAR bit acts as usual. ``ev_ready`` is low from the cycle after
+the accept (section 4.1), and the engine stays disabled after the run until
+``CTRL.ENABLE`` is written 1 over AHB-Lite. ``CTRL.ENABLE`` resets to 1, so
+after a core reset the TAP can start a run at once, while AHB-Lite must
+first write ENABLE to 0.
+
+Release 1.0 accepted a start from either side only while ENABLE was 0. It
+refused a TAP start while the engine was enabled and set REFUSED, so a test
+from the TAP needed a ``CTRL`` write over AHB-Lite first. A ``CTRL`` write in
+the cycle of an accepted start took effect in release 1.0.
 
 7.2 From AHB-Lite
 -----------------
@@ -457,14 +494,15 @@ Step    Access                              Effect
 
 A run started from AHB-Lite took at most 2,610 core cycles from the address
 phase of the ``BIST_CTRL`` write to the first read that showed DONE, on the
-routed netlist (``runs/gate_sim.rst``).
+routed netlist of release 1.0 (``runs/gate_sim.rst``).
 
 7.3 From the TAP
 ----------------
 
 The chip's test program runs BIST through the daisy chain with the steps
-below. ``CTRL.ENABLE`` must already be 0 (section 7.1). Each scan starts
-and ends in Run-Test/Idle.
+below. It needs no AHB-Lite transfer, whatever ``CTRL.ENABLE`` holds. ``clk``
+must be running and ``rst_n`` released before step 2. Each scan starts and
+ends in Run-Test/Idle.
 
 ======  =================================================  ==========================================
 Step    TAP operation                                      Effect
@@ -474,18 +512,38 @@ Step    TAP operation                                      Effect
                                                            run within four core cycles and two
                                                            ``tck`` cycles of Update-DR
 3       Shift IR 4'b1001 (MBIST_STATUS)                    Selects the status register
-4       Shift DR 16 bits until DONE (bit 1) is 1           BUSY (bit 0) is 1 during the run
-5       Use the last status shifted out                    FAIL (bit 2) and the fail map ([15:4])
+4       Shift DR 16 bits                                   BUSY (bit 0) is 1 once the run has started
+5       Only if BUSY and DONE (bit 1) are both 0: shift    The request falls and rises again, which
+        IR 4'b1000, DR 1'b0, DR 1'b1 and IR 4'b1001, then  starts the run that step 2 did not
+        repeat step 4
+6       Shift DR 16 bits until DONE is 1                   BUSY is 1 during the run
+7       Use the last status shifted out                    FAIL (bit 2) and the fail map ([15:4])
                                                            give the result
-6       Shift IR 4'b1000, then DR 1'b0                     The request falls, so that the next 0 to
+8       Shift IR 4'b1000, then DR 1'b0                     The request falls, so that the next 0 to
                                                            1 change can start another run
 ======  =================================================  ==========================================
 
-The request is a level. The core starts a run on its rising edge, and only
-once it has seen the request low since the core's reset ended. A request left
-high across a core reset therefore starts nothing. A start that is refused
-because ``CTRL.ENABLE`` is 1 sets REFUSED (bit 3), and the request must be
-lowered and raised again once ENABLE is 0. After the run the engine stays
-disabled until ``CTRL.ENABLE`` is written 1 over AHB-Lite. A run started from
-the TAP took at most 2,597 core cycles from Update-DR to the first status read
-that showed DONE, on the routed netlist (``runs/gate_sim.rst``).
+The request is a level. The core samples it at every ``clk`` edge through a
+two-flop synchronizer and starts a run on a 0 to 1 change, but only when the
+request was sampled low at an edge after the core's reset ended, two core
+cycles after ``rst_n`` rises (section 2.1). A request that is already high
+when the core leaves reset starts nothing. That is the case for a request
+raised while ``rst_n`` is low, within those two cycles, or before ``clk``
+runs, and step 4 then reads neither BUSY nor DONE.
+
+Step 4 captures the status 13 ``tck`` cycles after the request rises. A run
+that has started shows BUSY by then, because it starts within four core
+cycles and two ``tck`` cycles and BUSY crosses to ``tck`` in two more. A run
+lasts about 145 ``tck`` cycles, so it cannot show DONE there instead. If
+step 4 still shows neither bit after step 5, ``clk`` is stopped or the core
+is held in reset. Step 8 must not be left out. With the request still
+high, a later step 2 makes no 0 to 1 change, and its status shows the DONE
+of the earlier run.
+
+A TAP start is never refused, so REFUSED (bit 3) shows only an AHB-Lite start
+refused while the engine was enabled. After the run ``CTRL.ENABLE`` reads 0,
+and the engine stays disabled until ENABLE is written 1 over AHB-Lite. A run
+started from the TAP took at most 2,597 core cycles from Update-DR to the
+first status read that showed DONE, on the routed netlist of release 1.0
+(``runs/gate_sim.rst``). The runs of release 1.1 are recorded in
+``runs/release_1_1.rst``.

@@ -23,6 +23,11 @@ The block is one flat sign-off level, ``sre``, with top module ``sre_top``,
 implemented in ASAP7 at 900 MHz. The ports, record and flit formats, and
 registers are specified in the interface document (Crewkerne-SRE interface).
 
+This specification describes release 1.1, in which the TAP starts BIST
+whatever ``CTRL.ENABLE`` holds. Release 1.1 is a functional ECO on the routed
+database of release 1.0, which remains signed off and differs only in the
+BIST start rules of section 8.2.
+
 The targets are listed below.
 
 ======================================  ================================
@@ -532,14 +537,39 @@ cycles after the read and keeps a sticky fail bit.
 --------------------
 
 A start comes from ``BIST_CTRL.START`` or from the TAP's MBIST_CTRL register.
-It is accepted only while ``CTRL.ENABLE`` is 0 and no run is active, and a
-start refused because the engine is enabled sets ``REFUSED``. An accepted run
-is an engine restart: unsent entries and unacknowledged messages are
-discarded, the FIFO and the window are emptied, the init sweep runs after the
-march, and the restart exchange follows. The datapath units are held in
-reset for the length of the run, exactly as by ``rst_n``, while the
-registers, counters and collars are not. During a run ``ev_ready``,
+A start from either side while a run is active is ignored. With no run
+active, the outcome of a start is listed below.
+
+==============================  ===============  ===========================================
+Start                           ``CTRL.ENABLE``  Outcome
+==============================  ===============  ===========================================
+TAP                             0 or 1           Accepted
+AHB-Lite                        0                Accepted
+AHB-Lite                        1                Refused, ``REFUSED`` set
+TAP and AHB-Lite in one cycle   0 or 1           One run, accepted from both sides,
+                                                 ``REFUSED`` not set
+==============================  ===============  ===========================================
+
+``REFUSED`` is set only when a start arrives with no run active and no run
+begins, and an accepted run clears it. Every accepted run clears
+``CTRL.ENABLE`` in the cycle in which it is accepted, so the engine stays
+disabled after the run until software writes ENABLE = 1. A ``CTRL`` write in
+that same core cycle loses its ENABLE bit and ENABLE ends 0, while its CLEAR
+bit acts as usual.
+The accept also clears the ingress ready in its own cycle, so ``ev_ready`` is
+low from the next cycle on, whatever ENABLE held (DR-26). An event accepted
+in the cycle of the accept is discarded with the other unsent entries.
+
+An accepted run is an engine restart: unsent entries and unacknowledged
+messages are discarded, the FIFO and the window are emptied, the init sweep
+runs after the march, and the restart exchange follows. The datapath units
+are held in reset for the length of the run, exactly as by ``rst_n``, while
+the registers, counters and collars are not. During a run ``ev_ready``,
 ``upd_valid``, ``ha_tx_valid`` and ``ha_rx_ready`` are low.
+
+Release 1.0 accepted a start from either side only while ENABLE was 0. It
+refused a TAP start while the engine was enabled and set ``REFUSED``, and a
+``CTRL`` write in the cycle of an accepted start took effect.
 
 9. Registers, bridge and TAP
 ============================
@@ -572,10 +602,17 @@ either side therefore returns the bridge to idle without a phantom transfer.
 
 The TAP is a standard IEEE 1149.1 controller with the instructions of the
 interface document, section 6. The MBIST_CTRL request is a level that the core
-synchronizes; the core starts a run on its rising edge, seen after the
-request was low since the core's reset ended. MBIST_STATUS captures the
-synchronized status. DONE is set after the fail bits are final, so a capture
-that sees DONE also sees the final fail bits.
+samples at every ``clk`` edge through a two-flop synchronizer. The core starts
+a run on a 0 to 1 change of the request, and only when the request was
+sampled low at an edge after the core's reset ended. A request that is
+already high when the core leaves reset, because it was raised while
+``rst_n`` was low or before ``clk`` ran, therefore starts nothing (DR-23).
+The TAP procedure reads MBIST_STATUS once after Update-DR and, when neither
+BUSY nor DONE is set, shifts the request to 0 and to 1 again (interface
+document, section 7.3).
+
+MBIST_STATUS captures the synchronized status. DONE is set after the fail
+bits are final, so a capture that sees DONE also sees the final fail bits.
 
 10. Test
 ========
@@ -1061,3 +1098,7 @@ crossing check of the whole sign-off run recorded in ``runs/signoff_whole.rst``.
 The quiet time after reset (section 7.5) was added after the freeze, for
 review finding DR-22 and the bench run ``restart_twice`` that fails without
 it.
+
+The RTL change of release 1.1 is a patch, ``eco/eco1_rtl.patch``, which make
+applies to a copy of the frozen RTL. ``rtl/`` stays as released in 1.0, so
+make still rebuilds the database of release 1.0.
