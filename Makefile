@@ -9,8 +9,10 @@ SIGNOFF_J    ?= 8
 SIGNOFF_ARGS ?=
 CONFIG       := signoff/sre.toml
 BIST_CONFIG  := signoff/sre_bist.toml
+ECO_CONFIG   := signoff/sre_eco1.toml
+ECO_BIST_CONFIG := signoff/sre_eco1_bist.toml
 
-.PHONY: all ci test signoff signoff-bist signoff-ci clean
+.PHONY: all ci test signoff signoff-bist signoff-eco1-bist signoff-ci clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -25,6 +27,7 @@ include flow/handoff.mk
 include tb/scan.mk
 include tb/gate.mk
 include eco/eco.mk
+include eco/eco_own.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -38,12 +41,19 @@ signoff-ci:
 signoff-bist: final bumps
 	signoff run $(BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/bist_ir
 
-# The BIST run and the own scripts follow the command whatever its verdict,
-# and the target fails if any of the three failed.
+signoff-eco1-bist: eco1-final bumps
+	signoff run $(ECO_BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/eco1_bist_ir
+
+# Release 1.0 and its release 1.1 ECO, each judged by its configuration,
+# its BIST power and IR run and the own scripts. Every part runs whatever
+# the verdict of the others, and the target fails if any of them failed.
 signoff:
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own-eco THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

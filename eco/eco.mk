@@ -57,3 +57,9 @@ eco1-final: eco1
 	      --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEF) --gds $(GDS_CELLS) \
 	      --allow-empty "fake(ram|regfile).*" --out $(ECO_FLOW)/final.gds'
 	@tail -n 1 $(ECO_FLOW)/final.log
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1 needs the ECO layout and the patched synthesis
+# ----------------------------------------------------------------------------
+
+signoff: eco1-final eco1-synth

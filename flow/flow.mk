@@ -151,9 +151,10 @@ check-layout: final
 # Hold cells by padded endpoint and by the stage that added them
 # ==========================================================================
 # The routed layout holds at most a tenth of the synthesized cell count.
-HOLD_STAGES := place cts hold route eco
+HOLD_STAGES     := place cts hold route eco
+HOLD_STAGE_DEFS ?= $(foreach stage,$(HOLD_STAGES),$(stage)=$(FLOW_DIR)/$(stage).def)
 hold-classes: eco
-	@python3 scripts/hold_classes.py $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(FLOW_DIR)/$(stage).def) \
+	@python3 scripts/hold_classes.py $(foreach item,$(HOLD_STAGE_DEFS),--stage $(item)) \
 	  --lef $(GDS_LEF) --out $(FLOW_DIR)/hold_classes.rpt \
 	  --limit $$(awk '$$1 == "cells" { print int($$2 / 10) }' $(SYNTH_DIR)/cells.rpt)
 
@@ -244,7 +245,8 @@ mutant-proof-fails:
 CLOCK_SKEW_PS    ?= 30
 CLOCK_LATENCY_PS ?= 400
 CLOCK_REPORT     ?= $(FLOW_DIR)/clock_ports.rpt
-clock-ports: eco
+CLOCK_LAYOUT     ?= eco
+clock-ports: $(CLOCK_LAYOUT)
 	@env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(FLOW_DIR)/eco.odb CLOCK_SDC=constraints/sre_func.sdc \
 	  CLOCK_OUT=$(CLOCK_REPORT) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_LATENCY_PS=$(CLOCK_LATENCY_PS) \
 	  $(PNR_RUN) scripts/clock_ports.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1 || \
@@ -252,7 +254,7 @@ clock-ports: eco
 	@cat $(CLOCK_REPORT)
 
 # The check must refuse limits that the routed tree cannot meet.
-clock-ports-fails: eco
+clock-ports-fails: $(CLOCK_LAYOUT)
 	@if $(MAKE) --no-print-directory clock-ports CLOCK_REPORT=$(FLOW_DIR)/clock_ports_bad.rpt \
 	    $$(sed -n 's/^\(CLOCK_[A-Z_]*\) *:= *\([0-9]*\)$$/\1=\2/p' tests/cases/clock_ports_tight/limits.mk) \
 	    > $(FLOW_DIR)/clock_ports_bad.make.log 2>&1; then \

@@ -19,10 +19,12 @@ HANDOFF_SESSION   := flow/handoff_libs.tcl flow/handoff_lef.tcl
 HANDOFF_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=1
 HANDOFF_SPEFS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/sre_top_$(corner).spef)
 
-.PHONY: handoff handoff-views handoff-files handoff-check handoff-check-abstract handoff-check-gds \
+.PHONY: handoff-1.0 handoff-views handoff-files handoff-check handoff-check-abstract handoff-check-gds \
         handoff-check-chains handoff-check-models handoff-fails
 
-handoff: handoff-views
+# Views of release 1.0; make handoff gives those of the current release
+# (eco/eco_own.mk).
+handoff-1.0: handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 
 # ==========================================================================

@@ -139,9 +139,11 @@ gate-bist-macros-fails: $(GATE_LAYOUT)
 	@echo "gate-bist-macros-fails: a fail map naming a second macro is caught"
 
 # Per-macro table from the logs of both targets
+GATE_TABLE      ?= tb/gate/bist_table.py
+GATE_TABLE_ARGS ?=
 gate-bist-table: gate-bist gate-bist-macros
-	@python3 tb/gate/bist_table.py --bist $(GATE_DIR)/bist --macros $(GATE_DIR)/bist_macros \
-	  --netlist $(GATE_NETLIST) --order '$(GATE_MACROS)' --out $(GATE_DIR)/bist_table.txt
+	@python3 $(GATE_TABLE) --bist $(GATE_DIR)/bist --macros $(GATE_DIR)/bist_macros \
+	  --netlist $(GATE_NETLIST) --order '$(GATE_MACROS)' --out $(GATE_DIR)/bist_table.txt $(GATE_TABLE_ARGS)
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset, RTL and routed netlist
@@ -169,13 +171,15 @@ reset-x: $(GATE_LAYOUT)
 	{ $(call reset_x_run,$(GATE_DIR)/reset_x/netlist,netlist); } || failed=1; \
 	test $$failed -eq 0
 
-# An RTL copy whose bridge state register has no reset must fail
+# An RTL copy whose bridge state register has no reset must fail. The patch
+# applies below RESET_X_BAD_ROOT, where the copy's rtl/ folder is.
+RESET_X_BAD_ROOT ?= $(GATE_DIR)/reset_x_bad
 reset-x-fails:
 	@test -n "$(GATE_SIM)" || { echo "reset-x-fails: GATE_SIM is not set by tools/tools.mk" >&2; exit 1; }
 	@rm -rf $(GATE_DIR)/reset_x_bad
 	@mkdir -p $(GATE_DIR)/reset_x_bad
 	@cp --parents $(BENCH_RTL) $(GATE_DIR)/reset_x_bad
-	@patch -s -p1 -d $(GATE_DIR)/reset_x_bad < $(RESET_X_BAD)
+	@patch -s -p1 -d $(RESET_X_BAD_ROOT) < $(RESET_X_BAD)
 	@printf '%s\n' $(addprefix $(GATE_DIR)/reset_x_bad/,$(BENCH_RTL)) $(BENCH_MODELS) $(RESET_X_SOURCES) \
 	  > $(GATE_DIR)/reset_x_bad/files.f
 	@if $(call reset_x_run,$(GATE_DIR)/reset_x_bad,rtl_bad); then \
