@@ -84,6 +84,50 @@ case $name in
     constants="{scan_en: 0}"
     extra="unset_registers: chosen_after_reset"
     ;;
+  window_read_enable)
+    # The read register of the first window macro loads in every cycle
+    # outside the core reset. BIST and the datapath reset stay in the scope
+    patch=window_read_enable.patch
+    top=sre_window_unit
+    rtl="rtl/sre_pkg.sv rtl/sre_sync.sv rtl/sre_reset_sync.sv rtl/sre_clock_gate.sv rtl/sre_mbist_ctrl.sv"
+    rtl="$rtl rtl/sre_crc32.sv rtl/sre_ram_sp_256x128.sv rtl/sre_link_tx_queue.sv rtl/sre_retx.sv"
+    rtl="$rtl $cases/sre_window_unit.sv"
+    clocks="'clk'"
+    reset="{rst_n: 0}"
+    constants="{scan_en: 0, test_mode: 0}"
+    ;;
+  drain_fetch_reset)
+    # fetch_valid of the drain without its reset
+    patch=drain_fetch_reset.patch
+    top=sre_drain_unit
+    rtl="rtl/sre_pkg.sv rtl/sre_sync.sv rtl/sre_reset_sync.sv rtl/sre_clock_gate.sv rtl/sre_mbist_ctrl.sv"
+    rtl="$rtl rtl/sre_drain_age.sv rtl/sre_drain_stage.sv rtl/sre_drain.sv $cases/sre_drain_unit.sv"
+    clocks="'clk'"
+    reset="{rst_n: 0}"
+    constants="{scan_en: 0, test_mode: 0}"
+    ;;
+  window_read_bist_free)
+    # The same mutant with the BIST broadcast free: a collar selected by BIST
+    # during a functional read loads the mutant's read register alone
+    patch=window_read_enable.patch
+    top=sre_retx_unit
+    rtl="rtl/sre_pkg.sv rtl/sre_clock_gate.sv rtl/sre_crc32.sv rtl/sre_ram_sp_256x128.sv"
+    rtl="$rtl rtl/sre_link_tx_queue.sv rtl/sre_retx.sv $cases/sre_retx_unit.sv"
+    clocks="'clk'"
+    reset="{rst_n: 0, ram_rst_n: 0}"
+    constants="{scan_en: 0}"
+    ;;
+  drain_fetch_scan)
+    # The same mutant with test_mode free: test_mode rising during a core
+    # reset leaves a datapath reset of one cycle
+    patch=drain_fetch_reset.patch
+    top=sre_drain_unit
+    rtl="rtl/sre_pkg.sv rtl/sre_sync.sv rtl/sre_reset_sync.sv rtl/sre_clock_gate.sv rtl/sre_mbist_ctrl.sv"
+    rtl="$rtl rtl/sre_drain_age.sv rtl/sre_drain_stage.sv rtl/sre_drain.sv $cases/sre_drain_unit.sv"
+    clocks="'clk'"
+    reset="{rst_n: 0}"
+    constants="{scan_en: 0}"
+    ;;
   record_counts_top)
     patch=record_counts_reset.patch
     top=sre_top
