@@ -216,12 +216,14 @@ signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports c
 # ==========================================================================
 # Mutant proofs by model checking
 # ==========================================================================
-# Each mutant of PROOF_NAMES is proved equal to the design by induction over
+# Each mutant of PROOF_NAMES is proved equal to the design by model checking
 # a miter of one scope (scripts/mutant_proof.sh, runs/mutants.rst). The
-# shifted-count mutant reads a stale count in its first message, so
-# mutant-proof-fails must see the bounded search find a difference.
+# shifted-count mutant reads a stale count in its first message, the
+# skipped-load mutant sends the record read before, and the drain mutant
+# keeps a transaction through a datapath reset of one cycle, so
+# mutant-proof-fails must see the bounded search find a difference in each.
 PROOF_DIR    := build/mutant_proof
-PROOF_NAMES  ?= record_counts_reset record_counts_retx
+PROOF_NAMES  ?= record_counts_reset record_counts_retx window_read_enable drain_fetch_reset
 PROOF_WALL_S ?= 1200
 .PHONY: mutant-proof mutant-proof-fails
 mutant-proof:
@@ -238,6 +240,18 @@ mutant-proof-fails:
 	@grep -q 'DONE (FAIL' $(PROOF_DIR)/record_counts_shifted/bmc.log || \
 	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
 	@echo "mutant-proof-fails: the stale count is found"
+	@if env PROOF_WALL_S=600 scripts/mutant_proof.sh window_read_skip $(PROOF_DIR)/window_read_skip bmc; then \
+	  echo "mutant-proof-fails: a mutant that sends a stale record was passed" >&2; exit 1; \
+	fi
+	@grep -q 'DONE (FAIL' $(PROOF_DIR)/window_read_skip/bmc.log || \
+	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
+	@echo "mutant-proof-fails: the stale record is found"
+	@if env PROOF_WALL_S=600 scripts/mutant_proof.sh drain_fetch_short $(PROOF_DIR)/drain_fetch_short bmc; then \
+	  echo "mutant-proof-fails: a drain mutant with one-cycle resets was passed" >&2; exit 1; \
+	fi
+	@grep -q 'DONE (FAIL' $(PROOF_DIR)/drain_fetch_short/bmc.log || \
+	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
+	@echo "mutant-proof-fails: the transaction kept through a short reset is found"
 
 # ==========================================================================
 # Insertion delay and skew at the port registers

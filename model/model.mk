@@ -20,6 +20,11 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 
 switch = -e 's/^\( *$(1) *:\) [0-9]*;/\1 $(2);/'
 
+# A configuration that must fail runs on one thread. Several of them can
+# reach more than one error, and with two threads the first error found
+# changes from run to run. One thread keeps the search order fixed.
+model_threads = $(if $(findstring No error found.,$($(1)_EXPECT)),$(MODEL_THREADS),1)
+
 LINK_FIX = $(call switch,IGNORE_STALE,1) $(call switch,SYNC_ONCE,1) \
            $(call switch,NEW_START,1) $(call switch,ANSWER_KEEPS,1)
 
@@ -101,7 +106,7 @@ $(MODEL_BUILD)/$(1).m: model/$($(1)_SOURCE).m model/model.mk
 	sed -e '' $($(1)_SWITCHES) $$< > $$@
 
 $(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --value-type int16_t \
+	$(RUMUR) --quiet --threads $(call model_threads,$(1)) --value-type int16_t \
 	  --deadlock-detection off --output $$@.c $$<
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $$@ $$@.c -lpthread
 

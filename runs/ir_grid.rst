@@ -50,12 +50,36 @@ The dense mesh gives 26 VDD and 21 VSS feed points, written by
 ``flow/bumps.py`` to ``flow/sre.sources.toml`` for the sign-off
 configuration.
 
-3. Not checked
+3. Routed layout
+================
+
+This run took concurrent BIST to draw the same macro power with less logic,
+so that the workload would decide. The routed runs showed the opposite.
+During a BIST run the clock gates of the datapath register arrays are held
+open by the datapath reset, and BIST draws 92.70 mW against the workload's
+81.55 mW (``ir_bist.rst``). The sign-off ``ir`` figures of the two cases on
+the routed layout are listed below.
+
+===================================  ================  ================
+Run                                  Workload          Concurrent BIST
+                                     VDD, VSS (%)      VDD, VSS (%)
+===================================  ================  ================
+``ir_bist.rst``, commit ``7a9fede``  2.159, 2.098      2.191, 2.135
+Closing run of release 1.0,          2.137, 2.159      2.199, 2.201
+commit ``850b6d4``
+===================================  ================  ================
+
+Concurrent BIST is the heavier case on both rails in both runs, and it
+decides the drop. In the closing run of release 1.0
+(``signoff_closing.rst`` and ``release_1_0.rst``) the worse rail is VSS
+at 2.201%, 0.199 points under the limit of 2.4%.
+
+4. Not checked
 ==============
 
-The logic power is an estimate spread by area, not a workload's activity,
-and the macro powers are the specification's estimates, so these figures
-are estimates. Concurrent BIST draws the same macro power with less logic,
-so the workload decides. The grid below M8 is the same in all four runs.
-The sign-off ``ir`` check, on the routed design with the workload's
-activity, replaces this run.
+The logic power of this run is an estimate spread by area, not a
+workload's activity, and the macro powers are the specification's
+estimates, so the figures of section 2 are estimates. The grid below M8 is
+the same in all four runs. The routed figures of section 3 rest on the
+estimated macro power and the typical-only macro views, and are estimates
+as well.

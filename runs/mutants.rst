@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   mutants.rst : the four mutants that survived sign-off's draw
+   mutants.rst : the mutants that survived sign-off's draw
    ===========================================================================
 
 ==================================
@@ -38,11 +38,13 @@ Each mutant was worked through by hand, written as a patch in
 unchanged RTL over a scope that holds the logic deciding whether it shows
 (``tools/mutant_equiv.sh``, ``make mutant-equiv``). A scope is a unit wrapper
 in the same folder that wires the modules exactly as ``sre_top`` does, but
-for ``sre_retx_unit`` (section 2.4). Every proof starts from the scope's reset
-and then takes any input sequence, later resets included. The checker's
-verdict lines are kept in ``tools/mutant_equiv.txt``. Mutant 28, which the
-checker could not decide, was proved by model checking instead
-(``make mutant-proof``).
+for the reduced packers of ``sre_retx_unit`` and ``sre_window_unit``
+(sections 2.4 and 3.1). Every proof starts from the scope's reset and then
+takes any input sequence, later resets included. The checker's verdict
+lines are kept in ``tools/mutant_equiv.txt``. Mutants 28, 92 and 111, which
+the checker could not decide in every run, were proved by model checking
+instead (``make mutant-proof``). The two survivors of the control draw, 92
+and 111, are covered in section 3.
 
 2. Survivors
 ============
@@ -148,8 +150,11 @@ and a solver step is one cycle. Every flop outside the counts is cut out of
 both netlists and held once in the proof top, loaded from the design's next
 value, and the mutant's next value of the same flops is asserted equal in
 every cycle. By induction over the cycles, that one state stands for both
-copies. It starts free, the design's counts start at zero and the mutant's
-counts start free and apart from the design's.
+copies. It starts at zero, because the zero start values of the unit's
+flops stay on their nets after the cut and pass to the held register. The
+design's counts start at zero and the mutant's counts start free and apart
+from the design's. Only the base case depends on the start, since the
+induction step takes every state.
 
 Both resets are held for the first four cycles, ``scan_en`` is held low,
 and every other input is free in every cycle, later resets included. From
@@ -181,8 +186,9 @@ Scope                           Flops held once       Proof           Time
    [mutant_proof_prove] summary: successful proof by k-induction.
    [mutant_proof_prove] DONE (PASS, rc=0)
 
-What was proved is this. From any power-up state, after four cycles of
-both resets, and for every input sequence with ``scan_en`` low, the design
+What was proved is this. From a start of zeros, with the mutant's counts
+free, after four cycles of both resets, and for every input sequence with
+``scan_en`` low, the design
 and the mutant drive equal values at every output of the scope and at the
 pins of both window macros in every cycle. The macros are taken to return
 the same data to both copies whenever their pins agree, which holds because
@@ -200,34 +206,198 @@ UNKNOWN, exit 4).
 
 .. code-block:: text
 
-   [mutant_proof_bmc] summary:   failed assertion mutant_proof._witness_.check_assert_mutant_proof_sv_120_93279 at mutant_proof.sv:120.9-120.67 step 5
+   [mutant_proof_bmc] summary:   failed assertion mutant_proof._witness_.check_assert_mutant_proof_sv_126_93279 at mutant_proof.sv:126.9-126.67 step 5
    [mutant_proof_bmc] DONE (FAIL, rc=2)
 
 3. Control survivors
 ====================
 
-The two survivors of the control draw are not among the four, and were
-examined but not proved.
+The check was run again on commit ``afbb900``, whose RTL in ``rtl/`` is
+that of release 1.0, with the same command. Its ``mutants/mutants.csv`` gives
+the two control survivors as follows.
 
-- Mutant 92 gives the read register of ``u_retx.u_win0`` a load enable in
-  every functional cycle and none in reset. The retransmit pipeline reads
-  that register only in the cycle after its own read, so extra loads are
-  unseen, but a scope that shows this must hold the BIST controller, the
-  datapath reset and the window together, because a BIST read and a
-  functional read never meet only in ``sre_top``.
-- Mutant 111 takes the reset off ``fetch_valid`` of the drain. The datapath
-  reset always lasts at least two core cycles (the reset synchronizer and the
-  datapath reset register), and the drain issues nothing while held in
-  reset, so the second cycle clears the transaction. Only a one-cycle
-  datapath reset, which ``test_mode`` rising during a core reset would give,
-  leaves a transaction that is abandoned after the reset and corrupts the
-  drain's staging credit.
+.. code-block:: text
+
+   92,control,survived,,"rtl/sre_ram_sp_256x128.sv:110: u_coalesce.u_rec0.ram_rst_n inverted in
+      '~ram_rst_n', in the logic of u_retx.u_win0.rdata_enable"
+   111,control,survived,,"rtl/sre_drain.sv:183: u_coalesce.u_drain.u_age.rst_n stuck at 1 in
+      'if (!rst_n) begin', in the logic of u_coalesce.u_drain.fetch_valid"
+
+The draw is made on the flattened design, so each mutant sits in one
+instance. The net ``u_coalesce.u_rec0.ram_rst_n`` of mutant 92 is the core
+reset, which every collar shares, and the net named for mutant 111 is the
+datapath reset. Neither mutant changes a port in functional operation, so no
+bench test was written for them. Both were proved equal to the design.
+
+3.1 Mutant 92, window read register
+-----------------------------------
+
+In ``u_retx.u_win0`` the term ``~ram_rst_n`` of ``rdata_enable`` is
+inverted, so the clock gate of the read register opens in every cycle
+outside the core reset, and in reset only while ``read_pending`` is set. The
+register is then not cleared by a core reset, and outside it follows the
+macro output in every cycle. The patch ``window_read_enable.patch`` makes
+this change in ``u_win0`` alone, through a parameter of the wrapper.
+
+It survives because the register is read only in the cycle after a read of
+the macro. The record stage of the retransmit pipeline reads it two cycles
+after ``issue_record``, and the collar compare reads it with ``compare_2``.
+``read_pending`` is set in the cycle after every read, so the design loads
+the register at the same edge as the mutant. A functional read never meets
+a BIST access, because the collar selects BIST (``sel_q``) only while the
+run holds the datapath in reset. Stale contents after a core reset are
+therefore never read.
+
+The scope ``sre_window_unit`` holds the retransmit window with the packer
+reduced to its window side, as in ``sre_retx_unit``, and the core reset
+synchronizer, the datapath reset register and the BIST controller wired as
+in ``sre_top``. The fail bits of the other ten collars are free. The
+equivalence checker (``tools/mutant_equiv.sh window_read_enable``, 5,740
+cells of which 1,416 are registers) found no relation between the
+registers and stopped at 1,302 s of a 1,800 s budget, and again at 1,266 s
+with the start values of unreset registers left to the checker. With the BIST
+broadcast free (``window_read_bist_free``, over ``sre_retx_unit``) it finds a
+difference at ``ha_tx_flit[0]`` in 10 s, because a collar selected during a
+functional read loads the mutant's register alone. The BIST controller must
+therefore stay in the scope.
+
+The mutant was then proved with SymbiYosys (``make mutant-proof``) in the
+way of mutant 28. The core reset synchronizer is replaced by a wire
+(``formal_reset_free.sv``), so the proof takes every shape of core reset.
+The read register of ``u_win0`` is the only flop left in both copies, and
+the mutant's starts free. The other 1,286 flop bits are held once and start
+at zero, as in section 2.4. Besides
+equal outputs, macro pins and next values, the proof top
+(``window_read_proof.sv``) asserts the invariants listed below.
+
+=================================================  ===========================
+Assertion                                          Reason
+=================================================  ===========================
+Read registers equal when the record stage reads   The target
+``u_win0`` (``stage2_valid``, record, macro 0)
+Read registers equal when ``compare_2`` is set     The target
+A record of macro 0 in ``stage1`` with the         Its read in the cycle
+datapath out of reset has ``read_pending`` set     before sets it
+``compare_1`` implies ``read_pending``             The same, for a BIST read
+``sel_q`` implies the datapath in reset            No functional read meets BIST
+``bist_sel`` only in Lead, March, Drain or the     ``sel_q`` follows ``bist_sel``
+first cycle of Trail
+``state_q`` is a defined state, and                The run holds ``bist_active``
+``bist_active`` is set exactly outside Idle
+=================================================  ===========================
+
+k-induction of depth 2 with Yices had not finished after 7 minutes.
+Property directed reachability (``abc pdr``) proved every assertion in
+238 to 265 s over three runs, so the proof holds for every cycle.
+
+.. code-block:: text
+
+   mutant_proof.sh: window_read_enable (pdr) in build/mutant_proof/window_read_enable
+   [mutant_proof_pdr] summary: engine_0 (abc pdr) returned PASS
+   [mutant_proof_pdr] DONE (PASS, rc=0)
+
+What was proved is this. From a start of zeros, with the mutant's read
+register free, after four cycles of core reset, and for every input sequence with ``scan_en`` and ``test_mode`` low,
+later core resets of any length included, the design and the mutant drive
+equal values at every output of the scope and at the pins of both window
+macros in every cycle. The proof does not cover scan, the first four cycles,
+or a packer more restricted than its window side.
+
+The bad input is ``window_read_skip.patch``, whose read register of
+``u_win0`` loads in every cycle but the one after a read, so that the record
+stage sends the data of the read before. ``make mutant-proof-fails`` runs a
+bounded search of 40 cycles on it and finds, in the tenth cycle (step 9), a
+record whose data differs.
+
+3.2 Mutant 111, drain fetch valid
+---------------------------------
+
+``fetch_valid`` of the drain loses its reset and loads ``issue`` in every
+cycle (``drain_fetch_reset.patch``). It survives because the datapath reset
+always lasts at least two core cycles. The core reset synchronizer holds
+``core_rst_n`` low at two rising edges at least, ``datapath_rst_n`` follows
+it one cycle later, and a BIST run holds the datapath in reset for the whole
+run. The first reset cycle clears the age flops, so ``issue`` is low in the
+second one, which clears ``fetch_valid``. ``fetch_way`` keeps its reset, so
+``drain_ways`` stays 0 in between. Only a datapath reset of one cycle, which
+``test_mode`` rising during a core reset would give, leaves a transaction.
+It arrives with no way, is abandoned, and takes the staging credit count
+below zero, so ``event_credit`` stays low.
 
 A bench case with a core reset shorter than one clock was tried against
 mutant 111 and dropped, because that reset gives two datapath reset cycles
 like any other. It also showed that the peer model counts a flit sent in the
-cycle after such a reset into the engine's restart message, which the
-model does not yet allow for.
+cycle after such a reset into the engine's restart message, which the model
+does not yet allow for.
+
+The scope ``sre_drain_unit`` holds the drain with the core reset
+synchronizer, the datapath reset register and the BIST controller, wired as
+in ``sre_top``. Every input of the drain from the event pipeline and the
+macros is free (17,888 cells, 3,329 of them registers). The equivalence
+checker proved it equal to the design once, in 750 s on two threads with
+``scan_en`` and ``test_mode`` held at 0. The same job on four threads, run by
+``make mutant-equiv`` while other jobs loaded the machine, found no relation
+within its 1,200 s share and was inconclusive. With ``test_mode`` free the
+checker finds a difference at ``event_credit`` in under 30 s.
+
+.. code-block:: text
+
+   drain_fetch_reset, two threads: Verdict: EQUIVALENT (exit 0): the Lean checker accepted
+     the certificate of mode reset, with registers free (not paired one to one), assuming
+     inputs held at constants: scan_en=0, test_mode=0; the run starts from a reset, 4 ticks
+     of clk: rst_n=0; control_rule: off (glitches on clocks and resets are not looked for)
+   drain_fetch_reset, four threads: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the
+     search for a relation used up its share at 1200 s
+   drain_fetch_scan: Found difference for PO: event_credit (index 0)
+
+Because the verdict changes from run to run, the mutant was proved with
+SymbiYosys instead (``make mutant-proof``), over the same scope with the
+core reset synchronizer replaced by a wire. The synchronizer holds
+``core_rst_n`` low at two rising edges at least, also for a pulse that falls
+between two edges, so the proof top (``drain_fetch_proof.sv``) takes every
+core reset of two cycles or more. ``fetch_valid`` is the only flop left in
+both copies, and the other 3,326 flop bits are held once and start at zero.
+The proof top asserts, besides equal outputs and next values, the
+invariants listed below.
+
+=================================================  ===========================
+Assertion                                          Reason
+=================================================  ===========================
+Where the two ``fetch_valid`` differ, the          The target
+datapath is in reset, ``issue`` is low and
+``fetch_way`` is 0
+The datapath in reset with ``issue`` high          The reset holds for a
+follows a falling core reset or a BIST run         second edge
+Datapath out of reset implies the core reset was   Links the register to the
+high in the cycle before                           core reset
+Datapath out of reset with ``bist_active`` set     A run starts in Lead, so it
+implies state Lead                                 cannot end at once
+=================================================  ===========================
+
+k-induction of depth 2 with Yices passed, base case and induction step, in
+18 s, so the proof holds for every cycle.
+
+.. code-block:: text
+
+   mutant_proof.sh: drain_fetch_reset (prove) in build/mutant_proof/drain_fetch_reset
+   [mutant_proof_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
+   [mutant_proof_prove] summary: engine_0 (smtbmc yices) returned pass for induction
+   [mutant_proof_prove] summary: successful proof by k-induction.
+   [mutant_proof_prove] DONE (PASS, rc=0)
+
+What was proved is this. From a start of zeros, after four cycles of core
+reset, and for every input sequence with ``scan_en`` and ``test_mode`` low in
+which a core reset lasts two cycles or more, the design and the mutant drive
+equal values at every output of the scope in every cycle, BIST runs
+included. That every core reset lasts two cycles rests on the
+synchronizer's two flops, read from its RTL, and on the bench case above.
+The proof does not cover scan, the first four cycles, or ``test_mode``.
+
+The bad input is the same mutant with core resets of one cycle allowed and
+with every held flop free at the start (``drain_fetch_short``).
+``make mutant-proof-fails`` runs a bounded search of 40 cycles on it, which
+finds a datapath reset of one cycle with ``issue`` high in the first cycle
+and a held flop whose next value differs in the second.
 
 4. Results
 ==========
@@ -246,6 +416,8 @@ Survivors proved equal to the design   2 of 4 (17,     3 of 4 (17, 25, 28)
 Survivors shown to differ outside      2 of 4 (17,     2 of 4 (17, 21)
 functional mode or specified clocks    21)
 Survivors undecided                    1 of 4 (28)     0 of 4
+Control survivors proved equal to the  0 of 2          2 of 2 (92, 111)
+design
 =====================================  ==============  ==================
 
 Mutant 17 appears twice: it is equal in functional mode and differs with
@@ -257,10 +429,12 @@ Mutant 17 appears twice: it is equal in functional mode and differs with
    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
    control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
 
-Left unchecked: no bench test kills any of the four, because none changes a
+Left unchecked: no bench test kills any of the six, because none changes a
 port in functional operation at the specified clocks with an AHB-Lite
-master. The two control survivors are unproved, and mutant 28 is proved by
-model checking, not by the equivalence checker. The bench
+master. Mutants 28, 92 and 111 are proved by model checking, not by the
+equivalence checker. The proofs of 92 and 111 take the core reset after its
+synchronizer, and that of 111 assumes the two-cycle length that the
+synchronizer gives. The bench
 already has twelve runs, the most that sign-off accepts, so a further test
 must join an existing run.
 
@@ -272,4 +446,15 @@ control logic, as before. ``make mutant-equiv`` again proved 17 and 25.
 .. code-block:: text
 
    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 2 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+In the run on commit ``afbb900`` (section 3) the check caught 26 of 30 and
+18 of 20. Mutant 25 survived again there instead of being set aside, so the
+count of the all draw moves between 26 and 27 of 30 on the same RTL. The
+survivors were 17, 21, 25 and 28, with 92 and 111 in control logic.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 435 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
    control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)

@@ -4,8 +4,9 @@
 # ==========================================================================
 # mutant_proof.sh NAME FOLDER [TASK]
 #
-# TASK prove (the default) runs an unbounded proof, bmc a bounded search.
-# Exit 0 only when every assertion holds for the task.
+# TASK prove (the default) runs an unbounded proof, by k-induction or by
+# property directed reachability as the mutant's scope needs, and bmc a
+# bounded search. Exit 0 only when every assertion holds for the task.
 
 set -euo pipefail
 
@@ -25,6 +26,26 @@ count_probes="$count_probes apply_oldest=u_retx.apply_oldest apply_oldest_value=
 count_probes="$count_probes apply_nak_replay=u_retx.apply_nak_replay apply_nak_seq=u_retx.apply_nak_seq"
 count_probes="$count_probes record_counts=u_retx\\.record_counts\\[(\\d+)\\]"
 count_probes="$count_probes state=~u_retx\\.record_counts\\[\\d+\\]"
+# The read register of the first window macro is the only flop left in both copies
+window_probes="rdata=u_retx\\.u_win0\\.rdata datapath_rst_n=datapath_rst_n"
+window_probes="$window_probes stage1_valid=u_retx.stage1_valid stage1_kind=u_retx.stage1_kind"
+window_probes="$window_probes stage1_macro=u_retx.stage1_macro stage2_valid=u_retx.stage2_valid"
+window_probes="$window_probes stage2_kind=u_retx.stage2_kind stage2_macro=u_retx.stage2_macro"
+window_probes="$window_probes read_pending=u_retx\\.u_win0\\.read_pending sel_q=u_retx\\.u_win0\\.sel_q"
+window_probes="$window_probes compare_1=u_retx\\.u_win0\\.compare_1 compare_2=u_retx\\.u_win0\\.compare_2"
+window_probes="$window_probes bist_sel=bist_sel bist_active=bist_active"
+window_probes="$window_probes run_state=u_mbist.state_q run_count=u_mbist.count_q"
+window_probes="$window_probes state=~u_retx\\.u_win0\\.rdata"
+# fetch_valid of the drain is the only flop left in both copies
+drain_probes="fetch_valid=u_drain\\.fetch_valid fetch_way=u_drain\\.fetch_way issue=u_drain\\.issue"
+drain_probes="$drain_probes datapath_rst_n=datapath_rst_n bist_active=bist_active run_state=u_mbist.state_q"
+drain_probes="$drain_probes state=~u_drain\\.fetch_valid"
+# The core reset synchronizer is replaced by a wire in both scopes, so the
+# proof top decides which core resets are taken
+drain_rtl="rtl/sre_pkg.sv rtl/sre_sync.sv $cases/formal_reset_free.sv rtl/sre_clock_gate.sv rtl/sre_mbist_ctrl.sv"
+drain_rtl="$drain_rtl rtl/sre_drain_age.sv rtl/sre_drain_stage.sv rtl/sre_drain.sv $cases/sre_drain_unit.sv"
+window_rtl="rtl/sre_pkg.sv rtl/sre_sync.sv $cases/formal_reset_free.sv rtl/sre_clock_gate.sv rtl/sre_mbist_ctrl.sv"
+window_rtl="$window_rtl rtl/sre_crc32.sv rtl/sre_ram_sp_256x128.sv rtl/sre_link_tx_queue.sv rtl/sre_retx.sv"
 case $name in
   record_counts_reset)
     patch=record_counts_reset.patch
@@ -42,14 +63,58 @@ case $name in
     top=sre_retx_unit
     rtl="$tx_rtl $cases/sre_retx_unit.sv"
     ;;
+  window_read_enable)
+    patch=window_read_enable.patch
+    top=sre_window_unit
+    rtl="$window_rtl $cases/sre_window_unit.sv"
+    ;;
+  window_read_skip)
+    # The read register loads in every cycle but the one after a read, so
+    # the record stage sends the data of the read before
+    patch=window_read_skip.patch
+    top=sre_window_unit
+    rtl="$window_rtl $cases/sre_window_unit.sv"
+    ;;
+  drain_fetch_reset)
+    patch=drain_fetch_reset.patch
+    top=sre_drain_unit
+    rtl=$drain_rtl
+    ;;
+  drain_fetch_short)
+    # The same mutant with core resets of one cycle, which leave a
+    # transaction, from any state
+    patch=drain_fetch_reset.patch
+    top=sre_drain_unit
+    rtl=$drain_rtl
+    zero_init='*u_drain.fetch_valid'
+    ;;
   *)
     echo "mutant_proof.sh: no mutant named $name" >&2
     exit 2
     ;;
 esac
-free_init='*record_counts*'
-proof=record_counts_proof.sv
-probes=$count_probes
+case $name in
+  record_counts_*)
+    free_init='*record_counts*'
+    proof=record_counts_proof.sv
+    probes=$count_probes
+    proof_task=prove
+    ;;
+  drain_fetch_*)
+    free_init=''
+    proof=drain_fetch_proof.sv
+    probes=$drain_probes
+    proof_task=prove
+    ;;
+  window_read_*)
+    # k-induction of depth 2 had not finished after 7 minutes
+    free_init='*u_win0.rdata'
+    proof=window_read_proof.sv
+    probes=$window_probes
+    proof_task=pdr
+    ;;
+esac
+[[ $task == prove ]] && task=$proof_task
 
 # ==========================================================================
 # Design and mutated copies
@@ -61,9 +126,13 @@ cp --parents $rtl $cases/formal_cells.sv "$folder/mutant"
 patch -s -p1 -d "$folder/mutant" < "$cases/$patch"
 # Every register of the scope but the mutated ones is set by the reset, so
 # those power up at zero; the mutated registers of the mutant power up free.
+# The zero start values stay on the nets of the flops that the proof top
+# holds, so the held state starts at zero as well. A search that must start
+# from any state names the flops to start at zero in zero_init.
 for side in design mutant; do
   init="setundef -zero -init"
-  [[ $side == mutant ]] && init="$init w:* w:$free_init %d"
+  [[ $side == mutant && -n $free_init ]] && init="$init w:* w:$free_init %d"
+  [[ -n ${zero_init:-} ]] && init="setundef -zero -init w:$zero_init"
   { echo "--top $top"; for file in $rtl $cases/formal_cells.sv; do echo "$side/$file"; done; } > "$folder/$side.f"
   (cd "$folder" && yosys -q -l "$side.log" -p "read_slang -F $side.f; hierarchy -auto-top; proc; flatten; memory_map; $init;
      expose -evert t:fakeram_256x128; opt_clean; write_json $side.full.json") || { echo "mutant_proof.sh: $side could not be read" >&2; exit 1; }
@@ -71,7 +140,7 @@ for side in design mutant; do
 done
 python3 scripts/mutant_miter.py "$folder/design.json" "$folder/mutant_miter.sv"
 cp $cases/mutant_proof.sby "$folder"
-cp $cases/$proof "$folder/mutant_proof.sv"
+{ [[ $name == drain_fetch_short ]] && echo '`define SHORT_RESETS'; cat $cases/$proof; } > "$folder/mutant_proof.sv"
 
 # ==========================================================================
 # Run

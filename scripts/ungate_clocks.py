@@ -46,10 +46,17 @@ def cut_flops(module, exclude, probe):
     if others:
         sys.exit(f"ungate_clocks.py: cannot cut {sorted(others)}")
     named = flop_names(module, {bit for cell in flops.values() for bit in cell["connections"]["Q"]})
+    aliases = {}
+    for net_name, net in module["netnames"].items():
+        if not net_name.startswith("$"):
+            for bit in net["bits"]:
+                aliases.setdefault(bit, []).append(net_name)
     next_value = {}
     for name, cell in flops.items():
         q_bits = cell["connections"]["Q"]
-        keep = [re.fullmatch(exclude, named[bit][0]) is not None for bit in q_bits]
+        # A flop is kept when any name of its output matches, because a port
+        # of the unit above may give it a name that sorts first
+        keep = [any(re.fullmatch(exclude, alias) for alias in aliases[bit]) for bit in q_bits]
         if any(keep):
             if not all(keep):
                 sys.exit(f"ungate_clocks.py: flop {name} is only partly excluded")
