@@ -2,17 +2,17 @@
 # Makefile : Crewkerne-SRE build, test and sign-off
 # ============================================================================
 
-SHELL        := /bin/bash
-BUILD        ?= build
-THREADS      ?= 4
-SIGNOFF_J    ?= 8
-SIGNOFF_ARGS ?=
-CONFIG       := signoff/sre.toml
-BIST_CONFIG  := signoff/sre_bist.toml
-ECO_CONFIG   := signoff/sre_eco1.toml
+SHELL           := /bin/bash
+BUILD           ?= build
+THREADS         ?= 4
+SIGNOFF_J       ?= 8
+SIGNOFF_ARGS    ?=
+CONFIG          := signoff/sre.toml
+BIST_CONFIG     := signoff/sre_bist.toml
+ECO_CONFIG      := signoff/sre_eco1.toml
 ECO_BIST_CONFIG := signoff/sre_eco1_bist.toml
 
-.PHONY: all ci test signoff signoff-bist signoff-eco1-bist signoff-ci clean
+.PHONY: all ci test signoff signoff-bist signoff-eco1-bist signoff-ci signoff-ci-eco1 clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -27,6 +27,7 @@ include flow/handoff.mk
 include tb/scan.mk
 include tb/gate.mk
 include eco/eco.mk
+include eco/eco1_bench.mk
 include eco/eco_own.mk
 
 # ----------------------------------------------------------------------------
@@ -35,6 +36,10 @@ include eco/eco_own.mk
 
 signoff-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+# The same checks on release 1.1's patched RTL and bench
+signoff-ci-eco1: eco-src
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco1
 
 # Power and static drop with the activity of concurrent BIST on all twelve
 # macros, beside the workload's in the whole run
@@ -53,14 +58,14 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own-eco THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own-eco eco-bench-fails eco1-equiv-fails THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci flow-ci
+ci: signoff-ci signoff-ci-eco1 flow-ci
 
 test: ci
 

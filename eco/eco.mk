@@ -4,7 +4,7 @@
 
 ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
-ECO_PATCHES  := eco/eco1_rtl.patch $(wildcard eco/eco1_tb.patch)
+ECO_PATCHES  := eco/eco1_rtl.patch eco/eco1_tb.patch
 
 # Sources of release 1.0 that the patches may touch
 ECO_BASE     := rtl tb
