@@ -93,11 +93,16 @@ Record                    Decision
                           within 10 ps of flat timing on 312 arcs
 ``ir_bist.rst``           Concurrent BIST draws 92.7 mW against the workload's
                           81.5 mW and decides; VDD 2.191% against 2.4% (DR-13)
-``mutants.rst``           The four mutant survivors: 17 and 25 proved equal
-                          to the design, 21 differs only at unspecified clock
-                          ratios, 28 undecided; still 26 of 30
+``mutants.rst``           The mutant survivors: 17 and 25 proved equal to the
+                          design by the equivalence checker, 28, 92 and 111 by
+                          model checking; 21 differs only at unspecified clock
+                          ratios
 ``signoff_closing.rst``   Closing whole run from a clean checkout: SIGNOFF PASS
                           and every own script passing; worst paths and the
                           congestion map
 ``release_1_0.rst``       Release 1.0: the closing run and the hand-off views
+``eco1.rst``              Release 1.1 ECO stage: seven gates and six buffers in
+                          windows cleared of fill, no cell of release 1.0 moved
+``release_1_1.rst``       Release 1.1: the closing run of both releases and the
+                          hand-off views of the ECO
 ========================  ============================================================
