@@ -363,8 +363,11 @@ scans back to back, DONE first shows in the eighth status scan, whose
 capture comes 160 ``tck`` cycles after the rise. The whole program then
 takes 1 + 10 + 6 + 10 + 8 x 21 + 16 = 211 ``tck`` cycles (4.2 us), and the
 retry of step 6 adds 53. These counts are derived from the TAP state diagram
-and the run length of release 1.0. The gate-level runs of release 1.1 are
-recorded in ``runs/release_1_1.rst``.
+and the run length of release 1.0. In the gate-level run on the routed
+netlist of release 1.1, the run from power-on after its retry showed DONE
+at the status read 3,205 core cycles after the retry's Update-DR, the
+bench's reads being slower than the back-to-back scans above
+(``runs/release_1_1.rst``).
 
 The run leaves the engine disabled. ``CTRL.ENABLE`` reads 0 and ``ev_ready``
 stays low until software writes ``CTRL`` = 0x0000_0001 over AHB-Lite, or

@@ -34,6 +34,8 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-23    Sign-off     +128.8    0.0       +1.4      n/a         n/a     36,476      hold_classes.rst
 2026-12-23    Routed (7)   +100.3    0.0       +4.1      142 (6)     0       36,476      signoff_closing.rst
 2026-12-23    Sign-off     +101.2    0.0       +2.2      0           0       36,476      signoff_closing.rst
+2026-12-23    ECO (8)      +100.3    0.0       +4.1      0           0       36,476      eco1.rst
+2026-12-23    Sign-off     +99.4     0.0       +2.2      0           0       36,476      release_1_1.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -54,6 +56,10 @@ congestion report; the detailed route ended with no marker.
 (7) Closing layout of commit ``850b6d4``: both changes above with the
 quiet-time RTL and a 4 ps routed hold aim, rebuilt from a clean checkout
 on 4 threads. The sign-off row below it is the whole run that ended
+SIGNOFF PASS.
+(8) Release 1.1 ECO stage on the closing layout of release 1.0, on
+``7a543ad``; the sign-off row below it is the whole run of
+``signoff/sre_eco1.toml`` in the clean-checkout closing run, which ended
 SIGNOFF PASS.
 
 (1) Placement density overflow; nothing is routed yet, so there is no

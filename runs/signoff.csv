@@ -20,3 +20,24 @@ sre,setup_slack_ns,0.101154
 sre,synth_cells,49815
 sre,timed_endpoints,110144
 sre,wire_length_um,484146
+sre_eco1,bench_applied_records_per_cycle,1
+sre_eco1,bench_bist_from_ns,16316.8
+sre_eco1,bench_bist_to_ns,19136.8
+sre_eco1,bench_cycles,16815
+sre_eco1,bench_ingress_events_per_cycle,0.5
+sre_eco1,bench_last_flit_to_update_cycles,5
+sre_eco1,bench_same_session_events_per_cycle,0.5
+sre_eco1,bench_sync_records_per_cycle,0.8
+sre_eco1,cell_area_um2,9327.02
+sre_eco1,core_area_um2,36476.1
+sre_eco1,die_area_um2,37317.6
+sre_eco1,excepted_endpoints,886
+sre_eco1,exceptions,16
+sre_eco1,hold_slack_ns,0.002242
+sre_eco1,max_delays_ns,23.111
+sre_eco1,period_ns,1.111
+sre_eco1,power_mw,80.8941
+sre_eco1,setup_slack_ns,0.099421
+sre_eco1,synth_cells,49952
+sre_eco1,timed_endpoints,110144
+sre_eco1,wire_length_um,484775
