@@ -29,6 +29,7 @@ include tb/gate.mk
 include eco/eco.mk
 include eco/eco1_bench.mk
 include eco/eco_own.mk
+include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
