@@ -30,6 +30,7 @@ include eco/eco.mk
 include eco/eco1_bench.mk
 include eco/eco_own.mk
 include eco/eco2.mk
+include eco/eco2_own.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -22,6 +22,8 @@ ALLOWED_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 MACRO_MASTERS = ("fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64")
 PLAIN_FLOP = re.compile(r"^DFF[HL]QNx\d+_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+FLOP = re.compile(r"^(ASYNC_)?S?DF")
+SPARE = re.compile(r"^spare_\d+_")
 NON_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
 TOLERANCE = 0.01
@@ -370,9 +372,11 @@ def main():
     if settings.get("fp.signal_layers") != "M2-M7":
         misses.add("layers", f"signal layers are {settings.get('fp.signal_layers')}, not M2-M7")
 
-    # Scan flops
-    plain = [name for name, master, *rest in cells if PLAIN_FLOP.match(master)]
-    scan = [name for name, master, *rest in cells if SCAN_FLOP.match(master)]
+    # Scan flops, with the spare clusters' flops counted apart
+    design_cells = [(name, master) for name, master, *rest in cells if not SPARE.match(name)]
+    spare_flops = [name for name, master, *rest in cells if SPARE.match(name) and FLOP.match(master)]
+    plain = [name for name, master in design_cells if PLAIN_FLOP.match(master)]
+    scan = [name for name, master in design_cells if SCAN_FLOP.match(master)]
     if plain:
         misses.add("scan", f"{len(plain)} plain flops were not swapped to scan flops, such as {plain[0]}")
     if not scan:
@@ -380,6 +384,7 @@ def main():
 
     for line in misses.lines:
         print(line)
+    print(f"check_floorplan: {len(spare_flops)} spare flops apart from the design's flops")
     print(f"check_floorplan: {len(macros)} macros, {len(design['pins'])} pins, {len(m7)} M7 stripes, "
           f"{len(scan)} scan flops, utilization {utilization:.3f} of the {core_w} x {core_h} um core; "
           f"{len(misses.lines)} misses")

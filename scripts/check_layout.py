@@ -20,6 +20,9 @@ from collections import defaultdict
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF([HL])x\d+_ASAP7_75t_")
+PLAIN_FLOP = re.compile(r"^DFF[HL]QNx\d+_ASAP7_75t_")
+FLOP = re.compile(r"^(ASYNC_)?S?DF")
+SPARE = re.compile(r"^spare_\d+_")
 TAP_FLOP = re.compile(r"^DFFASRHQNx\d+_ASAP7_75t_")
 LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_")
 REPEATER = re.compile(r"^(BUF|HB|INV)")
@@ -330,10 +333,20 @@ def main():
             misses.add("balance", f"chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.1f}%, "
                                   f"limit {100 * args.balance:.0f}%")
     scanned = sum(lengths)
-    flops = sum(1 for name, master in cells if SCAN_FLOP.match(master) or
-                (TAP_FLOP.match(master) and re.match(r"u_tap\.(state_q|ir_q|request_q)", name)))
+    flops = sum(1 for name, master in cells if not SPARE.match(name) and (SCAN_FLOP.match(master) or
+                (TAP_FLOP.match(master) and re.match(r"u_tap\.(state_q|ir_q|request_q)", name))))
     if scanned != flops:
         misses.add("chains", f"{scanned} cells in the chains, {flops} scan flops and TAP flops in the layout")
+
+    # Spare flops, and design flops that scan insertion missed
+    spare_flops = [name for name, master in cells if SPARE.match(name) and FLOP.match(master)]
+    for index, elements, end, inversions in chains:
+        chained = [comp for kind, comp, domain in elements if SPARE.match(comp)]
+        if chained:
+            misses.add("chains", f"chain {index} holds the spare flop {chained[0]}")
+    plain = [name for name, master in cells if PLAIN_FLOP.match(master) and not SPARE.match(name)]
+    if plain:
+        misses.add("scan", f"{len(plain)} plain flops were not swapped to scan flops, such as {plain[0]}")
 
     # Scan wirelength
     # Nets that serve the chains alone count in full. Where a net also feeds
@@ -424,6 +437,7 @@ def main():
         misses.lines = [line for line in misses.lines if line.startswith("MISS chains:")]
     for line in misses.lines:
         print(line)
+    print(f"check_layout: {len(spare_flops)} spare flops apart from the design's flops")
     print(f"check_layout: {len(cells)} cells, SLVT {100 * slvt_share:.1f}%, {len(chains)} chains of "
           f"{min(lengths, default=0)} to {max(lengths, default=0)}, {total_latches} lockup latches, "
           f"scan wire {100 * scan_wire / max(total_wire, 1):.2f}% and scan enable "
