@@ -31,6 +31,7 @@ include eco/eco1_bench.mk
 include eco/eco_own.mk
 include eco/eco2.mk
 include eco/eco2_own.mk
+include eco/eco2_release.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

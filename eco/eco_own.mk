@@ -107,7 +107,7 @@ eco-chains-base: final
 ECO_CHAINS_COMPARE = python3 scripts/compare_chains.py --chains $(ECO_HANDOFF_DIR)/sre_top.chains \
                      --reference $(ECO_BASE_DIR)/sre_top.chains --label 'release 1.0'
 
-handoff: handoff-eco
+handoff-1.1: handoff-eco
 
 handoff-eco: eco-own-layout eco-chains-base
 	@$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) -o final -o bumps handoff-views

@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--margin", type=float, default=0.5, help="kept under the rule, um")
     parser.add_argument("--pitch", type=float, default=17.0, help="seed lattice pitch, um")
     parser.add_argument("--spread", type=float, default=2.0, help="cell to site, at most, um")
+    parser.add_argument("--row-weight", type=float, default=8.0, help="cost of a row against a micron along one")
     parser.add_argument("--grid", type=float, default=1.0, help="sites tried around a register, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -140,8 +141,10 @@ def main():
                     x = cx - size / 2
                     x = origin + round((x - origin) / site) * site
                     x = min(max(x, piece[0]), piece[1] - size)
-                    cost = abs(x + size / 2 - cx) + dy
-                    if cost <= spread and (best is None or cost < best[0]):
+                    distance = abs(x + size / 2 - cx) + dy
+                    # Rows are filled along before the next is opened
+                    cost = abs(x + size / 2 - cx) + args.row_weight * dy
+                    if distance <= spread and (best is None or cost < best[0]):
                         best = (cost, index, x, piece)
             if best is None:
                 return None

@@ -45,7 +45,7 @@ max    = 840
 # The stage's count from the two DEFs: the new nets of the cones, ties,
 # clusters and hold buffers, the register outputs and port nets that the
 # cones read, the data inputs that they take over, and the neighbours that
-# the router rewired (371 on the stage's run).
+# the router rewired (376 on the stage's run).
 [[goal]]
 figure = "nets_rerouted"
-max    = 371
+max    = 376

@@ -1,0 +1,107 @@
+# ============================================================================
+# eco2_release.mk : own checks and hand-off of the release 1.2 layout
+# ============================================================================
+# Included by the top Makefile after eco/eco2.mk. Release 1.1's own checks
+# and hand-off run in a recursive make pointed at release 1.2's folders and
+# patched sources, as eco/eco_own.mk does for release 1.1.
+
+ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
+ECO2_LAYOUT      := $(addprefix $(ECO2_FLOW)/,eco.odb eco.def eco.v final.def final.gds) \
+                    $(addprefix $(ECO2_SYNTH_DIR)/,$(TOP).v cells.rpt)
+ECO2_GATE_SRC    := $(ECO2_DIR)/gate_src
+
+.PHONY: eco2-own-layout eco2-gate-src signoff-own-eco2 handoff-eco2 handoff-check-eco2 handoff-fails-eco2
+
+# ----------------------------------------------------------------------------
+# Layout and patched sources
+# ----------------------------------------------------------------------------
+
+eco2-own-layout: eco2-final eco2-synth
+	@for file in $(ECO2_LAYOUT); do \
+	  test -f $$file || { echo "eco2-own-layout: $$file is missing" >&2; exit 1; }; \
+	done
+
+eco2-gate-src: eco2-src
+	@flow/stage.sh --log $(ECO2_DIR)/gate_src.log $(ECO2_DIR)/gate_src.stamp $(ECO2_GATE_SRC)/tb/gate -- \
+	  $(ECO2_SRC)/tb/gate $(ECO_GATE_PATCH) -- \
+	  sh -c 'rm -rf $(ECO2_GATE_SRC) && mkdir -p $(ECO2_GATE_SRC)/tb && cp -r $(ECO2_SRC)/tb/gate $(ECO2_GATE_SRC)/tb && \
+	    patch -s -p1 -d $(ECO2_GATE_SRC) --no-backup-if-mismatch < $(ECO_GATE_PATCH)'
+
+# ----------------------------------------------------------------------------
+# Own checks on the release 1.2 layout
+# ----------------------------------------------------------------------------
+
+# Release 1.1's runs and targets, with the hold cells of both ECO stages
+ECO2_OWN_VARS = BUILD=$(ECO2_DIR) FLOW_DIR=$(ECO2_FLOW) SYNTH_DIR=$(ECO2_SYNTH_DIR) \
+                BENCH_RTL="$(addprefix $(ECO2_SRC)/,$(BENCH_RTL))" \
+                BENCH_MODELS="$(addprefix $(ECO2_SRC)/,$(BENCH_MODELS))" \
+                BENCH_SOURCES="$(addprefix $(ECO2_SRC)/,$(BENCH_SOURCES))" \
+                RESET_X_SOURCES="$(addprefix $(ECO2_SRC)/,$(RESET_X_SOURCES))" \
+                RESET_X_BAD_ROOT=$(ECO2_DIR)/gate/reset_x_bad/$(ECO2_SRC) \
+                GATE_MONITOR="$(addprefix $(ECO2_GATE_SRC)/,$(GATE_MONITOR))" \
+                GATE_BIST_RUNS="$(ECO_GATE_BIST_RUNS)" GATE_MACRO_RUNS="$(ECO_GATE_MACRO_RUNS)" \
+                GATE_LAYOUT= CLOCK_LAYOUT= \
+                GATE_TABLE=$(ECO2_GATE_SRC)/tb/gate/bist_table.py GATE_TABLE_ARGS="--tap-only $(ECO2_DIR)/gate/bist" \
+                HOLD_STAGE_DEFS="$(HOLD_STAGE_DEFS) eco1=$(ECO_FLOW)/eco.def eco2=$(ECO2_FLOW)/eco.def"
+
+signoff-own-eco2: eco2-own-layout eco2-gate-src
+	@rm -f $(ECO2_FLOW)/clock_ports_bad.rpt
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(ECO2_OWN_VARS) -o final -o eco $(ECO_OWN_TARGETS) || status=1; \
+	if [[ " $(ECO_OWN_TARGETS) " == *" clock-ports-fails "* ]] && \
+	   ! grep -q '^MISS' $(ECO2_FLOW)/clock_ports_bad.rpt 2> /dev/null; then \
+	  echo "signoff-own-eco2: clock-ports-fails left no misses in $(ECO2_FLOW)/clock_ports_bad.rpt" >&2; \
+	  status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the release 1.2 database
+# ----------------------------------------------------------------------------
+
+ECO2_HANDOFF_VARS = BUILD=$(ECO2_DIR) FLOW_DIR=$(ECO2_FLOW) SYNTH_DIR=$(ECO2_SYNTH_DIR) \
+                    HANDOFF_DIR=$(ECO2_HANDOFF_DIR)
+
+# The spares join no chain, so the chains must still be release 1.0's
+ECO2_CHAINS_COMPARE = python3 scripts/compare_chains.py --chains $(ECO2_HANDOFF_DIR)/sre_top.chains \
+                      --reference $(ECO_BASE_DIR)/sre_top.chains --label 'release 1.0'
+
+handoff: handoff-eco2
+
+handoff-eco2: eco2-own-layout eco-chains-base
+	@$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) -o final -o bumps handoff-views
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) handoff-check || status=1; \
+	$(ECO2_CHAINS_COMPARE) || status=1; \
+	exit $$status
+
+handoff-check-eco2: eco-chains-base
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) handoff-check || status=1; \
+	$(ECO2_CHAINS_COMPARE) || status=1; \
+	exit $$status
+
+handoff-fails-eco2: eco-chains-base
+	@$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) handoff-fails
+	@mkdir -p $(ECO2_HANDOFF_DIR)/bad
+	@sed -f $(ECO_CHAINS_BAD) $(ECO2_HANDOFF_DIR)/sre_top.chains > $(ECO2_HANDOFF_DIR)/bad/sre_top.changed.chains
+	@if python3 scripts/compare_chains.py --chains $(ECO2_HANDOFF_DIR)/bad/sre_top.changed.chains \
+	    --reference $(ECO_BASE_DIR)/sre_top.chains --label 'release 1.0' \
+	    > $(ECO2_HANDOFF_DIR)/bad/compare_chains.log 2>&1; then \
+	  echo "handoff-fails-eco2: the changed chain order passed" >&2; exit 1; \
+	fi
+	@grep -q '^MISS chains: chain 9 line ' $(ECO2_HANDOFF_DIR)/bad/compare_chains.log || \
+	  { cat $(ECO2_HANDOFF_DIR)/bad/compare_chains.log; \
+	    echo "handoff-fails-eco2: the change in chain 9 was not reported" >&2; exit 1; }
+	@echo "handoff-fails-eco2: the bad views and the changed chain order are refused"
+
+# ----------------------------------------------------------------------------
+# Picture of the spare clusters and their reach
+# ----------------------------------------------------------------------------
+
+.PHONY: eco2-image
+eco2-image: eco2-final
+	@flow/stage.sh --log $(ECO2_FLOW)/spares_image.log $(ECO2_FLOW)/spares_image.stamp runs/sre_eco2_spares.png -- \
+	  $(ECO2_FLOW)/final.def flow/spares_image.py -- \
+	  python3 flow/spares_image.py --def $(ECO2_FLOW)/final.def --out runs/sre_eco2_spares.png
+	@tail -n 1 $(ECO2_FLOW)/spares_image.log
