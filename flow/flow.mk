@@ -18,8 +18,8 @@ IR_LOGIC_MW ?= 50
 IR_SUPPLY   ?= 0.7
 
 .PHONY: floorplan place cts hold route eco final early check-floorplan check-floorplan-fails check-layout \
-        check-layout-fails scan-chains clock-ports clock-ports-fails signoff-own flow-image \
-        route-image readme-image congestion-image bumps ir flow-ci hold-classes hold-classes-fails
+        check-layout-fails scan-chains clock-ports clock-ports-fails clock-ports-unrun-fails signoff-own \
+        flow-image route-image readme-image congestion-image bumps ir flow-ci hold-classes hold-classes-fails
 
 # ==========================================================================
 # Floorplan: outline, macros, pins, taps, grid, scan flops
@@ -209,8 +209,8 @@ flow-image: place
 signoff: final bumps
 
 signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports clock-ports-fails \
-             hold-classes hold-classes-fails scan-shift scan-shift-fails gate-bist gate-bist-fails \
-             gate-bist-macros gate-bist-macros-fails gate-bist-table reset-x reset-x-fails \
+             clock-ports-unrun-fails hold-classes hold-classes-fails scan-shift scan-shift-fails \
+             gate-bist gate-bist-fails gate-bist-macros gate-bist-macros-fails gate-bist-table reset-x reset-x-fails \
              mutant-equiv mutant-equiv-fails mutant-proof mutant-proof-fails
 
 # ==========================================================================
@@ -219,11 +219,12 @@ signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports c
 # Each mutant of PROOF_NAMES is proved equal to the design by model checking
 # a miter of one scope (scripts/mutant_proof.sh, runs/mutants.rst). The
 # shifted-count mutant reads a stale count in its first message, the
-# skipped-load mutant sends the record read before, and the drain mutant
-# keeps a transaction through a datapath reset of one cycle, so
-# mutant-proof-fails must see the bounded search find a difference in each.
+# skipped-load mutant sends the record read before, the drain mutant keeps
+# a transaction through a datapath reset of one cycle, and the bridge
+# mutant with hclk at 1.0 ns writes new bus data, so mutant-proof-fails
+# must see the bounded search find a difference in each.
 PROOF_DIR    := build/mutant_proof
-PROOF_NAMES  ?= record_counts_reset record_counts_retx window_read_enable drain_fetch_reset
+PROOF_NAMES  ?= record_counts_reset record_counts_retx window_read_enable drain_fetch_reset bridge_launch
 PROOF_WALL_S ?= 1200
 .PHONY: mutant-proof mutant-proof-fails
 mutant-proof:
@@ -252,6 +253,12 @@ mutant-proof-fails:
 	@grep -q 'DONE (FAIL' $(PROOF_DIR)/drain_fetch_short/bmc.log || \
 	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
 	@echo "mutant-proof-fails: the transaction kept through a short reset is found"
+	@if env PROOF_WALL_S=600 scripts/mutant_proof.sh bridge_launch_fast $(PROOF_DIR)/bridge_launch_fast bmc; then \
+	  echo "mutant-proof-fails: a bridge mutant with hclk at 1.0 ns was passed" >&2; exit 1; \
+	fi
+	@grep -q 'DONE (FAIL' $(PROOF_DIR)/bridge_launch_fast/bmc.log || \
+	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
+	@echo "mutant-proof-fails: the write of new bus data with hclk at 1.0 ns is found"
 
 # ==========================================================================
 # Insertion delay and skew at the port registers
@@ -259,22 +266,53 @@ mutant-proof-fails:
 CLOCK_SKEW_PS    ?= 30
 CLOCK_LATENCY_PS ?= 400
 CLOCK_REPORT     ?= $(FLOW_DIR)/clock_ports.rpt
+CLOCK_DB         ?= $(FLOW_DIR)/eco.odb
 CLOCK_LAYOUT     ?= eco
 clock-ports: $(CLOCK_LAYOUT)
-	@env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(FLOW_DIR)/eco.odb CLOCK_SDC=constraints/sre_func.sdc \
+	@env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/sre_func.sdc \
 	  CLOCK_OUT=$(CLOCK_REPORT) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_LATENCY_PS=$(CLOCK_LATENCY_PS) \
-	  $(PNR_RUN) scripts/clock_ports.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1 || \
+	  FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/clock_ports.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1 || \
 	  { tail -n 5 $(CLOCK_REPORT:.rpt=.log); grep '^MISS' $(CLOCK_REPORT) | head -n 10; exit 1; }
 	@cat $(CLOCK_REPORT)
 
-# The check must refuse limits that the routed tree cannot meet.
+# The check must refuse limits that the routed tree cannot meet. A failed
+# make alone proves nothing, because a check that stops before its report
+# fails too. The report and log are removed first, and this run's report
+# must hold both kinds of miss at the tight limits.
+CLOCK_TIGHT      := tests/cases/clock_ports_tight/limits.mk
+CLOCK_BAD_REPORT ?= $(FLOW_DIR)/clock_ports_bad.rpt
 clock-ports-fails: $(CLOCK_LAYOUT)
-	@if $(MAKE) --no-print-directory clock-ports CLOCK_REPORT=$(FLOW_DIR)/clock_ports_bad.rpt \
-	    $$(sed -n 's/^\(CLOCK_[A-Z_]*\) *:= *\([0-9]*\)$$/\1=\2/p' tests/cases/clock_ports_tight/limits.mk) \
-	    > $(FLOW_DIR)/clock_ports_bad.make.log 2>&1; then \
+	@mkdir -p $(dir $(CLOCK_BAD_REPORT))
+	@rm -f $(CLOCK_BAD_REPORT) $(CLOCK_BAD_REPORT:.rpt=.log)
+	@if $(MAKE) --no-print-directory clock-ports CLOCK_REPORT=$(CLOCK_BAD_REPORT) \
+	    $$(sed -n 's/^\(CLOCK_[A-Z_]*\) *:= *\([0-9]*\)$$/\1=\2/p' $(CLOCK_TIGHT)) \
+	    > $(CLOCK_BAD_REPORT:.rpt=.make.log) 2>&1; then \
 	  echo "clock-ports-fails: the tight limits passed" >&2; exit 1; \
 	fi
-	@grep -c '^MISS' $(FLOW_DIR)/clock_ports_bad.rpt | sed 's/^/clock-ports-fails: misses found with the tight limits: /'
+	@latency=$$(sed -n 's/^CLOCK_LATENCY_PS *:= *\([0-9]*\)$$/\1/p' $(CLOCK_TIGHT)); \
+	if ! grep -Eqs "^MISS (slow|fast) [a-z]+: insertion delay [0-9.]+ ps over $$latency ps$$" $(CLOCK_BAD_REPORT) || \
+	   ! grep -Eqs '^MISS (slow|fast) [a-z]+: [^ ]+ is -?[0-9.]+ ps from the mean$$' $(CLOCK_BAD_REPORT) || \
+	   ! grep -Eqs '^clock_ports: [1-9][0-9]* misses' $(CLOCK_BAD_REPORT:.rpt=.log); then \
+	  tail -n 5 $(CLOCK_BAD_REPORT:.rpt=.make.log) >&2; \
+	  echo "clock-ports-fails: the check left no report of its misses at the tight limits" >&2; exit 1; \
+	fi
+	@grep -c '^MISS' $(CLOCK_BAD_REPORT) | sed 's/^/clock-ports-fails: misses found with the tight limits: /'
+
+# The failing case must itself fail when the check cannot run. Here the
+# routed database is missing, so the layout tool stops before the report.
+CLOCK_UNRUN := tests/cases/clock_ports_unrun/settings.mk
+clock-ports-unrun-fails:
+	@mkdir -p $(FLOW_DIR)
+	@if $(MAKE) --no-print-directory clock-ports-fails CLOCK_LAYOUT= \
+	    CLOCK_BAD_REPORT=$(FLOW_DIR)/clock_ports_unrun.rpt \
+	    $$(sed -n 's/^\(CLOCK_[A-Z_]*\) *:= *\([^ ]*\)$$/\1=\2/p' $(CLOCK_UNRUN)) \
+	    > $(FLOW_DIR)/clock_ports_unrun.fails.log 2>&1; then \
+	  echo "clock-ports-unrun-fails: the failing case passed without a report" >&2; exit 1; \
+	fi
+	@grep -q '^clock-ports-fails: the check left no report' $(FLOW_DIR)/clock_ports_unrun.fails.log || \
+	  { cat $(FLOW_DIR)/clock_ports_unrun.fails.log; \
+	    echo "clock-ports-unrun-fails: the failing case stopped for another reason" >&2; exit 1; }
+	@echo "clock-ports-unrun-fails: the failing case refuses a check that wrote no report"
 
 # ==========================================================================
 # Routing congestion at global route, from the layout entering routing

@@ -43,8 +43,10 @@ for the reduced packers of ``sre_retx_unit`` and ``sre_window_unit``
 takes any input sequence, later resets included. The checker's verdict
 lines are kept in ``tools/mutant_equiv.txt``. Mutants 28, 92 and 111, which
 the checker could not decide in every run, were proved by model checking
-instead (``make mutant-proof``). The two survivors of the control draw, 92
-and 111, are covered in section 3.
+instead (``make mutant-proof``). Mutant 21, which the checker found to
+differ with the clocks free, was proved in the same way with both clocks
+modelled at their specified periods. The two survivors of the control
+draw, 92 and 111, are covered in section 3.
 
 2. Survivors
 ============
@@ -95,9 +97,110 @@ With the specified periods (``hclk`` 2.0 ns, ``clk`` 1.111 ns) a scratch
 testbench of the same scope swept a 0.4 ns core reset over 400 offsets
 against back-to-back writes and found no write answered ERROR that took
 effect and no difference between design and mutant. With ``hclk`` at 1.0 ns
-the same sweep found 43 writes answered ERROR that took effect, in design and
-mutant alike. The mutant therefore shows only at clock ratios outside the
-specification, and remains a survivor.
+the same sweep found 43 writes answered ERROR that took effect, in design
+and mutant alike.
+
+The mutant was then proved equal to the design under the specified clocks
+with SymbiYosys (``make mutant-proof``, ``scripts/mutant_proof.sh
+bridge_launch``), over the same scope. Both clocks are modelled in time,
+so that a solver step is one instant at which either clock rises, or both.
+Time is counted in units of 1/9 ns (111.1 ps), in which the 900 MHz and
+500 MHz of the specification are exactly 10 and 18 units. The 1.111 ns of
+the constraints is the first of these rounded. The assumptions are listed
+below, and nothing else is assumed.
+
+=================================================  ===========================
+Assumption                                         Reason
+=================================================  ===========================
+``clk`` rises on a grid of 10 units and ``hclk``   The specified periods, with
+on a grid of 18 units, each from a free phase      the clocks asynchronous
+Each edge lies up to 1 unit (111 ps) off its       More than the 35 ps and
+grid point, chosen anew for every edge             60 ps of clock uncertainty.
+                                                   Edges of the two clocks
+                                                   closer than 2 units come in
+                                                   either order or together,
+                                                   which also stands for a
+                                                   synchronizer flop resolving
+                                                   either way
+The ``hclk`` grid may slip by 1 unit against       Drift of two free-running
+``clk`` once in 16 of its periods                  sources, far above any
+                                                   oscillator tolerance
+Every input, both resets included, is free at      Any point between two edges
+every step and changes just before its edges       acts as the step after it
+``scan_en`` and ``test_mode`` are held at 0        Functional mode
+Every flop starts at zero, and ``rst_n`` and       Power-on reset, as in the
+``hresetn`` are held low until each clock has      other proofs
+risen four times
+The clock gate loads its flops at each rising      The latch-based gate, as in
+edge while enabled                                 section 2.4
+=================================================  ===========================
+
+Each flop of the two netlists runs on the solver step with its clock as
+an enable (``scripts/step_clocks.py``), and the reset synchronizers clear
+in the step in which their input falls. Both netlists are kept whole. The
+fabric half's outputs (``hreadyout``, ``hresp``, ``hrdata``) are asserted
+equal in every step. The core half's outputs (``reg_valid``, ``reg_write``,
+``reg_addr`` and the write data of a valid write) are asserted equal at
+every ``clk`` edge outside the synchronized core reset, because that is
+where ``sre_regs`` reads them: it shares that reset and samples at the
+edge. Property directed reachability (``abc pdr``) proved every assertion
+in 14 to 19 s over two runs, so the proof holds for every step and not
+only for a bounded run.
+
+.. code-block:: text
+
+   mutant_proof.sh: bridge_launch (pdr) in build/mutant_proof/bridge_launch
+   [mutant_proof_pdr] summary: engine_0 (abc pdr) returned PASS
+   [mutant_proof_pdr] DONE (PASS, rc=0)
+
+The bad input is the same proof with ``hclk`` at 9 units (1.0 ns),
+``bridge_launch_fast``. ``make mutant-proof-fails`` runs a bounded search
+of 40 steps on it and finds, in 9 s, a write whose data differs at step 24.
+A short core reset makes the fabric end a read with ERROR while the core
+still serves it, and before the core reads the bundle the fabric has taken
+the next address phase, a write. The core then performs a write with the
+design's last launched data and the mutant's copy of an earlier refused
+write. The same proof was also run by hand on copies of its folder with
+other periods and jitter, which gave the results below.
+
+==============================  =============  ========  ===========
+``hclk`` grid                   Jitter         Result    Time
+==============================  =============  ========  ===========
+18 units (2.0 ns)               1 unit         PASS      19 s
+18 units (2.0 ns)               2 units        PASS      30 s
+18 units (2.0 ns)               3 units        PASS      36 s
+17, 16, 14 and 12 units         1 unit         PASS      8 to 70 s
+11 units (1.22 ns)              1 unit         FAIL      5 s
+10 units (1.11 ns)              1 unit         FAIL      3 s
+9 units (1.0 ns), bounded       1 unit         FAIL      9 s
+==============================  =============  ========  ===========
+
+What was proved is this. For every phase of the two clocks at their
+specified periods, with up to 111 ps of jitter on every edge and a slip
+of 111 ps in every 16 ``hclk`` periods, after four edges of both resets,
+and for every input sequence with ``scan_en`` and ``test_mode`` low, later
+resets of either domain included, the design and the mutant drive equal
+values at every fabric output in every step and equal values to the
+registers at every ``clk`` edge that they take. In this model the mutant
+shows only with ``hclk`` at 11 units (1.22 ns) or faster, so no test within
+the specification can kill it, and it remains a survivor of sign-off's
+draw.
+
+The same model also reaches a write that the core performs while the bus
+ends the transfer with ERROR. A cover statement added by hand to a copy of
+the proof folder reached it in 23 steps, and in 26 steps with the jitter
+and the slip taken out, so at the specified periods alone. It was replayed on the scope's RTL in a scratch testbench in Verilator, with
+``clk`` rising at 0.778 ns plus 1.111 ns steps and ``hclk`` at 0.111 ns
+plus 2.0 ns steps. A core reset from 12.04 to 12.94 ns (or 12.44 to
+12.84 ns) falls between two ``clk`` edges, and a write address phase to
+``0x014`` is taken at 14.111 ns, while ``core_ready_sync`` still holds
+the ready level from before the reset. The fabric launches at 16.111 ns,
+the core re-arms with the request still low in its synchronizer and then
+performs the write at 18.556 ns, and the bus transfer ends with ERROR at
+22.111 ns. Design and mutant act alike, so this does not bear on the
+mutant. It is the failing case of DR-5 at the specified clocks, which the
+sweep above, with its fixed clock phase and back-to-back writes, did not
+reach.
 
 2.3 Mutant 25, record collar clock gate
 ---------------------------------------
@@ -411,8 +514,8 @@ Figure                                 Before          After
 =====================================  ==============  ==================
 Mutants caught, all modules            26 of 30        26 of 30
 Mutants caught, control logic          18 of 20        18 of 20
-Survivors proved equal to the design   2 of 4 (17,     3 of 4 (17, 25, 28)
-                                       25)
+Survivors proved equal to the design   2 of 4 (17,     4 of 4 (17, 21, 25,
+                                       25)             28)
 Survivors shown to differ outside      2 of 4 (17,     2 of 4 (17, 21)
 functional mode or specified clocks    21)
 Survivors undecided                    1 of 4 (28)     0 of 4
@@ -420,8 +523,10 @@ Control survivors proved equal to the  0 of 2          2 of 2 (92, 111)
 design
 =====================================  ==============  ==================
 
-Mutant 17 appears twice: it is equal in functional mode and differs with
-``scan_en`` free. The final check reads as follows.
+Mutants 17 and 21 appear twice. Mutant 17 is equal in functional mode and
+differs with ``scan_en`` free, and mutant 21 is equal under the specified
+clocks and differs with ``hclk`` at 1.22 ns or faster. The final check
+reads as follows.
 
 .. code-block:: text
 
@@ -431,10 +536,13 @@ Mutant 17 appears twice: it is equal in functional mode and differs with
 
 Left unchecked: no bench test kills any of the six, because none changes a
 port in functional operation at the specified clocks with an AHB-Lite
-master. Mutants 28, 92 and 111 are proved by model checking, not by the
-equivalence checker. The proofs of 92 and 111 take the core reset after its
-synchronizer, and that of 111 assumes the two-cycle length that the
-synchronizer gives. The bench
+master. Mutants 21, 28, 92 and 111 are proved by model checking, not by
+the equivalence checker. The proofs of 92 and 111 take the core reset after
+its synchronizer, and that of 111 assumes the two-cycle length that the
+synchronizer gives. The proof of 21 rests on the clock model of section
+2.2 and compares the core half's outputs only where the registers take
+them. The write answered ERROR that takes effect (section 2.2) has no
+bench test. The bench
 already has twelve runs, the most that sign-off accepts, so a further test
 must join an existing run.
 

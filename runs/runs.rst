@@ -101,8 +101,9 @@ Record                    Decision
                           81.5 mW and decides; VDD 2.191% against 2.4% (DR-13)
 ``mutants.rst``           The mutant survivors: 17 and 25 proved equal to the
                           design by the equivalence checker, 28, 92 and 111 by
-                          model checking; 21 differs only at unspecified clock
-                          ratios
+                          model checking, and 21 by model checking under the
+                          specified clocks; a write answered ERROR that takes
+                          effect at the specified clocks (DR-5)
 ``signoff_closing.rst``   Closing whole run from a clean checkout: SIGNOFF PASS
                           and every own script passing; worst paths and the
                           congestion map

@@ -46,6 +46,7 @@ drain_rtl="rtl/sre_pkg.sv rtl/sre_sync.sv $cases/formal_reset_free.sv rtl/sre_cl
 drain_rtl="$drain_rtl rtl/sre_drain_age.sv rtl/sre_drain_stage.sv rtl/sre_drain.sv $cases/sre_drain_unit.sv"
 window_rtl="rtl/sre_pkg.sv rtl/sre_sync.sv $cases/formal_reset_free.sv rtl/sre_clock_gate.sv rtl/sre_mbist_ctrl.sv"
 window_rtl="$window_rtl rtl/sre_crc32.sv rtl/sre_ram_sp_256x128.sv rtl/sre_link_tx_queue.sv rtl/sre_retx.sv"
+bridge_rtl="rtl/sre_sync.sv rtl/sre_reset_sync.sv rtl/sre_clock_gate.sv rtl/sre_ahb_bridge.sv $cases/sre_bridge_unit.sv"
 case $name in
   record_counts_reset)
     patch=record_counts_reset.patch
@@ -88,6 +89,17 @@ case $name in
     rtl=$drain_rtl
     zero_init='*u_drain.fetch_valid'
     ;;
+  bridge_launch)
+    patch=bridge_launch.patch
+    top=sre_bridge_unit
+    rtl=$bridge_rtl
+    ;;
+  bridge_launch_fast)
+    # The same mutant with hclk at 1.0 ns, outside the specification
+    patch=bridge_launch.patch
+    top=sre_bridge_unit
+    rtl=$bridge_rtl
+    ;;
   *)
     echo "mutant_proof.sh: no mutant named $name" >&2
     exit 2
@@ -111,6 +123,15 @@ case $name in
     free_init='*u_win0.rdata'
     proof=window_read_proof.sv
     probes=$window_probes
+    proof_task=pdr
+    ;;
+  bridge_launch*)
+    # Two clocks, so a solver step is an instant at which a clock rises.
+    # The core half's outputs are compared where the registers read them.
+    free_init=''
+    proof=bridge_launch_proof.sv
+    probes='core_rst_n=core_rst_n'
+    apart='reg_valid reg_write reg_addr write_data'
     proof_task=pdr
     ;;
 esac
@@ -137,10 +158,15 @@ for side in design mutant; do
   (cd "$folder" && yosys -q -l "$side.log" -p "read_slang -F $side.f; hierarchy -auto-top; proc; flatten; memory_map; $init;
      expose -evert t:fakeram_256x128; opt_clean; write_json $side.full.json") || { echo "mutant_proof.sh: $side could not be read" >&2; exit 1; }
   python3 scripts/ungate_clocks.py "$folder/$side.full.json" "$folder/$side.json" "unit_$side" $probes
+  if [[ $name == bridge_launch* ]]; then
+    python3 scripts/step_clocks.py "$folder/$side.json" "$folder/$side.json"
+  fi
 done
-python3 scripts/mutant_miter.py "$folder/design.json" "$folder/mutant_miter.sv"
+python3 scripts/mutant_miter.py "$folder/design.json" "$folder/mutant_miter.sv" ${apart:-}
 cp $cases/mutant_proof.sby "$folder"
-{ [[ $name == drain_fetch_short ]] && echo '`define SHORT_RESETS'; cat $cases/$proof; } > "$folder/mutant_proof.sv"
+{ [[ $name == drain_fetch_short ]] && echo '`define SHORT_RESETS'
+  [[ $name == bridge_launch_fast ]] && echo '`define FAST_FABRIC'
+  cat $cases/$proof; } > "$folder/mutant_proof.sv"
 
 # ==========================================================================
 # Run
