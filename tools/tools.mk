@@ -30,6 +30,7 @@ PNR_HOOK_PLACE ?=
 PNR_HOOK_CTS   ?= tools/cts_hook.tcl
 PNR_HOOK_ECO   ?= tools/eco_hook.tcl
 PNR_HOOK_HOLD  ?= tools/hold_hook.tcl
+PNR_HOOK_OPENS ?= tools/opens_hook.tcl
 PNR_REFUSED    := \[WARNING STA-0(363|364|365|366|367|368|369|471)\]|not found\.$$|does nothing
 
 # ==========================================================================
