@@ -32,6 +32,8 @@ include eco/eco_own.mk
 include eco/eco2.mk
 include eco/eco2_own.mk
 include eco/eco2_release.mk
+include eco/eco2_bench.mk
+include eco/eco2_metal.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

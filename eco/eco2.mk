@@ -7,12 +7,12 @@
 
 ECO2_DIR      := build/eco2
 ECO2_SRC      := $(ECO2_DIR)/src
-ECO2_PATCHES  := $(ECO_PATCHES) eco/eco2_rtl.patch
+ECO2_PATCHES  := $(ECO_PATCHES) eco/eco2_rtl.patch eco/eco2_tb.patch
 
 # The revision field is a file of its own
 ECO2_RTL_FILES = $(addprefix $(ECO2_SRC)/,$(RTL_FILES) rtl/sre_revision.sv)
 
-.PHONY: eco2-src eco2-synth
+.PHONY: eco2-src eco2-synth eco2m-src eco2m-synth
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL and bench
@@ -87,3 +87,25 @@ eco2-final: eco2
 	      --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEF) --gds $(GDS_CELLS) \
 	      --allow-empty "fake(ram|regfile).*" --out $(ECO2_FLOW)/final.gds'
 	@tail -n 1 $(ECO2_FLOW)/final.log
+
+# ----------------------------------------------------------------------------
+# Metal-only rehearsal: revision 3 in its own copy, with its own synthesis as
+# the reference of its equivalence
+# ----------------------------------------------------------------------------
+
+ECO2M_DIR       := build/eco2m
+ECO2M_SRC       := $(ECO2M_DIR)/src
+ECO2M_PATCHES   := $(ECO2_PATCHES) eco/eco2_metal_rtl.patch eco/eco2_metal_tb.patch
+ECO2M_RTL_FILES  = $(addprefix $(ECO2M_SRC)/,$(RTL_FILES) rtl/sre_revision.sv)
+ECO2M_SYNTH_DIR := $(ECO2M_DIR)/synth
+
+eco2m-src:
+	@flow/stage.sh --log $(ECO2M_DIR)/src.log $(ECO2M_DIR)/src.stamp $(ECO2M_SRC)/rtl $(ECO2M_SRC)/tb -- \
+	  $(ECO_BASE) $(ECO2M_PATCHES) -- \
+	  sh -c 'rm -rf $(ECO2M_SRC) && mkdir -p $(ECO2M_SRC) && cp -r $(ECO_BASE) $(ECO2M_SRC) && \
+	    for patch in $(ECO2M_PATCHES); do \
+	      echo "applying $$patch"; patch -s -p1 -d $(ECO2M_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	    done'
+
+eco2m-synth: eco2m-src
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2M_SYNTH_DIR) RTL_FILES="$(ECO2M_RTL_FILES)"
