@@ -11,8 +11,12 @@ CONFIG          := signoff/sre.toml
 BIST_CONFIG     := signoff/sre_bist.toml
 ECO_CONFIG      := signoff/sre_eco1.toml
 ECO_BIST_CONFIG := signoff/sre_eco1_bist.toml
+ECO2_CONFIG      := signoff/sre_eco2.toml
+ECO2_BIST_CONFIG := signoff/sre_eco2_bist.toml
+ECO2M_CONFIG     := signoff/sre_eco2_metal.toml
 
-.PHONY: all ci test signoff signoff-bist signoff-eco1-bist signoff-ci signoff-ci-eco1 clean
+.PHONY: all ci test signoff signoff-releases signoff-bist signoff-eco1-bist signoff-eco2-bist signoff-ci \
+        signoff-ci-eco1 signoff-ci-eco2 clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -54,10 +58,31 @@ signoff-bist: final bumps
 signoff-eco1-bist: eco1-final bumps
 	signoff run $(ECO_BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/eco1_bist_ir
 
-# Release 1.0 and its release 1.1 ECO, each judged by its configuration,
-# its BIST power and IR run and the own scripts. Every part runs whatever
-# the verdict of the others, and the target fails if any of them failed.
+signoff-eco2-bist: eco2-final bumps
+	signoff run $(ECO2_BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/eco2_bist_ir
+
+# The same checks on release 1.2's patched RTL and bench
+signoff-ci-eco2: eco2-src
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco2
+
+# Release 1.2 and its metal-only rehearsal, each judged by its configuration;
+# release 1.2 with its BIST power and IR run and the own scripts, the
+# rehearsal with its revision reads on the netlist. Releases 1.0 and 1.1
+# are built too, and signed off again by signoff-releases. Every part runs
+# whatever the verdict of the others, and the target fails if any failed.
 signoff:
+	@status=0; signoff run $(ECO2_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own-eco2 spare-reach spare-reach-fails spare-flops-fails \
+	  eco2-bench eco2-bench-fails THREADS=$(THREADS) || status=1; \
+	signoff run $(ECO2M_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco2m-gate eco2m-gate-fails eco2m-wiring-fails handoff-tap-fails-eco2 \
+	  THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# Release 1.0 and its release 1.1 ECO, each judged by its configuration,
+# its BIST power and IR run and the own scripts
+signoff-releases: final bumps eco1-final eco1-synth
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
@@ -70,7 +95,7 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci signoff-ci-eco1 flow-ci
+ci: signoff-ci signoff-ci-eco1 signoff-ci-eco2 flow-ci
 
 test: ci
 

@@ -31,9 +31,11 @@ eco2-gate-src: eco2-src
 # Own checks on the release 1.2 layout
 # ----------------------------------------------------------------------------
 
-# Release 1.1's runs and targets, with the hold cells of both ECO stages
+# Release 1.1's runs and targets, with the hold cells of both ECO stages.
+# The RTL runs take the tie cells' behavioural models with the RTL, since
+# the netlist runs get the kit's models of every cell.
 ECO2_OWN_VARS = BUILD=$(ECO2_DIR) FLOW_DIR=$(ECO2_FLOW) SYNTH_DIR=$(ECO2_SYNTH_DIR) \
-                BENCH_RTL="$(addprefix $(ECO2_SRC)/,$(BENCH_RTL))" \
+                BENCH_RTL="$(ECO2_BENCH_RTL) $(addprefix $(ECO2_SRC)/,$(ECO2_TIE_MODELS))" \
                 BENCH_MODELS="$(addprefix $(ECO2_SRC)/,$(BENCH_MODELS))" \
                 BENCH_SOURCES="$(addprefix $(ECO2_SRC)/,$(BENCH_SOURCES))" \
                 RESET_X_SOURCES="$(addprefix $(ECO2_SRC)/,$(RESET_X_SOURCES))" \
@@ -66,20 +68,43 @@ ECO2_HANDOFF_VARS = BUILD=$(ECO2_DIR) FLOW_DIR=$(ECO2_FLOW) SYNTH_DIR=$(ECO2_SYN
 ECO2_CHAINS_COMPARE = python3 scripts/compare_chains.py --chains $(ECO2_HANDOFF_DIR)/sre_top.chains \
                       --reference $(ECO_BASE_DIR)/sre_top.chains --label 'release 1.0'
 
+# The TAP instruction list takes the version field from the ties that
+# drive the revision nets of the hand-off netlist, and must give revision 2
+ECO2_IDCODE      := 2C5E_0001
+ECO2_TAP_LIST     = python3 flow/handoff_tap.py --rtl $(ECO2_SRC)/rtl/sre_tap.sv
+ECO2_TAP_COMPARE  = $(ECO2_TAP_LIST) --netlist $(ECO2_HANDOFF_DIR)/sre_top.v --check $(ECO2_IDCODE)
+
+.PHONY: handoff-tap-eco2 handoff-tap-fails-eco2
 handoff: handoff-eco2
 
 handoff-eco2: eco2-own-layout eco-chains-base
 	@$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) -o final -o bumps handoff-views
+	@$(MAKE) --no-print-directory handoff-tap-eco2
 	@status=0; \
 	$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) handoff-check || status=1; \
 	$(ECO2_CHAINS_COMPARE) || status=1; \
+	$(ECO2_TAP_COMPARE) || status=1; \
 	exit $$status
+
+handoff-tap-eco2: eco2-src
+	@$(ECO2_TAP_LIST) --netlist $(ECO2_HANDOFF_DIR)/sre_top.v --out $(ECO2_HANDOFF_DIR)/sre_top.tap
 
 handoff-check-eco2: eco-chains-base
 	@status=0; \
 	$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) handoff-check || status=1; \
 	$(ECO2_CHAINS_COMPARE) || status=1; \
+	$(ECO2_TAP_COMPARE) || status=1; \
 	exit $$status
+
+# The rehearsal's netlist reads revision 3, which release 1.2's list must
+# refuse
+handoff-tap-fails-eco2: eco2m eco2-src
+	@if $(ECO2_TAP_LIST) --netlist $(ECO2M_FLOW)/eco.v --check $(ECO2_IDCODE) \
+	    > $(ECO2M_FLOW)/tap_bad.log 2>&1; then \
+	  echo "handoff-tap-fails-eco2: the rehearsal's IDCODE passed as release 1.2's" >&2; exit 1; \
+	fi
+	@grep "^MISS tap: IDCODE 32'h3C5E0001" $(ECO2M_FLOW)/tap_bad.log || \
+	  { cat $(ECO2M_FLOW)/tap_bad.log; echo "handoff-tap-fails-eco2: the IDCODE miss was not reported" >&2; exit 1; }
 
 handoff-fails-eco2: eco-chains-base
 	@$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) handoff-fails
@@ -105,3 +130,48 @@ eco2-image: eco2-final
 	  $(ECO2_FLOW)/final.def flow/spares_image.py -- \
 	  python3 flow/spares_image.py --def $(ECO2_FLOW)/final.def --out runs/sre_eco2_spares.png
 	@tail -n 1 $(ECO2_FLOW)/spares_image.log
+
+# ----------------------------------------------------------------------------
+# Revision reads on the rehearsal's netlist
+# ----------------------------------------------------------------------------
+
+# The rehearsal's bench reads revision 3 from its routed netlist, and
+# release 1.2's bench must fail on that netlist at its revision reads.
+ECO2M_GATE_DIR  := $(ECO2M_DIR)/gate
+ECO2M_GATE_RUNS := +test=resets +test=registers
+.PHONY: eco2m-gate eco2m-gate-fails
+eco2m-gate: eco2m eco2m-src
+	@$(call gate_netlist_files,$(ECO2M_GATE_DIR)/revision_3,$(ECO2M_FLOW)/eco.v,$(ECO2M_BENCH_SOURCES))
+	@failed=0; \
+	for plusargs in $(ECO2M_GATE_RUNS); do \
+	  log=$(ECO2M_GATE_DIR)/revision_3/$${plusargs#+test=}.log; \
+	  if $(GATE_SIM) -f $(ECO2M_GATE_DIR)/revision_3/files.f --top sre_tb $$plusargs +period_ns=$(BENCH_PERIOD) \
+	       < /dev/null > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log; then \
+	    echo "eco2m-gate: $$plusargs passes on the rehearsal netlist"; \
+	  else \
+	    grep -m 5 'BENCH ERROR' $$log; echo "eco2m-gate: $$plusargs fails on the rehearsal netlist" >&2; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+eco2m-gate-fails: eco2m eco2-src
+	@$(call gate_netlist_files,$(ECO2M_GATE_DIR)/bench_1_2,$(ECO2M_FLOW)/eco.v,$(ECO2_BENCH_SOURCES))
+	@failed=0; \
+	for plusargs in $(ECO2M_GATE_RUNS); do \
+	  log=$(ECO2M_GATE_DIR)/bench_1_2/$${plusargs#+test=}.log; \
+	  if $(GATE_SIM) -f $(ECO2M_GATE_DIR)/bench_1_2/files.f --top sre_tb $$plusargs +period_ns=$(BENCH_PERIOD) \
+	       < /dev/null > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log; then \
+	    echo "eco2m-gate-fails: release 1.2's bench passed $$plusargs on the rehearsal netlist" >&2; failed=1; \
+	  elif grep -q 'ID reads 53524503' $$log; then \
+	    grep -m 3 'BENCH ERROR' $$log | sed "s/^/eco2m-gate-fails: $${plusargs#+}: /"; \
+	  else \
+	    tail -n 5 $$log; echo "eco2m-gate-fails: $$plusargs failed for another reason than revision 3" >&2; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off builds every release and the rehearsal
+# ----------------------------------------------------------------------------
+
+signoff: eco2-final eco2-synth eco2m-final eco2m-synth
