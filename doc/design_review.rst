@@ -252,3 +252,107 @@ The results of the runs named here are recorded in ``runs/release_1_1.rst``.
        is low from t+1 (specification section 8.2)
      - Bench ``bist_tap_traffic`` (``ev_ready`` checked in every cycle from
        the accept)
+
+4. Release 1.2 review
+=====================
+
+The findings below concern release 1.2, which adds the revision field and
+the spare cells. Each names the case that shows it, the fix, and the test or
+run that covers the fix. The resulting rules are those of the specification,
+sections 9.4 and 11.11, and of the integration notes, section 9. The
+metal-only rehearsal is revision 3, made on a copy of the routed database of
+release 1.2.
+
+.. list-table:: Release 1.2 review findings
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - About 50 spare flops with their clock on a tie. Sign-off's frozen
+       clock-tree item counts every cell with a clock pin, so each spare
+       flop reads as added. The layout checks take a plain flop for one
+       that scan insertion missed.
+     - serious
+     - Spare flops under ``[frozen] except`` with their reason; the layout
+       checks count ``spare_*`` flops apart and still fail on a design flop
+       left unswapped
+     - Sign-off of release 1.2 (``signoff/sre_eco2.toml``, frozen
+       ``clock_tree`` with the spare flops under ``except``); the layout
+       checks on 1.2 and their failing case with one design flop unswapped
+   * - DR-28
+     - The revision is a constant in the IDCODE capture. Bits 31 to 29
+       capture 0 for every instruction, so synthesis leaves no gate to
+       rewire, and a netlist with dangling ties passes equivalence.
+     - serious
+     - Revision bits from the kept tie cells of ``sre_revision``; the ECO
+       copies the new capture and read cones from the patched synthesis
+     - Equivalence of 1.2's netlist with the patched RTL's synthesis in
+       sign-off; the rehearsal's metal-only change of bit 0
+       (``signoff/sre_eco2_metal.toml``)
+   * - DR-29
+     - A square grid of 28 um pitch leaves points 28 um from a cluster, and
+       grid points on macros leave channel registers out of reach. A
+       cluster in one 10 um row does not fit the 8 um channel rows.
+     - serious
+     - Clusters placed from register positions, each packed into the fill
+       nearest its site (two rows where fill runs are long); twelve cells,
+       not thirteen
+     - Spare-reach script (``scripts/check_spare_reach.py``, ``make
+       spare-reach``) on 1.2, and ``make spare-reach-fails`` on 1.1's
+       layout
+   * - DR-30
+     - A correct move of one revision bit reads one cell added and one
+       removed, because the netlist lists only cells with a connected pin,
+       so a goal of none fails. An old gate with its inputs cut floats.
+     - serious
+     - No cell change shown by ``base_layers`` and ``placement``; goals of
+       one added and one removed with the reason; a replaced gate keeps
+       its inputs and loses only its output
+     - Rehearsal sign-off: frozen ``base_layers`` and ``placement``, goals
+       of one cell added, one removed, none resized
+   * - DR-31
+     - The rehearsal checked against 1.2's synthesis, design file and
+       bench. Equivalence and the RTL check see another next state of the
+       version bit, and gate simulation fails the IDCODE test.
+     - serious
+     - The rehearsal has its own RTL and bench patches (revision 3), design
+       file and synthesis
+     - Rehearsal sign-off with its own design JSON and synthesis (revision
+       3); 1.2's bench run on the rehearsal netlist, seen to fail (``make
+       eco2m-gate-fails``)
+   * - DR-32
+     - ``dont_touch`` is stored in the database, so the rehearsal's first
+       rewiring of a spare or a tie stops on it. Clearing every flag before
+       the database is written leaves no protection.
+     - moderate
+     - Spares and ties kept out of repair by name while the stage runs; no
+       flag written
+     - The rehearsal stage ``flow/eco2_metal.tcl`` rewiring a tie and a
+       spare with no flag in the database
+   * - DR-33
+     - The router also reroutes neighbours and clock trunks. Freezing only
+       M8 and M9, which carry no signal, checks nothing, and a moved clock
+       arrival can take the +2.2 ps of hold at the fast corner with no
+       hold buffer allowed.
+     - moderate
+     - Only the changed nets rerouted, every other net held; the highest
+       layer fixed first and every layer above it listed under ``layers``
+     - Rehearsal sign-off's frozen layers (V4 and above) and hold at the
+       fast corner
+   * - DR-34
+     - ``ID`` reads 0x5352_4501 while IDCODE reads revision 2, and no metal
+       revision can change ``ID``, so field software cannot see a metal
+       fix.
+     - moderate
+     - The low byte of ``ID`` reads the same four revision bits,
+       zero-extended (0x5352_4502 in release 1.2)
+     - Bench reads of ``ID`` over AHB-Lite on RTL and the routed netlist of
+       1.2 (revision 2), and the rehearsal's gate simulation (revision 3)
+
+The results of the runs named here are recorded in ``runs/release_1_2.rst``,
+``runs/eco2.rst`` and ``runs/eco2_metal.rst``.

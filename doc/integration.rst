@@ -28,6 +28,10 @@ Release 1.1 is a functional ECO on that layout. It changes only the BIST
 start rules, so that production test can run BIST from the TAP alone
 (section 7.2). Its runs are recorded in ``runs/release_1_1.rst``.
 
+Release 1.2 is an ECO on the routed layout of release 1.1. It adds a
+revision field, which reads revision 2, and spare cells for metal-only
+fixes (section 9). Nothing else in the function changes.
+
 2. Outline and pins
 ===================
 
@@ -317,8 +321,8 @@ read either from the TAP or from AHB-Lite. The start rules and the sequences
 from each side are given in the interface document (Crewkerne-SRE interface,
 section 7). A run discards the engine's unsent entries and restarts the link,
 so the peer misses the events that were not yet sent. The TAP is one link of
-the chip's daisy chain, with a 4-bit instruction register, and its IDCODE is
-32'h1C5E_0001.
+the chip's daisy chain, with a 4-bit instruction register. Its IDCODE
+depends on the release (section 9.1).
 
 Production test runs BIST from the TAP alone, with no AHB-Lite transfer and
 ``hsel`` low throughout. In release 1.1 the TAP starts a run whatever
@@ -380,15 +384,15 @@ AHB-Lite before step 3.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of the routed block in ``build/handoff/``
-and reads each of them back. The views are made from the routed database
-(the ECO stage's, which ``build/flow/final.def`` copies), its netlist, the
-merged GDS and the bump feed points. Every view is generated and none is
-committed. The figures below are those of one ``make handoff THREADS=4`` on
-the layout built from commit ``7a9fede``. The release run rebuilt the views
-on the layout of commit ``850b6d4`` from a clean checkout, and their checks
-passed again (``runs/release_1_0.rst``: 685 pins, 16 chains with 12,953
-cells, 312 arcs within 10 ps, worst 1.30 ps).
+``make handoff`` builds the views of release 1.2 in ``build/eco2/handoff/``
+from the routed database of its ECO stage, its netlist, the merged GDS and
+the bump feed points, and reads each of them back. ``make handoff-1.1`` and
+``make handoff-1.0`` build those of the earlier releases in
+``build/eco/handoff/`` and ``build/handoff/``. Every view is generated and
+none is committed. The closing run of release 1.2 read its views back with
+685 pins, 16 chains with 12,951 flops unchanged from release 1.0, 312 arcs
+within 10 ps of flat timing (worst 1.30 ps) and IDCODE 32'h2C5E_0001
+(``runs/release_1_2.rst``).
 
 8.1 Views
 ---------
@@ -396,7 +400,7 @@ cells, 312 arcs within 10 ps, worst 1.30 ps).
 The views and the files that hold them are listed below.
 
 ==================  ===============================  ===================================================
-View                File in ``build/handoff/``       Contents
+View                File                             Contents
 ==================  ===============================  ===================================================
 Layout              ``sre_top.gds``                  The flow's merged GDS, copied unchanged
 Abstract            ``sre_top.lef``                  Outline, signal pins, obstructions, supply pins
@@ -409,6 +413,8 @@ Parasitics          ``spef/sre_top_CORNER.spef``     Extracted from the routed w
 Constraints         ``sdc/sre_top_MODE.sdc``         Each mode's constraints as read on the routed
                                                      block
 Scan chains         ``sre_top.chains``               16 chains in shift order, with the shift procedure
+TAP instructions    ``sre_top.tap``                  Codes, lengths and the IDCODE that the routed
+                                                     netlist's revision ties give (release 1.2)
 ==================  ===============================  ===================================================
 
 The netlist is the one that the routed equivalence check (``make
@@ -416,6 +422,14 @@ equiv-final``) proves against the RTL. The three corners are slow (SS,
 0.63 V, 100 C), typical (TT) and fast (FF). The kit has one set of
 extraction rules, so the three SPEF files hold the same resistance and
 capacitance and differ only in the session that wrote them.
+
+The TAP instruction list (``sre_top.tap``, written by
+``flow/handoff_tap.py``) takes the codes and IDCODE's low 28 bits from the
+RTL and the version field from the ties that drive the revision nets of the
+hand-off netlist. The read-back requires IDCODE 32'h2C5E_0001 for release
+1.2, and ``make handoff-tap-fails-eco2`` sees the rehearsal's netlist, which
+reads 32'h3C5E_0001, refused. The instructions are those of the interface
+document (Crewkerne-SRE interface, section 6.1).
 
 8.2 Abstract
 ------------
@@ -579,8 +593,117 @@ routed layout up to date. The views took about 1.4 minutes and the checks
 2.5, most of which went to the twelve flat timing sessions. ``make
 handoff-fails`` took one minute.
 
-9. Open items
-=============
+9. Revisions
+============
+
+9.1 Revision of each release
+----------------------------
+
+Each release reads its revision in the version field of IDCODE (bits
+[31:28]) and in the low byte of the ``ID`` register, zero-extended. Both
+reads take the same four tie cells (design specification, section 9.4). The
+releases are listed below.
+
+=======  ========  ===============  ===============  ==============================================
+Release  Revision  IDCODE           ``ID``           Change
+=======  ========  ===============  ===============  ==============================================
+1.0      1         32'h1C5E_0001    32'h5352_4501    First release
+1.1      1         32'h1C5E_0001    32'h5352_4501    TAP starts BIST whatever ``CTRL.ENABLE`` holds
+1.2      2         32'h2C5E_0001    32'h5352_4502    Revision field and spare cells
+=======  ========  ===============  ===============  ==============================================
+
+Releases 1.0 and 1.1 cannot be told apart by these reads. Only a TAP start
+of BIST while ``CTRL.ENABLE`` is 1 shows the difference, because release 1.0
+refuses it and sets REFUSED (section 7.2). From release 1.2 on, each
+revision reads a new value in both registers.
+
+9.2 Metal-only revision
+-----------------------
+
+A metal-only revision changes wires and vias alone. Every cell of the
+previous release, fill and ties included, keeps its master and its place,
+so the base layers stay unchanged. The revision is made on a copy of the
+previous release's routed database with the steps below.
+
+1. The RTL and bench of the revision are patches applied after those of
+   the previous release. The RTL patch increments the revision field, and
+   the revision has its own design file and its own synthesis, which is
+   the reference of its equivalence check. The previous release's bench is
+   run on the revision's netlist and must fail its revision reads (DR-31).
+2. The highest metal layer that the change may use is fixed before any
+   wire is drawn. Every layer above it, M8 and M9 included, must come out
+   unchanged.
+3. Each revision bit whose value changes is moved from its present tie to
+   the tie of the other value beside it.
+4. A logic fix is wired from spare cells, as described below.
+5. Only the changed nets are rerouted, and every other net is held.
+6. The revision is signed off with its base layers frozen against the
+   previous release's routed database.
+
+The ties of each bit in release 1.2 are listed below. A bit is moved by
+connecting its net to the output of the other tie in place of the present
+one. The tie that it leaves stays in place with its output open.
+
+=====  ==========  ====================================  ====================================
+Bit    Value       Driven in release 1.2 by              Moves to, for the other value
+=====  ==========  ====================================  ====================================
+0      0           ``u_revision.u_bit_0`` (TIELOx1)      ``eco2_rev_pair_0`` (TIEHIx1)
+1      1           ``u_revision.u_bit_1`` (TIEHIx1)      ``eco2_rev_pair_1`` (TIELOx1)
+2      0           ``u_revision.u_bit_2`` (TIELOx1)      ``eco2_rev_pair_2`` (TIEHIx1)
+3      0           ``u_revision.u_bit_3`` (TIELOx1)      ``eco2_rev_pair_3`` (TIEHIx1)
+=====  ==========  ====================================  ====================================
+
+Revision 3, made from release 1.2, moves bit 0 alone. A revision 4 made
+after it would move bit 0 back to ``u_revision.u_bit_0`` and bits 1 and 2
+to their other ties.
+
+Spare cells are wired by the rules below, so that no input is left
+floating.
+
+- A spare input that the fix uses leaves the cluster's tie net and joins
+  its new net. Unused inputs stay on the tie.
+- A gate that the fix replaces keeps its inputs on their nets and loses
+  only its output, whose net is then driven from the spares.
+- A spare flop joins the nearest clock leaf net of its domain. It adds a
+  sink to the tree, so it is listed under ``except`` in the revision's
+  ``[frozen]`` table with its reason. It is not scanned.
+
+The nets rerouted are those of the moved revision bits, the nets that a
+spare pin joins (the replaced gate's output net among them) and the cluster
+tie nets that lose pins. No hold buffer can be added, because a buffer is a
+new cell. The other nets are held so that no clock arrival moves and the
+fast corner keeps its hold slack (DR-33).
+
+The revision's sign-off configuration includes the locked limits and a
+``[frozen]`` table against the previous release's routed database. It keeps
+``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree``, and lists every layer above the highest one
+that the change may use under ``layers``. ``base_layers`` and
+``placement`` compare the master and place of every instance, fill and
+ties included, and so show that no cell changed. The record of the
+revision names the masks that it changed.
+
+Sign-off's netlist figures still read cells added and removed, although no
+cell changes, because the netlist lists only cells with a connected pin. A
+tie that gains its first load is listed as added, and one that loses its
+last load as removed. Spare gates and a replaced gate keep connected
+inputs, so they are not counted. One moved revision bit therefore reads one
+cell added, one removed and none resized, and the revision's goals state
+these counts with that reason (DR-30).
+
+The procedure is rehearsed on a copy of release 1.2's routed database as
+revision 3 (``flow/eco2_metal.tcl``, ``signoff/sre_eco2_metal.toml``). The
+rehearsal moves bit 0 to ``eco2_rev_pair_0`` and rebuilds one gate of the
+control logic from spare gates of the nearest cluster: the TAP's AOI21
+``_071154_``, on the BUSY synchronizer's output into ``u_tap.dr_q[0]``, is
+rebuilt from ``spare_6_aoi21``, 10.9 um away. The highest layer is M4, and
+V4 and every layer above it stay unchanged. A changed net keeps its wiring
+but for the open run from each pin that leaves it, so that bit 0's M5
+wiring stays, and the new wire joins the kept wiring on M4 and below. It is
+not a release, and its database is not handed off (``runs/eco2_metal.rst``).
+
+10. Open items
+==============
 
 The open items that concern integration are listed below. Those of the
 sign-off configuration stand in ``signoff/pending``, which is empty.
@@ -604,6 +727,9 @@ BIST from the TAP alone                     Accepted in release 1.1 whatever
                                             1.0 refuses it until ``CTRL.ENABLE`` is
                                             written 0 over AHB-Lite. The runs of release
                                             1.1 are recorded in ``runs/release_1_1.rst``.
+Revision of releases 1.0 and 1.1            Both read revision 1, so IDCODE and ``ID`` cannot
+                                            tell them apart (section 9.1). Release 1.2
+                                            reads revision 2.
 IDCODE manufacturer field                   Zero, no assigned code (interface, section 6.2).
 SRAM views                                  Typical only, with a 10% derate. Macro timing and
                                             power figures are estimates.

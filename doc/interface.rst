@@ -20,8 +20,11 @@ A cycle is one period of the port's clock. A transfer on a valid/ready stream
 happens at the rising edge that ends a cycle in which both valid and ready are
 high. Cycle numbers in this document count those edges.
 
-This document describes release 1.1. Release 1.0 remains a signed-off
-database and differs only in the BIST start rules of section 7.1.
+This document describes release 1.2, which reads revision 2 in ``ID`` and
+IDCODE (sections 5.4 and 6.2). Release 1.1 differs only in reading revision
+1. Release 1.0 also reads revision 1 and differs from release 1.1 in the BIST
+start rules of section 7.1. The ports, the modes and the scan chains are the
+same in all three releases.
 
 2. Ports
 ========
@@ -301,7 +304,8 @@ The registers are listed below. Reset values apply after ``rst_n``.
 =======  ====================  ====  ===========  ==============================================
 Offset   Name                  Type  Reset        Description
 =======  ====================  ====  ===========  ==============================================
-0x000    ``ID``                RO    0x5352_4501  Block identifier and version
+0x000    ``ID``                RO    0x5352_4502  Block identifier and revision
+                                                  (section 5.4)
 0x004    ``CTRL``              RW    0x0000_0001  [0] ENABLE (cleared by every accepted BIST
                                                   run), [8] CLEAR (writes 1 to clear every
                                                   counter; reads 0)
@@ -370,6 +374,26 @@ start in the same core cycle, so a TAP start is never refused. A start that
 an active run ignores leaves REFUSED as it was, and an accepted start clears
 it.
 
+5.4 Revision
+------------
+
+The block carries a 4-bit revision field, which ``ID`` and IDCODE both read
+from the same four cells, so ``ID`` [3:0] always equals IDCODE [31:28].
+Release 1.2 is revision 2. Each later revision increments the field, and a
+metal-only revision changes it in metal alone. The fields of ``ID`` are
+listed below.
+
+===========  ============  ==================================================
+Bits         Value         Field
+===========  ============  ==================================================
+[31:8]       24'h5352_45   Block identifier
+[7:4]        4'h0          Zero
+[3:0]        4'h2          Revision
+===========  ============  ==================================================
+
+The field is constant. No reset or register write changes it. Its cells
+are described in the design specification, section 9.4.
+
 6. TAP
 ======
 
@@ -386,7 +410,7 @@ register. The instructions are listed below.
 =======  ==============  ======  ==================================  ==================================
 Code     Instruction     Length  Capture-DR                          Update-DR
 =======  ==============  ======  ==================================  ==================================
-4'b0001  IDCODE          32      32'h1C5E_0001 (section 6.2)         No effect
+4'b0001  IDCODE          32      32'h2C5E_0001 (section 6.2)         No effect
 4'b1000  MBIST_CTRL      1       0                                   Loads the BIST request level,
                                                                      a 0 to 1 change starts a run
                                                                      (section 7.3)
@@ -413,7 +437,7 @@ The fields of the IDCODE value are listed below.
 ===========  ============  ==================================================
 Bits         Value         Field
 ===========  ============  ==================================================
-[31:28]      4'h1          Version
+[31:28]      4'h2          Version, the revision field (section 5.4)
 [27:12]      16'hC5E0      Part number
 [11:1]       11'h000       Manufacturer identity (none assigned)
 [0]          1'b1          Fixed by IEEE 1149.1

@@ -23,10 +23,16 @@ The block is one flat sign-off level, ``sre``, with top module ``sre_top``,
 implemented in ASAP7 at 900 MHz. The ports, record and flit formats, and
 registers are specified in the interface document (Crewkerne-SRE interface).
 
-This specification describes release 1.1, in which the TAP starts BIST
-whatever ``CTRL.ENABLE`` holds. Release 1.1 is a functional ECO on the routed
-database of release 1.0, which remains signed off and differs only in the
-BIST start rules of section 8.2.
+This specification describes release 1.2, which is revision 2 of the block.
+Release 1.2 adds a revision field that a metal-only revision can change
+(section 9.4) and spare cells for metal-only fixes (section 11.11). Nothing
+else in the function changes. The ports, the other registers, the modes,
+the clocks, the scan chains and the macros are those of release 1.1.
+Release 1.2 is an ECO on the routed database of release 1.1, in which the
+TAP starts BIST whatever ``CTRL.ENABLE`` holds. Release 1.1 is in turn a
+functional ECO on the routed database of release 1.0, which differs from it
+only in the BIST start rules of section 8.2. Releases 1.0 and 1.1 both read
+revision 1.
 
 The targets are listed below.
 
@@ -42,6 +48,8 @@ CRC flit to first record on the port    at most 6 cycles
 Standard cells (synthesized netlist)    about 50,000
 SRAM macros                             12
 BIST, all macros from TAP or AHB        under 5,000 core cycles
+Revision, IDCODE [31:28] and ID [3:0]   2 (4'b0010)
+Register to nearest complete cluster    at most 20 um, Manhattan
 ======================================  ================================
 
 2. Units
@@ -69,6 +77,7 @@ Registers           ``sre_regs``          Configuration, status and counters in 
 Bridge              ``sre_ahb_bridge``    AHB-Lite slave in ``hclk`` and its handshake to the core
 MBIST               ``sre_mbist_ctrl``    March C- controller for all twelve collars
 TAP                 ``sre_tap``           IEEE 1149.1 TAP
+Revision            ``sre_revision``      Four kit tie cells that hold the revision field
 Wrappers            ``sre_ram_*``,        Macros with their MBIST collars, ICG cell, two-flop
                     ``sre_clock_gate``,   synchronizer, reset synchronizer
                     ``sre_sync``,
@@ -558,7 +567,8 @@ that same core cycle loses its ENABLE bit and ENABLE ends 0, while its CLEAR
 bit acts as usual.
 The accept also clears the ingress ready in its own cycle, so ``ev_ready`` is
 low from the next cycle on, whatever ENABLE held (DR-26). An event accepted
-in the cycle of the accept is discarded with the other unsent entries.
+in the cycle of the accept is discarded with the other unsent entries, and
+``EVENTS_IN`` counts it, as every accepted event.
 
 An accepted run is an engine restart: unsent entries and unacknowledged
 messages are discarded, the FIFO and the window are emptied, the init sweep
@@ -614,14 +624,49 @@ document, section 7.3).
 MBIST_STATUS captures the synchronized status. DONE is set after the fail
 bits are final, so a capture that sees DONE also sees the final fail bits.
 
+9.4 Revision field
+------------------
+
+The block's revision is a 4-bit field held in ``sre_revision``, a module of
+four kit tie cells, one for each bit. The TAP captures the field as the
+version, bits [31:28] of IDCODE, and the ``ID`` register returns it in bits
+[3:0] with bits [7:4] zero (interface document, sections 5.2 and 6.2). Both
+reads take the same four cells, so they always agree. Release 1.2 is
+revision 2 (4'b0010). The ties are listed below.
+
+=====  ========================  ===============  ======================  ===============
+Bit    Tie                       Cell             Tie of the other value  Cell
+=====  ========================  ===============  ======================  ===============
+0      ``u_revision.u_bit_0``    ``TIELOx1``      ``eco2_rev_pair_0``     ``TIEHIx1``
+1      ``u_revision.u_bit_1``    ``TIEHIx1``      ``eco2_rev_pair_1``     ``TIELOx1``
+2      ``u_revision.u_bit_2``    ``TIELOx1``      ``eco2_rev_pair_2``     ``TIEHIx1``
+3      ``u_revision.u_bit_3``    ``TIELOx1``      ``eco2_rev_pair_3``     ``TIEHIx1``
+=====  ========================  ===============  ======================  ===============
+
+The four ties carry a keep attribute. Synthesis would otherwise fold a
+constant field into the capture and read logic, and a bit that captures 0
+for every instruction would leave no gate for a metal change to reach.
+With the ties kept, every netlist has a capture path and a read path for
+each bit, whatever its value, and a change of value is a change of
+connection (DR-28).
+
+The tie of the other value is added by the ECO stage beside each bit's tie,
+with its output open. All eight stand beside the TAP data register bits
+that capture the version (``u_tap.dr_q[31:28]``). A metal-only revision sets
+a bit by moving the bit's net from one tie to the other, and leaves both
+cells in place, so a bit can be moved again later. Each later revision
+increments the field, a metal-only one in metal alone. The procedure is
+given in the integration notes (Crewkerne-SRE integration notes, section 9).
+
 10. Test
 ========
 
 Full scan uses 16 chains, ordered by placement and balanced to within 2% in
 length, sorted by clock domain, with a lockup latch (``DLLx1``) wherever a
 chain passes from one domain to another. The six reset-synchronizer flops are
-the only unscanned flops. Clock gates are ICG cells with the test enable tied
-to ``scan_en`` (section 11.8).
+the only unscanned flops of the logic. The spare flops of section 11.11 serve
+no function until a fix uses them, and stay outside the chains. Clock gates
+are ICG cells with the test enable tied to ``scan_en`` (section 11.8).
 
 11. Floorplan and clocking
 ==========================
@@ -1029,6 +1074,81 @@ other cell on the net. It is held to the specification's 4%. The scan enable
 tree reaches every scan flop whatever the order, so it is not held to that
 limit.
 
+11.11 Spare cells
+-----------------
+
+Spare cells allow a logic fix found after the base masks are made to be
+done in metal alone. They stand in clusters of the twelve cells listed
+below, all LVT (``_ASAP7_75t_L``). Every input of a cluster, the flop's clock and data included, is on
+the cluster's ``TIELOx1``, and every output is open. Widths are those of the
+kit's cells.
+
+=============  =====  ===========  ===========
+Cell           Count  Width (um)   Row (um)
+=============  =====  ===========  ===========
+``NAND2x1``    2      0.324        0.648
+``NOR2x1``     2      0.324        0.648
+``INVx1``      2      0.162        0.324
+``BUFx2``      1      0.270        0.270
+``AOI21x1``    1      0.432        0.432
+``OAI21x1``    1      0.432        0.432
+``XOR2x1``     1      0.648        0.648
+``DFFHQNx1``   1      1.080        1.080
+``TIELOx1``    1      0.162        0.162
+Cluster        12                  4.644
+=============  =====  ===========  ===========
+
+Its cells are named ``spare_<k>_<role>``, where ``<k>`` is the number of the
+cluster and ``<role>`` is one of ``nand2_0``, ``nand2_1``, ``nor2_0``,
+``nor2_1``, ``inv_0``, ``inv_1``, ``buf``, ``aoi21``, ``oai21``, ``xor2``,
+``dff`` and ``tie``. The tie drives the net ``spare_<k>_tie_lo``.
+
+Every register of the design must have a complete cluster within 20 um,
+measured as the Manhattan distance from the register's origin to the centre
+of the cluster's bounding box. ``scripts/check_spare_reach.py`` checks this
+rule on the routed layout (``make spare-reach``). A square grid of 28 um
+pitch does not meet the rule, since a point midway between four clusters is
+28 um from each, and grid points on macros leave the channel registers out
+of reach (DR-29). The clusters are therefore placed from the registers'
+positions by ``flow/eco2_spares.py``, in the steps below, with 0.5 um kept
+under the rule.
+
+1. Seeds stand on a staggered lattice of 17 um pitch, in which every second
+   point is taken, wherever a register lies within reach. No point is more
+   than 17 um from a point of such a lattice.
+2. The register farthest from any cluster gets one more cluster, at the
+   site within its reach that also reaches the most other registers out of
+   reach. This step is repeated until the rule holds.
+3. Clusters that no register needs are dropped, the last placed first.
+
+The routed layout of release 1.1 is filled to every site, so a cluster goes
+where fill and decap stand. Its cells are placed largest first, each in the
+run of fill nearest the cluster's site and within 2 um of it, a row away
+counting as 2.16 um along one. Where fill runs are long a cluster takes two
+rows of about 2.3 um. In most of the layout the runs are short, and a
+cluster takes three to nine rows, within 3.4 um by 3.0 um.
+
+The layout of release 1.2 holds 57 clusters (684 cells, 1.2% of the
+instances), against the 50 to 60 that were expected before layout. The
+register farthest from a cluster lies 19.49 um from it (runs/eco2.rst).
+
+The clusters take free sites only. The ECO stage takes fill and decap out
+where a cluster goes, with every cell of release 1.1 fixed, and fills the
+rest of the window again.
+
+The spare flops have no scan input and no reset. They lie outside the scan
+chains and the clock trees, so the chain definitions and the trees of
+release 1.1 stand. A fix that uses a spare flop joins its clock pin to the
+nearest leaf net of its clock, and must build any reset that it needs from
+spare gates. Such a flop stays outside the chains. The floorplan and layout
+checks count ``spare_*`` flops apart from the design's flops, and still fail
+on a design flop that scan insertion left unswapped (DR-27).
+
+While the ECO stage runs, it keeps the spares and the revision ties of
+section 9.4 out of repair and sizing by their names. It writes no
+``dont_touch`` flag into the database, because a stored flag would stop the
+first rewiring of a metal-only revision (DR-32).
+
 12. Sizes and margins
 =====================
 
@@ -1102,3 +1222,14 @@ it.
 The RTL change of release 1.1 is a patch, ``eco/eco1_rtl.patch``, which make
 applies to a copy of the frozen RTL. ``rtl/`` stays as released in 1.0, so
 make still rebuilds the database of release 1.0.
+
+The RTL change of release 1.2 is ``eco/eco2_rtl.patch``, which make applies
+to the same copy after release 1.1's patch. It adds ``sre_revision`` and
+reads the field in the TAP's IDCODE capture and in the ``ID`` register. The
+ECO stage works on the routed database of release 1.1, which make still
+rebuilds. It copies the new cones of the capture and read paths (IDCODE
+bits 31 to 28 and the ``ID`` read of bits 3 to 0) from the synthesis of the
+patched RTL into windows beside their registers, adds the ties of the other
+value and the spare clusters, and routes the new nets incrementally with
+every cell of release 1.1 fixed. Equivalence compares the ECO's netlist with
+that synthesis.
