@@ -36,6 +36,10 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-23    Sign-off     +101.2    0.0       +2.2      0           0       36,476      signoff_closing.rst
 2026-12-23    ECO (8)      +100.3    0.0       +4.1      0           0       36,476      eco1.rst
 2026-12-23    Sign-off     +99.4     0.0       +2.2      0           0       36,476      release_1_1.rst
+2026-12-23    ECO (9)      +100.3    0.0       +4.0      0           0       36,476      eco2.rst
+2026-12-23    Sign-off     +100.8    0.0       +2.3      0           0       36,476      release_1_2.rst
+2026-12-23    Metal (10)   +100.3    0.0       +4.0      0           0       36,476      eco2_metal.rst
+2026-12-23    Sign-off     +100.8    0.0       +2.3      0           0       36,476      release_1_2.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -61,6 +65,13 @@ SIGNOFF PASS.
 ``7a543ad``; the sign-off row below it is the whole run of
 ``signoff/sre_eco1.toml`` in the clean-checkout closing run, which ended
 SIGNOFF PASS.
+(9) Release 1.2 ECO stage on the routed release 1.1 (spare clusters,
+revision ties, copied read cones and 8 shift hold buffers); the sign-off
+row below it is the whole run of ``signoff/sre_eco2.toml`` in the
+clean-checkout closing run.
+(10) Metal-only rehearsal (revision 3) on a copy of the routed release 1.2;
+the sign-off row below it is the whole run of
+``signoff/sre_eco2_metal.toml`` in the same closing run.
 
 (1) Placement density overflow; nothing is routed yet, so there is no
 routing overflow and no DRC count. The synthesis slack is the tool's own
@@ -112,4 +123,12 @@ Record                    Decision
                           windows cleared of fill, no cell of release 1.0 moved
 ``release_1_1.rst``       Release 1.1: the closing run of both releases and the
                           hand-off views of the ECO
+``eco2.rst``              Release 1.2 ECO stage: 57 spare clusters placed from
+                          register positions (first planner stopped in channel
+                          A), 140 copied gates, shift hold repaired in the stage
+``eco2_metal.rst``        Metal-only rehearsal: bit 0 and a TAP gate rewired on
+                          M4 and below, every other net held, V4 and above and
+                          the base layers unchanged
+``release_1_2.rst``       Release 1.2: the closing run of release 1.2 and the
+                          rehearsal, and the hand-off views
 ========================  ============================================================

@@ -41,3 +41,45 @@ sre_eco1,setup_slack_ns,0.099421
 sre_eco1,synth_cells,49952
 sre_eco1,timed_endpoints,110144
 sre_eco1,wire_length_um,484775
+sre_eco2,bench_applied_records_per_cycle,1
+sre_eco2,bench_bist_from_ns,16316.8
+sre_eco2,bench_bist_to_ns,19136.8
+sre_eco2,bench_cycles,16815
+sre_eco2,bench_ingress_events_per_cycle,0.5
+sre_eco2,bench_last_flit_to_update_cycles,5
+sre_eco2,bench_same_session_events_per_cycle,0.5
+sre_eco2,bench_sync_records_per_cycle,0.8
+sre_eco2,cell_area_um2,9412.56
+sre_eco2,core_area_um2,36476.1
+sre_eco2,die_area_um2,37317.6
+sre_eco2,excepted_endpoints,886
+sre_eco2,exceptions,16
+sre_eco2,hold_slack_ns,0.002252
+sre_eco2,max_delays_ns,23.111
+sre_eco2,period_ns,1.111
+sre_eco2,power_mw,80.897
+sre_eco2,setup_slack_ns,0.10084
+sre_eco2,synth_cells,50198
+sre_eco2,timed_endpoints,110144
+sre_eco2,wire_length_um,486497
+sre_eco2_metal,bench_applied_records_per_cycle,1
+sre_eco2_metal,bench_bist_from_ns,16316.8
+sre_eco2_metal,bench_bist_to_ns,19136.8
+sre_eco2_metal,bench_cycles,16815
+sre_eco2_metal,bench_ingress_events_per_cycle,0.5
+sre_eco2_metal,bench_last_flit_to_update_cycles,5
+sre_eco2_metal,bench_same_session_events_per_cycle,0.5
+sre_eco2_metal,bench_sync_records_per_cycle,0.8
+sre_eco2_metal,cell_area_um2,9412.56
+sre_eco2_metal,core_area_um2,36476.1
+sre_eco2_metal,die_area_um2,37317.6
+sre_eco2_metal,excepted_endpoints,886
+sre_eco2_metal,exceptions,16
+sre_eco2_metal,hold_slack_ns,0.002252
+sre_eco2_metal,max_delays_ns,23.111
+sre_eco2_metal,period_ns,1.111
+sre_eco2_metal,power_mw,80.897
+sre_eco2_metal,setup_slack_ns,0.10084
+sre_eco2_metal,synth_cells,49846
+sre_eco2_metal,timed_endpoints,110144
+sre_eco2_metal,wire_length_um,486542
