@@ -3,9 +3,9 @@
    eco2_metal.rst : metal-only rehearsal on the routed release 1.2
    ===========================================================================
 
-===============================
+================================
 Metal-only rehearsal, revision 3
-===============================
+================================
 
 1. Change
 =========

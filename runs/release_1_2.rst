@@ -20,20 +20,19 @@ SIGNOFF_ARGS=--record`` once, on the default 4 layout threads, in
 its database, and judged both. ``make handoff`` followed in the same clone,
 in 2 min 59 s. Every part ended as below.
 
-============================================  ====================================
-Part                                          Result
-============================================  ====================================
-``signoff run signoff/sre_eco2.toml``         SIGNOFF PASS, 28 checks
-``make signoff-eco2-bist``                    power and ir pass
-``make signoff-own-eco2``, ``spare-reach``,   every target passes
+==================================================  ====================================
+Part                                                Result
+==================================================  ====================================
+``signoff run signoff/sre_eco2.toml``               SIGNOFF PASS, 28 checks
+``make signoff-eco2-bist``                          power and ir pass
+``make signoff-own-eco2``, ``spare-reach``,         every target passes
 ``spare-reach-fails``, ``spare-flops-fails``,
 ``eco2-bench``, ``eco2-bench-fails``
-``signoff run signoff/sre_eco2_metal.toml``   SIGNOFF PASS, 28 checks
-``make eco2m-gate``, ``eco2m-gate-fails``,    every target passes
-``eco2m-wiring-fails``,
-``handoff-tap-fails-eco2``
-``make handoff`` (release 1.2)                every view built and read back
-============================================  ====================================
+``signoff run signoff/sre_eco2_metal.toml``         SIGNOFF PASS, 28 checks
+``make eco2m-gate``, ``eco2m-gate-fails``,          every target passes
+``eco2m-wiring-fails``, ``handoff-tap-fails-eco2``
+``make handoff`` (release 1.2)                      every view built and read back
+==================================================  ====================================
 
 The clone stood outside the folder that holds the locked limits, so the
 lock check had nothing to compare and was not applicable there. The same
