@@ -56,7 +56,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        sees ERROR; a stale acknowledgement completes the next access.
      - serious
      - Bridge rules of specification section 9.2
-     - Bench ``resets``
+     - Bench ``resets``; not covered at the specified clocks, where the
+       proof of mutant 21 still reached the failing case (open,
+       ``runs/mutants.rst``, section 2.2)
    * - DR-6
      - 64 outstanding full messages need 640 flits in a 512-flit window.
      - serious
