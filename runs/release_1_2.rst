@@ -34,6 +34,14 @@ Part                                                Result
 ``make handoff`` (release 1.2)                      every view built and read back
 ==================================================  ====================================
 
+``make signoff-releases`` then signed off releases 1.0 and 1.1 again in
+the same clone, in 83 min 22 s (rc 0): SIGNOFF PASS for
+``signoff/sre.toml`` (28 checks) and ``signoff/sre_eco1.toml`` (29
+checks), each record check within ``runs/signoff.csv``, their BIST power
+and IR runs, ``signoff-own`` (with the new ``clock-ports-unrun-fails`` and
+the mutant 21 proof), ``signoff-own-eco``, ``eco-bench-fails`` and
+``eco1-equiv-fails`` passing.
+
 The clone stood outside the folder that holds the locked limits, so the
 lock check had nothing to compare and was not applicable there. The same
 limits file passes ``signoff lock`` in the working checkout, and the whole
