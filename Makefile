@@ -65,12 +65,25 @@ signoff-eco2-bist: eco2-final bumps
 signoff-ci-eco2: eco2-src
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco2
 
-# Release 1.2 and its metal-only rehearsal, each judged by its configuration;
-# release 1.2 with its BIST power and IR run and the own scripts, the
-# rehearsal with its revision reads on the netlist. Releases 1.0 and 1.1
-# are built too, and signed off again by signoff-releases. Every part runs
-# whatever the verdict of the others, and the target fails if any failed.
-signoff:
+# The releases before the newest, each judged again by its configuration:
+# release 1.0 and its release 1.1 ECO with their BIST power and IR runs and
+# the own scripts; release 1.2 with its BIST power and IR run, the own
+# scripts and the spare checks; the metal-only rehearsal with its revision
+# reads on the netlist. Every part runs whatever the verdict of the others,
+# and the target fails if any failed.
+signoff-releases: final bumps eco1-final eco1-synth
+	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own-eco eco-bench-fails eco1-equiv-fails THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-release-1-2 SIGNOFF_J=$(SIGNOFF_J) THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# Release 1.2 and its metal-only rehearsal
+.PHONY: signoff-release-1-2
+signoff-release-1-2:
 	@status=0; signoff run $(ECO2_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own-eco2 spare-reach spare-reach-fails spare-flops-fails \
@@ -80,16 +93,9 @@ signoff:
 	  THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-# Release 1.0 and its release 1.1 ECO, each judged by its configuration,
-# its BIST power and IR run and the own scripts
-signoff-releases: final bumps eco1-final eco1-synth
-	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own-eco eco-bench-fails eco1-equiv-fails THREADS=$(THREADS) || status=1; \
-	exit $$status
+# Release 1.3 (the newest): until its configuration lands, the newest
+# release judged here is 1.2
+signoff: signoff-release-1-2
 
 # ----------------------------------------------------------------------------
 # Continuous integration

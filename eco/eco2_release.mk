@@ -174,4 +174,4 @@ eco2m-gate-fails: eco2m eco2-src
 # Sign-off builds every release and the rehearsal
 # ----------------------------------------------------------------------------
 
-signoff: eco2-final eco2-synth eco2m-final eco2m-synth
+signoff-release-1-2: eco2-final eco2-synth eco2m-final eco2m-synth
