@@ -38,6 +38,7 @@ include eco/eco2_own.mk
 include eco/eco2_release.mk
 include eco/eco2_bench.mk
 include eco/eco2_metal.mk
+include eco/eco3.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
