@@ -142,10 +142,15 @@ check-floorplan-fails:
 # ==========================================================================
 # Routed layout against the floorplan, scan and cell targets
 # ==========================================================================
+# Flops that stay out of the chains besides the reset synchronizers, by
+# name (a later release's own)
+LAYOUT_UNSCANNED ?=
+
 check-layout: final
 	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
 	  --platform $(PLATFORM_DIR)
-	@python3 scripts/check_layout.py --def $(FLOW_DIR)/final.def --chains-out $(FLOW_DIR)/scan_chains.def.txt
+	@python3 scripts/check_layout.py --def $(FLOW_DIR)/final.def --chains-out $(FLOW_DIR)/scan_chains.def.txt \
+	  $(foreach pattern,$(LAYOUT_UNSCANNED),--unscanned '$(pattern)')
 
 # ==========================================================================
 # Hold cells by padded endpoint and by the stage that added them

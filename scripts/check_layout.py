@@ -32,6 +32,8 @@ MACRO = re.compile(r"^fake")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 DOMAINS = ("clk", "hclk", "tck")
 TAP_CELLS = 9
+TAP_CHAIN_FLOPS = re.compile(r"u_tap\.(state_q|ir_q|request_q)")
+RESET_SYNCHRONIZERS = [r"u_(core|fabric|tap)_reset\.stage_[12]"]
 
 
 class Misses:
@@ -193,6 +195,8 @@ def main():
     parser.add_argument("--chains-out", help="chain definitions traced from the layout")
     parser.add_argument("--chains-only", action="store_true",
                         help="judge only the chains, for writing their definitions")
+    parser.add_argument("--unscanned", action="append", default=[], metavar="REGEX",
+                        help="flops that stay out of the chains, besides the reset synchronizers")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -348,6 +352,19 @@ def main():
     if plain:
         misses.add("scan", f"{len(plain)} plain flops were not swapped to scan flops, such as {plain[0]}")
 
+    # Flops outside the chains, by name
+    chained_flops = {comp for index, elements, end, inversions in chains
+                     for kind, comp, domain in elements if kind == "flop"}
+    tap_chained = any(kind == "tap" for index, elements, end, inversions in chains for kind, comp, domain in elements)
+    allowed = [re.compile(pattern) for pattern in RESET_SYNCHRONIZERS + args.unscanned]
+    unscanned = sorted(name for name, master in cells
+                       if FLOP.match(master) and not SPARE.match(name) and name not in chained_flops
+                       and not (tap_chained and TAP_CHAIN_FLOPS.match(name)))
+    listed = [name for name in unscanned if any(pattern.match(name) for pattern in allowed)]
+    others = [name for name in unscanned if name not in listed]
+    if others:
+        misses.add("unscanned", f"{len(others)} flops are outside the chains and not listed, such as {others[0]}")
+
     # Scan wirelength
     # Nets that serve the chains alone count in full. Where a net also feeds
     # logic, each scan load counts the way from its cell to the nearest
@@ -438,6 +455,7 @@ def main():
     for line in misses.lines:
         print(line)
     print(f"check_layout: {len(spare_flops)} spare flops apart from the design's flops")
+    print(f"check_layout: {len(listed)} listed flops outside the chains: {', '.join(listed)}")
     print(f"check_layout: {len(cells)} cells, SLVT {100 * slvt_share:.1f}%, {len(chains)} chains of "
           f"{min(lengths, default=0)} to {max(lengths, default=0)}, {total_latches} lockup latches, "
           f"scan wire {100 * scan_wire / max(total_wire, 1):.2f}% and scan enable "
