@@ -23,16 +23,19 @@ The block is one flat sign-off level, ``sre``, with top module ``sre_top``,
 implemented in ASAP7 at 900 MHz. The ports, record and flit formats, and
 registers are specified in the interface document (Crewkerne-SRE interface).
 
-This specification describes release 1.2, which is revision 2 of the block.
-Release 1.2 adds a revision field that a metal-only revision can change
-(section 9.4) and spare cells for metal-only fixes (section 11.11). Nothing
-else in the function changes. The ports, the other registers, the modes,
-the clocks, the scan chains and the macros are those of release 1.1.
-Release 1.2 is an ECO on the routed database of release 1.1, in which the
-TAP starts BIST whatever ``CTRL.ENABLE`` holds. Release 1.1 is in turn a
-functional ECO on the routed database of release 1.0, which differs from it
-only in the BIST start rules of section 8.2. Releases 1.0 and 1.1 both read
-revision 1.
+This specification describes release 1.3, which is revision 3 of the block.
+Release 1.3 gives the fabric half of the bridge its own synchronizer of the
+core reset, so that a core reset during an AHB-Lite transfer can no longer
+make a transfer answered ERROR take effect (section 9.2). Nothing else in
+the function changes. The ports, the other registers, the modes, the clocks,
+the scan chains and the macros are those of release 1.2. Release 1.3 is a
+functional ECO on the routed database of release 1.2, which adds a revision
+field that a metal-only revision can change (section 9.4) and spare cells
+for metal-only fixes (section 11.11). Release 1.2 is in turn an ECO on the
+routed database of release 1.1, in which the TAP starts BIST whatever
+``CTRL.ENABLE`` holds, and release 1.1 a functional ECO on that of release
+1.0, which differs from it only in the BIST start rules of section 8.2.
+Releases 1.0 and 1.1 both read revision 1, and release 1.2 reads revision 2.
 
 The targets are listed below.
 
@@ -48,7 +51,7 @@ CRC flit to first record on the port    at most 6 cycles
 Standard cells (synthesized netlist)    about 50,000
 SRAM macros                             12
 BIST, all macros from TAP or AHB        under 5,000 core cycles
-Revision, IDCODE [31:28] and ID [3:0]   2 (4'b0010)
+Revision, IDCODE [31:28] and ID [3:0]   3 (4'b0011)
 Register to nearest complete cluster    at most 20 um, Manhattan
 ======================================  ================================
 
@@ -118,8 +121,10 @@ domains has a synchronous reset from that synchronizer, because no ASAP7 scan
 flop has an asynchronous reset. The TAP is the exception: its state,
 instruction register and BIST request are cleared asynchronously by
 ``trst_n``, because IEEE 1149.1 requires Test-Logic-Reset without TCK edges.
-Those flops take their scan data through a multiplexer in the RTL. In test
-mode every reset, synchronized or asynchronous, is held inactive.
+Those flops take their scan data through a multiplexer in the RTL. The core
+reset has a second synchronizer, clocked by ``hclk``, in the fabric half of
+the bridge (section 9.2). In test mode every reset, synchronized or
+asynchronous, is held inactive.
 
 The behaviour when one domain alone is reset is this.
 
@@ -128,7 +133,9 @@ The behaviour when one domain alone is reset is this.
   ``ha_rx_ready`` are low during reset. After it, the init sweep writes every
   tag word invalid in 256 cycles, with ``ev_ready`` low. The link keeps its
   quiet time and then runs the restart exchange of section 7.5. The ordering
-  window leaves reset in its resync state (section 6.2).
+  window leaves reset in its resync state (section 6.2). The bridge ends
+  every AHB-Lite transfer with ERROR while the core reset lasts
+  (section 9.2).
 - ``hresetn``: only the AHB slave and the fabric half of the bridge reset.
   Configuration and counters keep their values. The core half returns to idle
   when it sees the request low (section 9.2).
@@ -598,14 +605,72 @@ The fabric half captures an AHB address phase and its write data, holds
 ``hreadyout`` low, and raises a request to the core half. The core half
 performs the access, returns read data and raises an acknowledgement; the
 fabric half then ends the transfer and drops its request, and the core half
-drops the acknowledgement. For a read, the fabric half samples the
+drops the acknowledgement. The fabric half reads the acknowledgement and the
+core's ready level through ``hclk`` synchronizers, and starts a request only
+when it has seen the acknowledgement low and the core ready. The core half
+acts on a request only after it has seen it low since its own reset ended,
+and shows itself ready from then on. For a read, the fabric half samples the
 acknowledgement once more one ``hclk`` period after it last loaded the read
 data, and answers ERROR if it has gone, because a core reset in between
-clears the read data. The fabric half learns of a core reset through an
-``hclk`` synchronizer and answers ERROR while it lasts. It starts a request
-only after it has seen the acknowledgement low. The core half acts on a
-request only after it has seen it low since its own reset ended. A reset on
-either side therefore returns the bridge to idle without a phantom transfer.
+clears the read data.
+
+The fabric half learns of a core reset itself, through its own reset
+synchronizer of the core reset input, ``u_bridge.u_core_hreset`` (flops
+``stage_1`` and ``stage_2``). Like the other reset synchronizers it is
+asserted asynchronously, released on ``hclk``, and held inactive in test
+mode. It is asserted from the instant ``rst_n`` falls, so a core reset of
+any length is seen at two ``hclk`` edges at least. While it is asserted,
+the fabric half acts as follows.
+
+- It refuses an address phase, which then ends with ERROR.
+- It ends a transfer that waits to launch with ERROR.
+- It drops a launched request and ends the transfer with ERROR.
+- It holds its copies of the core's ready and acknowledgement levels
+  cleared.
+
+The core's ready and acknowledgement levels fall with the core reset
+itself, not at the next ``clk`` edge. Once a core reset has ended, no copy
+in the fabric half holds a level from before it, however fast ``hclk`` runs
+against ``clk``. The fabric half must learn of the reset directly, because
+every level that the core sends returns to the same value at each of its
+resets, and no level echoed back to the fabric half can show that a reset
+came in between (DR-35).
+
+The bridge keeps the rules below at a reset of either side, for every phase
+and ratio of the two clocks.
+
+=====  ======================================================================
+Rule   Statement
+=====  ======================================================================
+B1     A transfer that the bridge ends with ERROR has no effect in the core.
+       A write changes no register, and a read changes no state.
+B2     A transfer ended with OKAY took effect exactly once, before
+       ``hreadyout`` rose. A read returns the value that the core read for
+       that transfer.
+B3     Nothing from before a core or fabric reset (a request, an
+       acknowledgement, a ready level, a captured address or data) ends or
+       performs a transfer started after it.
+B4     The access times of the interface document, section 5.1, stand, and
+       the bus is never held waiting for a core reset to end. Once both
+       resets are released and both clocks run, a transfer is served again
+       within a bounded number of cycles.
+=====  ======================================================================
+
+No rule rests on a count of cycles of either clock, so none holds only at
+the specified ratio. The bridge proof checks B1 to B3 and a bounded form of
+B4 with ``hclk`` at the specified 2.0 ns, at 1.0 ns and at 4.0 ns
+(``runs/bridge_proof.rst``).
+
+In releases 1.0 to 1.2 the fabric half learned of a core reset only from
+the core's ready level. A core reset that falls while a transfer waits to
+launch leaves the old level in the fabric's synchronizer for two or three
+``hclk`` edges, and the fabric half can launch on it. The core, back from
+reset, sees the request still low, arms, and then performs the transfer,
+while the fabric half has seen the core not ready and answered ERROR, which
+breaks B1. The core's late acknowledgement can then end the next transfer
+with OKAY before the core has performed it, which breaks B2 and B3. The case
+and a software workaround are given in the integration notes (Crewkerne-SRE
+integration notes, section 10.1).
 
 9.3 TAP
 -------
@@ -631,13 +696,17 @@ The block's revision is a 4-bit field held in ``sre_revision``, a module of
 four kit tie cells, one for each bit. The TAP captures the field as the
 version, bits [31:28] of IDCODE, and the ``ID`` register returns it in bits
 [3:0] with bits [7:4] zero (interface document, sections 5.2 and 6.2). Both
-reads take the same four cells, so they always agree. Release 1.2 is
-revision 2 (4'b0010). The ties are listed below.
+reads take the same four cells, so they always agree. Release 1.3 is
+revision 3 (4'b0011). Its RTL makes bit 0 a tie-high, and its layout moves
+bit 0's net from the tie-low of release 1.2 to the tie-high beside it. The
+releases and their values are listed in the integration notes
+(Crewkerne-SRE integration notes, section 9.1). The ties of release 1.3 are
+listed below.
 
 =====  ========================  ===============  ======================  ===============
 Bit    Tie                       Cell             Tie of the other value  Cell
 =====  ========================  ===============  ======================  ===============
-0      ``u_revision.u_bit_0``    ``TIELOx1``      ``eco2_rev_pair_0``     ``TIEHIx1``
+0      ``eco2_rev_pair_0``       ``TIEHIx1``      ``u_revision.u_bit_0``  ``TIELOx1``
 1      ``u_revision.u_bit_1``    ``TIEHIx1``      ``eco2_rev_pair_1``     ``TIELOx1``
 2      ``u_revision.u_bit_2``    ``TIELOx1``      ``eco2_rev_pair_2``     ``TIEHIx1``
 3      ``u_revision.u_bit_3``    ``TIELOx1``      ``eco2_rev_pair_3``     ``TIEHIx1``
@@ -650,23 +719,41 @@ With the ties kept, every netlist has a capture path and a read path for
 each bit, whatever its value, and a change of value is a change of
 connection (DR-28).
 
-The tie of the other value is added by the ECO stage beside each bit's tie,
-with its output open. All eight stand beside the TAP data register bits
-that capture the version (``u_tap.dr_q[31:28]``). A metal-only revision sets
-a bit by moving the bit's net from one tie to the other, and leaves both
-cells in place, so a bit can be moved again later. Each later revision
-increments the field, a metal-only one in metal alone. The procedure is
-given in the integration notes (Crewkerne-SRE integration notes, section 9).
+The ties ``eco2_rev_pair_0`` to ``eco2_rev_pair_3`` were added by the ECO
+stage of release 1.2 beside the four kept ties, with their outputs open. All
+eight stand beside the TAP data register bits that capture the version
+(``u_tap.dr_q[31:28]``). A revision sets a bit by moving the bit's net from
+one tie to the other, and leaves both cells in place, so a bit can be moved
+again later. Each later revision increments the field, a metal-only one in
+metal alone. The procedure is given in the integration notes (Crewkerne-SRE
+integration notes, section 9).
 
 10. Test
 ========
 
 Full scan uses 16 chains, ordered by placement and balanced to within 2% in
 length, sorted by clock domain, with a lockup latch (``DLLx1``) wherever a
-chain passes from one domain to another. The six reset-synchronizer flops are
-the only unscanned flops of the logic. The spare flops of section 11.11 serve
-no function until a fix uses them, and stay outside the chains. Clock gates
-are ICG cells with the test enable tied to ``scan_en`` (section 11.8).
+chain passes from one domain to another. Clock gates are ICG cells with the
+test enable tied to ``scan_en`` (section 11.8).
+
+The eight reset-synchronizer flops, ``stage_1`` and ``stage_2`` of each
+synchronizer listed below, are the only unscanned flops of the logic. They
+need an asynchronous clear, which no ASAP7 scan flop has.
+
+============================  ========  ===========  ======================
+Synchronizer                  Clock     Reset input  From release
+============================  ========  ===========  ======================
+``u_core_reset``              ``clk``   ``rst_n``    1.0
+``u_fabric_reset``            ``hclk``  ``hresetn``  1.0
+``u_tap_reset``               ``tck``   ``trst_n``   1.0
+``u_bridge.u_core_hreset``    ``hclk``  ``rst_n``    1.3
+============================  ========  ===========  ======================
+
+The layout check names every flop outside the chains and fails on any flop
+that is not one of these. The spare flops of section 11.11 serve no
+function until a fix uses them, and stay outside the chains, counted apart.
+The two flops of release 1.3 are new clock sinks of ``hclk`` and leave the
+chain definitions of release 1.0 unchanged.
 
 11. Floorplan and clocking
 ==========================
@@ -1103,13 +1190,13 @@ cluster and ``<role>`` is one of ``nand2_0``, ``nand2_1``, ``nor2_0``,
 ``nor2_1``, ``inv_0``, ``inv_1``, ``buf``, ``aoi21``, ``oai21``, ``xor2``,
 ``dff`` and ``tie``. The tie drives the net ``spare_<k>_tie_lo``.
 
-Every register of the design must have a complete cluster within 20 um,
-measured as the Manhattan distance from the register's origin to the centre
-of the cluster's bounding box. ``scripts/check_spare_reach.py`` checks this
-rule on the routed layout (``make spare-reach``). A square grid of 28 um
-pitch does not meet the rule, since a point midway between four clusters is
-28 um from each, and grid points on macros leave the channel registers out
-of reach (DR-29). The clusters are therefore placed from the registers'
+In every release that changes base layers, every register of the design
+must have a complete cluster within 20 um, measured as the Manhattan
+distance from the register's origin to the centre of the cluster's bounding
+box. ``scripts/check_spare_reach.py`` checks this rule on the routed layout
+(``make spare-reach``). A square grid of 28 um pitch does not meet the rule,
+since a point midway between four clusters is 28 um from each, and grid
+points on macros leave the channel registers out of reach (DR-29). The clusters are therefore placed from the registers'
 positions by ``flow/eco2_spares.py``, in the steps below, with 0.5 um kept
 under the rule.
 
@@ -1131,6 +1218,14 @@ cluster takes three to nine rows, within 3.4 um by 3.0 um.
 The layout of release 1.2 holds 57 clusters (684 cells, 1.2% of the
 instances), against the 50 to 60 that were expected before layout. The
 register farthest from a cluster lies 19.49 um from it (runs/eco2.rst).
+Release 1.3 uses no spare, and its layout is held to the rule.
+
+A metal-only revision takes the spares that it uses out of their clusters,
+and a cluster that has lost a cell no longer counts as complete. The
+clusters round the bridge lie about 17 um apart, so a fix that takes spare
+flops from them leaves some registers more than 20 um from a complete
+cluster. A metal-only revision is therefore not held to the rule. Its
+record lists the spares that it used and the reach that remains (DR-37).
 
 The clusters take free sites only. The ECO stage takes fill and decap out
 where a cluster goes, with every cell of release 1.1 fixed, and fills the
@@ -1138,11 +1233,21 @@ rest of the window again.
 
 The spare flops have no scan input and no reset. They lie outside the scan
 chains and the clock trees, so the chain definitions and the trees of
-release 1.1 stand. A fix that uses a spare flop joins its clock pin to the
-nearest leaf net of its clock, and must build any reset that it needs from
-spare gates. Such a flop stays outside the chains. The floorplan and layout
-checks count ``spare_*`` flops apart from the design's flops, and still fail
-on a design flop that scan insertion left unswapped (DR-27).
+release 1.1 stand. A spare flop that a fix uses, like any new flop of an
+ECO, joins the nearest ungated leaf net of its clock domain, never a leaf
+behind a clock gate, unless its RTL gates it. A gated leaf pulses only while
+its gate is enabled. Near the bridge the nearest leaf can be the request
+bundle's gated clock, which pulses only at address phases and launches, and
+near the registers the counter gates stop ``clk`` while the counters are
+idle, so a flop on such a leaf would not update (DR-36). The record of the
+fix names the leaf net. Such a flop stays outside the chains. The floorplan
+and layout checks count ``spare_*`` flops apart from the design's flops,
+and still fail on a design flop that scan insertion left unswapped (DR-27).
+
+A spare flop has no asynchronous clear, so a fix must build any reset that
+it needs from spare gates, as a synchronous one. A fix that needs an
+asynchronous clear, such as a reset synchronizer, cannot be made in metal
+alone (Crewkerne-SRE integration notes, section 9.3).
 
 While the ECO stage runs, it keeps the spares and the revision ties of
 section 9.4 out of repair and sizing by their names. It writes no
@@ -1233,3 +1338,14 @@ patched RTL into windows beside their registers, adds the ties of the other
 value and the spare clusters, and routes the new nets incrementally with
 every cell of release 1.1 fixed. Equivalence compares the ECO's netlist with
 that synthesis.
+
+The RTL change of release 1.3 is ``eco/eco3_rtl.patch``, which make applies
+after release 1.2's patch. It adds the fabric half's synchronizer of the
+core reset to ``sre_ahb_bridge``, fed from the ``rst_n`` port by the new
+bridge input ``core_arst_n``, and makes revision bit 0 a tie-high. The ECO
+stage works on the routed database of release 1.2, which make still
+rebuilds. It places the new cells in fill cleared around the bridge with
+every cell of release 1.2 fixed, hangs the two synchronizer flops on an
+ungated leaf of ``hclk`` (section 11.11), moves bit 0's net to its tie-high
+and leaves the spares unused. Equivalence compares the ECO's netlist with
+the synthesis of the patched RTL.
