@@ -20,11 +20,14 @@ A cycle is one period of the port's clock. A transfer on a valid/ready stream
 happens at the rising edge that ends a cycle in which both valid and ready are
 high. Cycle numbers in this document count those edges.
 
-This document describes release 1.2, which reads revision 2 in ``ID`` and
-IDCODE (sections 5.4 and 6.2). Release 1.1 differs only in reading revision
-1. Release 1.0 also reads revision 1 and differs from release 1.1 in the BIST
-start rules of section 7.1. The ports, the modes and the scan chains are the
-same in all three releases.
+This document describes release 1.3, which reads revision 3 in ``ID`` and
+IDCODE (sections 5.4 and 6.2). Release 1.2 reads revision 2, and its bridge
+can break the outcomes of section 4.5 at a short core reset during an
+AHB-Lite transfer (integration notes, section 10.1). Release 1.1 differs
+from release 1.2 only in reading revision 1. Release 1.0 also reads
+revision 1 and differs from release 1.1 in the BIST start rules of section
+7.1. The ports, the modes and the scan chains are the same in all four
+releases.
 
 2. Ports
 ========
@@ -278,6 +281,9 @@ AHB access to an unused address                 OKAY, reads zero, writes ignored
 AHB counter read while the counter moves        The value before or after the increment
 ==============================================  =======================================================
 
+The AHB-Lite outcomes above hold for every phase and ratio of ``hclk`` and
+``clk`` (design specification, section 9.2).
+
 5. Registers
 ============
 
@@ -304,7 +310,7 @@ The registers are listed below. Reset values apply after ``rst_n``.
 =======  ====================  ====  ===========  ==============================================
 Offset   Name                  Type  Reset        Description
 =======  ====================  ====  ===========  ==============================================
-0x000    ``ID``                RO    0x5352_4502  Block identifier and revision
+0x000    ``ID``                RO    0x5352_4503  Block identifier and revision
                                                   (section 5.4)
 0x004    ``CTRL``              RW    0x0000_0001  [0] ENABLE (cleared by every accepted BIST
                                                   run), [8] CLEAR (writes 1 to clear every
@@ -379,7 +385,7 @@ it.
 
 The block carries a 4-bit revision field, which ``ID`` and IDCODE both read
 from the same four cells, so ``ID`` [3:0] always equals IDCODE [31:28].
-Release 1.2 is revision 2. Each later revision increments the field, and a
+Release 1.3 is revision 3. Each later revision increments the field, and a
 metal-only revision changes it in metal alone. The fields of ``ID`` are
 listed below.
 
@@ -388,7 +394,7 @@ Bits         Value         Field
 ===========  ============  ==================================================
 [31:8]       24'h5352_45   Block identifier
 [7:4]        4'h0          Zero
-[3:0]        4'h2          Revision
+[3:0]        4'h3          Revision
 ===========  ============  ==================================================
 
 The field is constant. No reset or register write changes it. Its cells
@@ -410,7 +416,7 @@ register. The instructions are listed below.
 =======  ==============  ======  ==================================  ==================================
 Code     Instruction     Length  Capture-DR                          Update-DR
 =======  ==============  ======  ==================================  ==================================
-4'b0001  IDCODE          32      32'h2C5E_0001 (section 6.2)         No effect
+4'b0001  IDCODE          32      32'h3C5E_0001 (section 6.2)         No effect
 4'b1000  MBIST_CTRL      1       0                                   Loads the BIST request level,
                                                                      a 0 to 1 change starts a run
                                                                      (section 7.3)
@@ -437,7 +443,7 @@ The fields of the IDCODE value are listed below.
 ===========  ============  ==================================================
 Bits         Value         Field
 ===========  ============  ==================================================
-[31:28]      4'h2          Version, the revision field (section 5.4)
+[31:28]      4'h3          Version, the revision field (section 5.4)
 [27:12]      16'hC5E0      Part number
 [11:1]       11'h000       Manufacturer identity (none assigned)
 [0]          1'b1          Fixed by IEEE 1149.1
