@@ -32,6 +32,11 @@ Release 1.2 is an ECO on the routed layout of release 1.1. It adds a
 revision field, which reads revision 2, and spare cells for metal-only
 fixes (section 9). Nothing else in the function changes.
 
+Release 1.3 is a functional ECO on the routed layout of release 1.2. It
+fixes the bridge's behaviour at a core reset during an AHB-Lite transfer,
+which in releases 1.0 to 1.2 can make a write answered ERROR take effect
+(section 10.1), and reads revision 3. Nothing else in the function changes.
+
 2. Outline and pins
 ===================
 
@@ -105,13 +110,15 @@ Clock     Period      Setup        Hold          Latency, slow        Latency, f
 Each reset may be asserted and released at any time, because each domain has a
 reset synchronizer, and a reset of one domain alone has the effects listed in
 the design specification, section 3.2. No port accepts a transfer while the
-logic behind it is in reset. The chip's power-up sequence must pulse
-``trst_n``, as IEEE 1149.1 requires, so that the TAP cannot hold a BIST
-request. ``trst_n`` clears the TAP controller, its instruction register and
-the BIST request directly, without a synchronizer, so ``tms`` must be high
-while ``trst_n`` is released. The controller then stays in Test-Logic-Reset
-whichever ``tck`` edge first sees the release. A BIST request raised before
-the core's reset has ended starts nothing (section 7.2).
+logic behind it is in reset, although releases 1.0 to 1.2 break this rule
+on AHB-Lite at a short core reset (section 10.1). The chip's power-up
+sequence must pulse ``trst_n``, as IEEE 1149.1 requires, so that the TAP
+cannot hold a BIST request. ``trst_n`` clears the TAP controller, its
+instruction register and the BIST request directly, without a synchronizer,
+so ``tms`` must be high while ``trst_n`` is released. The controller then
+stays in Test-Logic-Reset whichever ``tck`` edge first sees the release. A
+BIST request raised before the core's reset has ended starts nothing
+(section 7.2).
 
 3.3 Modes
 ---------
@@ -610,6 +617,7 @@ Release  Revision  IDCODE           ``ID``           Change
 1.0      1         32'h1C5E_0001    32'h5352_4501    First release
 1.1      1         32'h1C5E_0001    32'h5352_4501    TAP starts BIST whatever ``CTRL.ENABLE`` holds
 1.2      2         32'h2C5E_0001    32'h5352_4502    Revision field and spare cells
+1.3      3         32'h3C5E_0001    32'h5352_4503    Bridge at a core reset (section 10.1)
 =======  ========  ===============  ===============  ==============================================
 
 Releases 1.0 and 1.1 cannot be told apart by these reads. Only a TAP start
@@ -639,23 +647,31 @@ previous release's routed database with the steps below.
 5. Only the changed nets are rerouted, and every other net is held.
 6. The revision is signed off with its base layers frozen against the
    previous release's routed database.
+7. The revision's record lists the spares that it used and the reach that
+   remains from every register to a complete cluster.
 
-The ties of each bit in release 1.2 are listed below. A bit is moved by
+The 20 um reach rule of the design specification, section 11.11, holds for
+a release that changes base layers. A metal-only revision takes its spares
+out of their clusters, and near the fix some registers are then more than
+20 um from a complete cluster, so the rule is not applied to it. Its record
+gives the reach instead (DR-37).
+
+The ties of each bit in release 1.3 are listed below. A bit is moved by
 connecting its net to the output of the other tie in place of the present
 one. The tie that it leaves stays in place with its output open.
 
 =====  ==========  ====================================  ====================================
-Bit    Value       Driven in release 1.2 by              Moves to, for the other value
+Bit    Value       Driven in release 1.3 by              Moves to, for the other value
 =====  ==========  ====================================  ====================================
-0      0           ``u_revision.u_bit_0`` (TIELOx1)      ``eco2_rev_pair_0`` (TIEHIx1)
+0      1           ``eco2_rev_pair_0`` (TIEHIx1)         ``u_revision.u_bit_0`` (TIELOx1)
 1      1           ``u_revision.u_bit_1`` (TIEHIx1)      ``eco2_rev_pair_1`` (TIELOx1)
 2      0           ``u_revision.u_bit_2`` (TIELOx1)      ``eco2_rev_pair_2`` (TIEHIx1)
 3      0           ``u_revision.u_bit_3`` (TIELOx1)      ``eco2_rev_pair_3`` (TIEHIx1)
 =====  ==========  ====================================  ====================================
 
-Revision 3, made from release 1.2, moves bit 0 alone. A revision 4 made
-after it would move bit 0 back to ``u_revision.u_bit_0`` and bits 1 and 2
-to their other ties.
+Release 1.3 moved bit 0 alone from the values of release 1.2. A revision 4
+made from it would move bit 0 back to ``u_revision.u_bit_0`` and bits 1 and
+2 to their other ties.
 
 Spare cells are wired by the rules below, so that no input is left
 floating.
@@ -664,9 +680,14 @@ floating.
   its new net. Unused inputs stay on the tie.
 - A gate that the fix replaces keeps its inputs on their nets and loses
   only its output, whose net is then driven from the spares.
-- A spare flop joins the nearest clock leaf net of its domain. It adds a
+- A spare flop joins the nearest ungated leaf net of its clock domain,
+  never a leaf behind a clock gate, unless the revision's RTL gates it. A
+  gated leaf, such as the bridge's request bundle clock or a counter gate's
+  output, pulses only while its gate is enabled, and a flop on it would not
+  update (DR-36). The revision's record names the leaf. The flop adds a
   sink to the tree, so it is listed under ``except`` in the revision's
-  ``[frozen]`` table with its reason. It is not scanned.
+  ``[frozen]`` table with its reason. It is not scanned, and it has no
+  asynchronous clear (section 9.3).
 
 The nets rerouted are those of the moved revision bits, the nets that a
 spare pin joins (the replaced gate's output net among them) and the cluster
@@ -701,8 +722,81 @@ V4 and every layer above it stay unchanged. A changed net keeps its wiring
 but for the open run from each pin that leaves it, so that bit 0's M5
 wiring stays, and the new wire joins the kept wiring on M4 and below. It is
 not a release, and its database is not handed off (``runs/eco2_metal.rst``).
+Its revision 3 was a rehearsal value, which release 1.3 now carries.
 
-10. Open items
+9.3 Limit of the spare cells
+----------------------------
+
+No spare flop has an asynchronous clear, so a fix that needs one, such as a
+reset synchronizer, cannot be made in metal alone. A clear built from spare
+gates around a plain flop would take the raw reset into the logic behind
+the flop without a synchronizer.
+
+The fault of section 10.1 needs such a synchronizer in the fabric half of
+the bridge (design specification, section 9.2). The only fix that plain
+spare flops could build, in which the core answers every launched request
+with an acknowledgement or a refusal, holds the bus waiting while the core
+is in reset, against the access times of the interface document
+(Crewkerne-SRE interface, section 5.1). Release 1.3 is therefore a
+functional ECO on release 1.2, which places its new cells in fill cleared
+around the bridge and leaves the spares unused.
+
+10. Errata
+==========
+
+10.1 Bridge at a short core reset, releases 1.0 to 1.2
+-------------------------------------------------------
+
+In releases 1.0, 1.1 and 1.2 a short core reset during an AHB-Lite write
+can make the bridge break its rules (design specification, section 9.2) and
+the outcome "ERROR response, no effect" for an access while the core is in
+reset (Crewkerne-SRE interface, section 4.5). Release 1.3 fixes this.
+
+The case is a core reset (``rst_n``) that falls while a write waits in the
+fabric half to launch. For two or three ``hclk`` edges the fabric half
+still reads the core's ready level from before the reset, and launches the
+write on it. The core leaves reset, sees the request still low, arms, and
+then performs the write. Meanwhile the fabric half has seen the core not
+ready and ends the transfer with ERROR. The core's late acknowledgement can
+then end the next write with OKAY before the core has performed it. The
+effects are listed below.
+
+==========================================  ========  ======================================
+Transfer                                    Response  Effect
+==========================================  ========  ======================================
+The write that waits when the reset falls   ERROR     Takes effect
+The next write                              OKAY      Takes effect after its response, so a
+                                                      read that follows it can return the
+                                                      old value
+==========================================  ========  ======================================
+
+A driver that retries a write answered ERROR therefore makes it act twice.
+That matters for command bits, such as ``BIST_CTRL.START`` and
+``CTRL.CLEAR``, and not for a configuration register written again with
+the same value. The case was reached at the specified clocks by a proof of
+the bridge and replayed on its RTL in simulation, with a core reset shorter
+than one ``clk`` period (``runs/mutants.rst``, section 2.2). The bench of
+those releases never reached it. A system that never asserts the block's
+core reset while an AHB-Lite transfer to the block may be in progress does
+not meet it.
+
+A driver can avoid the effects with the steps below, taken after any ERROR
+response from the block and after any core reset that it learns of.
+
+1. Make no access to the block for 1 us, many times the bridge's handshake
+   at the specified clocks, so that a late acknowledgement has ended. An
+   access that still gets ERROR shows that the core is in reset, and the
+   step is repeated.
+2. Take the write answered ERROR as possibly done. Read back the register,
+   or for a command bit the status that shows its effect, and write again
+   only if the write has not taken effect. A BIST start, for example, has
+   taken effect if ``BIST_STATUS`` shows BUSY or DONE.
+3. Where a later read must see a write, read the register back after the
+   write and before relying on it.
+
+The steps follow from the case above and were not run on a bench.
+
+11. Open items
 ==============
 
 The open items that concern integration are listed below. Those of the
@@ -729,7 +823,9 @@ BIST from the TAP alone                     Accepted in release 1.1 whatever
                                             1.1 are recorded in ``runs/release_1_1.rst``.
 Revision of releases 1.0 and 1.1            Both read revision 1, so IDCODE and ``ID`` cannot
                                             tell them apart (section 9.1). Release 1.2
-                                            reads revision 2.
+                                            reads revision 2 and release 1.3 revision 3.
+Bridge at a short core reset                Fixed in release 1.3. Releases 1.0 to 1.2 carry
+                                            the erratum of section 10.1.
 IDCODE manufacturer field                   Zero, no assigned code (interface, section 6.2).
 SRAM views                                  Typical only, with a 10% derate. Macro timing and
                                             power figures are estimates.
