@@ -55,10 +55,14 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - A short ``rst_n`` during an AHB write performs the write while the bus
        sees ERROR; a stale acknowledgement completes the next access.
      - serious
-     - Bridge rules of specification section 9.2
-     - Bench ``resets``; not covered at the specified clocks, where the
-       proof of mutant 21 still reached the failing case (open,
-       ``runs/mutants.rst``, section 2.2)
+     - Bridge rules of specification section 9.2. The case was still
+       reached at the specified clocks in releases 1.0 to 1.2, and release
+       1.3 gives the fabric half its own synchronizer of the core reset
+       (DR-35)
+     - Bench ``resets``; bridge proof of rules B1 to B4 (``make
+       @bridge_proof@``, ``runs/bridge_proof.rst``), seen to fail on the
+       RTL of release 1.2 (``make @bridge_proof_fails@``); directed case
+       ``@bridge_case@`` of the release 1.3 bench
    * - DR-6
      - 64 outstanding full messages need 640 flits in a 512-flit window.
      - serious
@@ -358,3 +362,77 @@ release 1.2.
 
 The results of the runs named here are recorded in ``runs/release_1_2.rst``,
 ``runs/eco2.rst`` and ``runs/eco2_metal.rst``.
+
+5. Release 1.3 review
+=====================
+
+The findings below concern release 1.3, which fixes the bridge's behaviour
+at a core reset (DR-5). The change was first planned as a metal-only
+revision in which the core half re-armed on a level echoed back by the
+fabric half, and DR-35 showed that no such design can work. Each finding
+names the case that shows it, the fix, and the test or run that covers the
+fix. The resulting rules are those of the specification, sections 9.2 and
+11.11, and of the integration notes, section 9.
+
+.. list-table:: Release 1.3 review findings
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - With ``hclk`` at 4.0 ns, a second short core reset comes just before
+       the fabric half clears its record of having seen the core not
+       ready. The core re-arms at once on the old echo, the fabric launches
+       on the old ready level and answers ERROR, and the core performs the
+       write, which is the fault of releases 1.0 to 1.2 again. At 2.0 ns
+       the same window opens once the two crossings take more than 0.22 ns
+       together. Waiting for a fresh echo instead deadlocks every access
+       after a reset longer than three ``hclk`` cycles. The core's levels
+       return to the same value at every reset, so no echoed level can
+       tell old evidence from new.
+     - serious
+     - The fabric half learns of the core reset itself, through an
+       ``hclk`` reset synchronizer of the core reset input, asserted
+       asynchronously and held inactive in test mode, which forces its view
+       of the core to not ready and clears its copies of the core's levels.
+       No spare flop has an asynchronous clear, so release 1.3 is a
+       functional ECO on release 1.2
+     - Bridge proof of B1 to B4 with ``hclk`` at 2.0, 1.0 and 4.0 ns
+       (``make @bridge_proof@``), seen to fail on the RTL of release 1.2
+       (``make @bridge_proof_fails@``); directed case ``@bridge_case@``
+       from its trace, failing on the RTL of release 1.2 and passing on
+       the RTL and routed netlist of release 1.3
+   * - DR-36
+     - The metal-only procedure joined a spare flop to the nearest leaf net
+       of its domain. Near the bridge that can be the request bundle's
+       gated clock, which pulses only at address phases and launches, and
+       near the registers the counter gates stop ``clk`` while the counters
+       are idle, so the flop never updates. Function and equivalence both
+       fail.
+     - moderate
+     - A spare flop, or any new flop of an ECO, joins the nearest ungated
+       leaf of its domain unless its RTL gates it, and the record names the
+       leaf
+     - Equivalence of the ECO netlist of release 1.3 with the patched
+       RTL's synthesis in its sign-off (``@eco3_signoff@``); the leaf of
+       the two new flops named in the ECO record (``@eco3_record@``)
+   * - DR-37
+     - The spare-reach script counts a cluster only while every cell is
+       still on its tie. A metal-only fix that takes spare flops from the
+       clusters round the bridge, about 17 um apart, leaves some registers
+       more than 20 um from a complete cluster, so the check fails on every
+       metal-only revision by construction.
+     - moderate
+     - The 20 um rule holds for a release that changes base layers; a
+       metal-only revision lists the spares that it used and the reach that
+       remains. Release 1.3 uses no spare and is held to the rule
+     - ``make spare-reach`` on the layout of release 1.3; the rule's
+       wording in specification section 11.11 and integration notes
+       section 9.2
+
+The results of the runs named here are recorded in
+``runs/bridge_proof.rst`` and ``@release_1_3_record@``.
