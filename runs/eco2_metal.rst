@@ -12,7 +12,8 @@ Metal-only rehearsal, revision 3
 
 The rehearsal shows that the revision field and the spares of release 1.2
 can be used in metal alone (integration notes, section 9.2). It is not a
-release and is not handed off. Its RTL and bench patches
+release and is not handed off. Its revision 3 was a rehearsal value, and is
+now the revision of release 1.3. Its RTL and bench patches
 (``eco/eco2_metal_rtl.patch``, ``eco/eco2_metal_tb.patch``) are applied
 after release 1.2's and make it revision 3; it has its own design file
 (``design_eco2_metal.json``) and synthesis (``make eco2m-synth``, 49,846
