@@ -107,10 +107,62 @@
            request_q <= 1'b0;
          end
          Error: begin
-@@ -242,8 +275,12 @@
+@@ -213,10 +246,26 @@
+   logic [1:0] core_flushed_q;
+   logic       armed_q;
+   logic       ack_q;
++  logic       fabric_crst_n;
++  logic       link_rst_n;
++
++  // The core half's own synchronizer of the fabric reset. A request cut by
++  // a fabric reset can still be high in the request synchronizer for a few
++  // clk edges, and its acknowledgement would reach the fabric after the
++  // fabric has launched its next request. The synchronizer clears the
++  // request copy and the acknowledgement from the instant hresetn falls.
++  sre_reset_sync u_fabric_creset (
++    .clk       (clk),
++    .arst_n    (hresetn),
++    .test_mode (test_mode),
++    .rst_n     (fabric_crst_n)
++  );
++
++  assign link_rst_n = rst_n & fabric_crst_n;
+ 
+   sre_sync u_request_sync (
+     .clk   (clk),
+-    .rst_n (rst_n),
++    .rst_n (link_rst_n),
+     .d     (request_q),
+     .q     (request_sync)
+   );
+@@ -228,22 +277,30 @@
+     if (!rst_n) begin
+       core_flushed_q <= 2'b00;
+       armed_q        <= 1'b0;
+-      ack_q          <= 1'b0;
+     end else begin
+       core_flushed_q <= {core_flushed_q[0], 1'b1};
+       if (core_flushed_q[1] & ~request_sync) begin
+         armed_q <= 1'b1;
+       end
+-      if (!request_sync) begin
+-        ack_q <= 1'b0;
+-      end else if (armed_q) begin
+-        ack_q <= 1'b1;
+-      end
      end
    end
  
++  always_ff @(posedge clk) begin
++    if (!link_rst_n) begin
++      ack_q <= 1'b0;
++    end else if (!request_sync) begin
++      ack_q <= 1'b0;
++    end else if (armed_q) begin
++      ack_q <= 1'b1;
++    end
++  end
++
 +  // The levels sent to the fabric fall with the core reset itself, not at
 +  // the next clk edge, so that the fabric, which leaves its view of the
 +  // core reset on hclk, never reads a level from before the reset however
