@@ -39,6 +39,7 @@ include eco/eco2_release.mk
 include eco/eco2_bench.mk
 include eco/eco2_metal.mk
 include eco/eco3.mk
+include eco/eco3_proof.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
