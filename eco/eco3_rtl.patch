@@ -107,7 +107,7 @@
            request_q <= 1'b0;
          end
          Error: begin
-@@ -213,10 +246,26 @@
+@@ -213,10 +246,29 @@
    logic [1:0] core_flushed_q;
    logic       armed_q;
    logic       ack_q;
@@ -118,10 +118,13 @@
 +  // a fabric reset can still be high in the request synchronizer for a few
 +  // clk edges, and its acknowledgement would reach the fabric after the
 +  // fabric has launched its next request. The synchronizer clears the
-+  // request copy and the acknowledgement from the instant hresetn falls.
++  // request copy and the acknowledgement from the instant the fabric reset
++  // falls. It takes the fabric's synchronized reset, which releases only
++  // after an hclk edge has cleared request_q, so no request from before
++  // the reset is left to sample when the core's copy releases.
 +  sre_reset_sync u_fabric_creset (
 +    .clk       (clk),
-+    .arst_n    (hresetn),
++    .arst_n    (hrst_n),
 +    .test_mode (test_mode),
 +    .rst_n     (fabric_crst_n)
 +  );
@@ -135,7 +138,7 @@
      .d     (request_q),
      .q     (request_sync)
    );
-@@ -228,22 +277,30 @@
+@@ -228,22 +280,30 @@
      if (!rst_n) begin
        core_flushed_q <= 2'b00;
        armed_q        <= 1'b0;
