@@ -15,7 +15,22 @@
      // Clocks
 --- a/tb/sre_ahb_master.sv
 +++ b/tb/sre_ahb_master.sv
-@@ -43,6 +43,20 @@
+@@ -30,8 +30,12 @@
+     // Cleared for accesses that meet a reset, whose length is not specified
+     bit timing_check   = 1'b1;
+ 
+-    // Single slave: the bus's ready is the slave's own
+-    assign hready = hreadyout;
++    // Single slave: the bus's ready is the slave's own, unless a replayed
++    // bus sets it
++    bit hready_forced = 1'b0;
++    bit hready_value  = 1'b1;
++
++    assign hready = hready_forced ? hready_value : hreadyout;
+ 
+     initial begin
+         hsel   = 1'b0;
+@@ -43,6 +47,20 @@
      end
  
      // -------------------------------------------------------------------------
@@ -51,39 +66,68 @@
  
      localparam bit [3:0]  IR_BYPASS       = 4'b1111;
      localparam bit [3:0]  IR_IDCODE       = 4'b0001;
-@@ -73,6 +73,11 @@
+@@ -73,6 +73,15 @@
      logic   tck  = 1'b0;
      bit     tck_run = 1'b1;
  
 +    // A slip lengthens the next low phase of a clock, which moves its phase
-+    // against the other clock
++    // against the other clock. A script lists the times of the next rising
++    // edges, each cycle falling halfway to the next rise, and the clock runs
++    // free again from its last scripted edge.
 +    longint clk_slip_ps  = 0;
 +    longint hclk_slip_ps = 0;
++    longint clk_script_ps[$];
++    longint hclk_script_ps[$];
 +
      function automatic longint greatest_divisor(input longint a, input longint b);
          longint rest;
          while (b != 0) begin
-@@ -95,7 +100,8 @@
+@@ -92,20 +101,38 @@
+         align_ps      = clk_period_ps / greatest_divisor(clk_period_ps, HCLK_PERIOD_PS) * HCLK_PERIOD_PS;
+         #(0.213ns);
+         forever begin
++            longint next_ps;
              clk = 1'b1;
-             #(clk_high_ps * 1ps);
-             clk = 1'b0;
+-            #(clk_high_ps * 1ps);
+-            clk = 1'b0;
 -            #(clk_low_ps * 1ps);
-+            #((clk_low_ps + clk_slip_ps) * 1ps);
-+            clk_slip_ps = 0;
++            if (clk_script_ps.size() != 0) begin
++                next_ps = clk_script_ps.pop_front();
++                wait_until_ps((now_ps() + next_ps) / 2);
++                clk = 1'b0;
++                wait_until_ps(next_ps);
++            end else begin
++                #(clk_high_ps * 1ps);
++                clk = 1'b0;
++                #((clk_low_ps + clk_slip_ps) * 1ps);
++                clk_slip_ps = 0;
++            end
          end
      end
  
-@@ -105,7 +111,8 @@
+     initial begin
+         #(0.771ns);
+         forever begin
++            longint next_ps;
              hclk = 1'b1;
-             #(1.0ns);
-             hclk = 1'b0;
 -            #(1.0ns);
-+            #((HCLK_PERIOD_PS / 2 + hclk_slip_ps) * 1ps);
-+            hclk_slip_ps = 0;
+-            hclk = 1'b0;
+-            #(1.0ns);
++            if (hclk_script_ps.size() != 0) begin
++                next_ps = hclk_script_ps.pop_front();
++                wait_until_ps((now_ps() + next_ps) / 2);
++                hclk = 1'b0;
++                wait_until_ps(next_ps);
++            end else begin
++                #(1.0ns);
++                hclk = 1'b0;
++                #((HCLK_PERIOD_PS / 2 + hclk_slip_ps) * 1ps);
++                hclk_slip_ps = 0;
++            end
          end
      end
  
-@@ -367,6 +374,15 @@
+@@ -367,6 +394,15 @@
      int trace_from = -1;
      int trace_to   = -1;
  
@@ -99,7 +143,7 @@
      bit engine_previous  = 1'b0;
      bit reset_previous   = 1'b1;
      int release_cycles   = 0;
-@@ -395,7 +411,12 @@
+@@ -395,7 +431,12 @@
          link_drive_t link_drive;
          cycle++;
          clk_edge_ps = now_ps();
@@ -113,7 +157,7 @@
          if (bench_running) begin
  
              // Engine restarts: a core reset, or a BIST run seen as ha_rx_ready low
-@@ -579,6 +600,261 @@
+@@ -579,6 +620,265 @@
      endtask
  
      // =========================================================================
@@ -141,6 +185,7 @@
 +    bit        write_seen[MODELLED];
 +    bit [31:0] write_data[MODELLED];
 +    bit        write_error[MODELLED];
++    longint    write_open_ps[MODELLED];
 +    longint    write_ps[MODELLED];
 +
 +    bit        bus_open = 1'b0;
@@ -286,11 +331,12 @@
 +
 +        // Effects
 +        if (bus_write && index > 0) begin
-+            data               = hwdata;
-+            write_seen[index]  = 1'b1;
-+            write_data[index]  = {16'h0, data[15:0]};
-+            write_error[index] = bus_resp;
-+            write_ps[index]    = edge_ps;
++            data                 = hwdata;
++            write_seen[index]    = 1'b1;
++            write_data[index]    = {16'h0, data[15:0]};
++            write_error[index]   = bus_resp;
++            write_open_ps[index] = bus_open_ps;
++            write_ps[index]      = edge_ps;
 +            if (!bus_resp) begin
 +                model_value[index] = write_data[index];
 +                model_known[index] = !(bus_refused || bus_interrupted);
@@ -346,6 +392,7 @@
 +
 +    always @(posedge hclk) begin
 +        longint edge_ps;
++        bit     hready_now;
 +        edge_ps = now_ps();
 +        if (bridge_check) begin
 +            if (bus_open && hresetn !== 1'b1) begin
@@ -361,7 +408,8 @@
 +                    bus_interrupt_edges = 0;
 +                end
 +            end
-+            if (!bus_open && hresetn === 1'b1 && hsel === 1'b1 && htrans[1] === 1'b1 && bus_ready)
++            hready_now = u_ahb.hready_forced ? u_ahb.hready_value : bus_ready;
++            if (!bus_open && hresetn === 1'b1 && hsel === 1'b1 && htrans[1] === 1'b1 && hready_now && bus_ready)
 +                bridge_open(edge_ps);
 +        end
 +        if (rst_n !== 1'b1 || hresetn !== 1'b1)
@@ -375,7 +423,7 @@
      // TAP access
      // =========================================================================
  
-@@ -2080,6 +2356,166 @@
+@@ -2080,6 +2380,166 @@
          reg_expect(REG_ID, ID_VALUE, {label, " ID"});
      endtask
  
@@ -542,7 +590,7 @@
      task automatic test_resets();
          int        cycles;
          int        applied;
-@@ -2232,6 +2668,11 @@
+@@ -2232,6 +2692,11 @@
              wait_engine_up("reset during access");
          end
  
@@ -554,3 +602,141 @@
          // trst_n with TCK stopped: the TAP resets and requests no BIST run.
          // The request is raised while enabled, which starts a run and leaves
          // the request high for trst_n to clear.
+@@ -3254,6 +3719,129 @@
+     endtask
+ 
+     // =========================================================================
++    // Test: bridge_reset
++    // =========================================================================
++
++    // The bridge proof's counterexample on release 1.2 (DR-5 at the specified
++    // clocks), replayed with its clock edges, reset pulses and bus values
++    // from TRACE_START_PS, after the whole block has been held in reset. The
++    // times below are the trace's, in ps from that instant. The proof wrote
++    // data 0 to 0x040, which no port shows, and leaves both free, so the
++    // replay writes TRACE_DATA to ACK_PERIOD instead.
++    localparam longint    TRACE_START_PS = 100000;
++    localparam longint    TRACE_END_PS   = 22111;
++    localparam bit [31:0] TRACE_DATA     = 32'h0000_0135;
++
++    localparam longint TRACE_CLK_PS[19]  = '{1111, 2333, 3222, 4333, 5556, 6778, 7889, 9000, 10111, 11222, 12111,
++                                             13222, 14333, 15444, 16778, 17889, 19000, 20111, 21222};
++    localparam longint TRACE_HCLK_PS[12] = '{222, 2333, 4333, 6333, 8222, 10111, 12111, 14333, 16333, 18111, 20111,
++                                             22111};
++
++    task automatic trace_bus(input longint at_ps, input bit select, input bit [1:0] trans, input bit write,
++                             input bit [11:0] address, input bit [2:0] size, input bit ready, input bit [31:0] data);
++        wait_until_ps(TRACE_START_PS + at_ps);
++        u_ahb.hready_value = ready;
++        u_ahb.drive(select, trans, write, address, size, data);
++    endtask
++
++    task automatic trace_resets();
++        wait_until_ps(TRACE_START_PS + 6556);
++        rst_n = 1'b1;
++        wait_until_ps(TRACE_START_PS + 7333);
++        hresetn = 1'b1;
++        wait_until_ps(TRACE_START_PS + 11667);
++        rst_n = 1'b0;
++        wait_until_ps(TRACE_START_PS + 12667);
++        rst_n = 1'b1;
++    endtask
++
++    // The trace's write is taken at 14.333 ns; it passes when the core never
++    // performs it
++    task automatic trace_replay();
++        trace_bus(    0, 1'b0, 2'b00, 1'b0, 12'h000,        3'd0, 1'b0, 32'h0000_0000);
++        trace_bus( 6556, 1'b1, 2'b10, 1'b0, 12'h000,        3'd2, 1'b0, 32'h0200_0000);
++        trace_bus( 7333, 1'b1, 2'b10, 1'b0, 12'h000,        3'd2, 1'b1, 32'h0200_0000);
++        trace_bus( 8056, 1'b0, 2'b10, 1'b0, 12'h400,        3'd2, 1'b1, 32'h0200_0000);
++        trace_bus( 8611, 1'b1, 2'b10, 1'b0, 12'h400,        3'd2, 1'b1, 32'h0200_0000);
++        trace_bus( 9556, 1'b0, 2'b10, 1'b0, 12'h800,        3'd2, 1'b1, 32'h0200_0000);
++        trace_bus(10667, 1'b0, 2'b10, 1'b0, 12'h400,        3'd2, 1'b0, 32'h0200_0000);
++        trace_bus(11667, 1'b0, 2'b10, 1'b1, REG_ACK_PERIOD, 3'd2, 1'b1, 32'h0200_0000);
++        trace_bus(12667, 1'b1, 2'b10, 1'b0, 12'h000,        3'd2, 1'b1, 32'h0200_0000);
++        trace_bus(13778, 1'b1, 2'b10, 1'b1, REG_ACK_PERIOD, 3'd2, 1'b1, 32'h0200_0000);
++        trace_bus(14889, 1'b1, 2'b10, 1'b0, 12'h800,        3'd2, 1'b1, TRACE_DATA);
++        trace_bus(15889, 1'b0, 2'b10, 1'b0, 12'h000,        3'd2, 1'b1, TRACE_DATA);
++        trace_bus(16556, 1'b1, 2'b10, 1'b0, 12'h000,        3'd2, 1'b1, TRACE_DATA);
++        trace_bus(17333, 1'b0, 2'b10, 1'b0, 12'h000,        3'd2, 1'b1, TRACE_DATA);
++        trace_bus(18000, 1'b0, 2'b00, 1'b0, 12'h000,        3'd0, 1'b0, TRACE_DATA);
++        trace_bus(18556, 1'b0, 2'b10, 1'b0, 12'h400,        3'd2, 1'b1, TRACE_DATA);
++        trace_bus(19556, 1'b0, 2'b00, 1'b0, 12'h000,        3'd0, 1'b0, TRACE_DATA);
++        trace_bus(20667, 1'b1, 2'b10, 1'b0, 12'h000,        3'd0, 1'b1, TRACE_DATA);
++        trace_bus(21667, 1'b0, 2'b00, 1'b0, 12'h000,        3'd0, 1'b0, TRACE_DATA);
++    endtask
++
++    task automatic test_bridge_reset();
++        bit [31:0] data;
++        bit        error_reply;
++        int        tries;
++        int        index;
++        string     reply;
++
++        reference = new();
++        peer      = new(reference);
++        flow      = new(reference, peer);
++        peer.engine_restart(0);
++        flow.engine_restart(0);
++        bench_running = 1'b1;
++
++        // Every domain in reset on free-running clocks first, then the
++        // trace's edges from its start
++        #(30ns);
++        trst_n = 1'b1;
++        wait_until_ps(TRACE_START_PS - 5000);
++        foreach (TRACE_CLK_PS[i])
++            clk_script_ps.push_back(TRACE_START_PS + TRACE_CLK_PS[i]);
++        foreach (TRACE_HCLK_PS[i])
++            hclk_script_ps.push_back(TRACE_START_PS + TRACE_HCLK_PS[i]);
++        u_ahb.hready_forced = 1'b1;
++        u_ahb.timing_check  = 1'b0;
++        bridge_check_start();
++        $display("bench: bridge_reset: trace time 0 at %0.3f ns", ns_of(TRACE_START_PS));
++        fork
++            trace_replay();
++            trace_resets();
++        join
++        wait_until_ps(TRACE_START_PS + TRACE_END_PS + 100);
++
++        // The master takes the bus from the next edge, and reads until it
++        // is served
++        u_ahb.hready_forced = 1'b0;
++        u_ahb.drive(1'b0, 2'b00, 1'b0, 12'h000, 3'b010, 32'h0);
++        tries = 0;
++        do begin
++            u_ahb.read(REG_ACK_PERIOD, data, error_reply);
++            tries++;
++        end while (error_reply && tries < 20);
++        if (error_reply)
++            bench_error("bridge_reset: ACK_PERIOD still answers ERROR after 20 reads");
++        wait_cycles(100);
++        u_ahb.read(REG_ACK_PERIOD, data, error_reply);
++        u_ahb.read(REG_ID, data, error_reply);
++        u_ahb.timing_check = 1'b1;
++        bridge_check_stop("bridge_reset");
++
++        // The replay must reach the trace's write, taken at 14.333 ns
++        index = model_index(REG_ACK_PERIOD);
++        if (!write_seen[index] || write_open_ps[index] != TRACE_START_PS + 14333)
++            bench_error("bridge_reset: the trace's write to ACK_PERIOD was not taken at 14.333 ns");
++        else begin
++            reply = write_error[index] ? "ERROR" : "OKAY";
++            $display("bench: bridge_reset: write of %08h to ACK_PERIOD taken at %0.3f ns, answered %s at %0.3f ns of the trace",
++                     TRACE_DATA, ns_of(write_open_ps[index] - TRACE_START_PS), reply,
++                     ns_of(write_ps[index] - TRACE_START_PS));
++        end
++    endtask
++
++    // =========================================================================
+     // Test: sequences
+     // =========================================================================
+ 
+@@ -3355,6 +3943,7 @@
+             "bist_tap_traffic": test_bist_tap_traffic();
+             "bist_same_cycle":  test_bist_same_cycle();
+             "registers":    test_registers();
++            "bridge_reset": test_bridge_reset();
+             "sequences":    test_sequences();
+             default: begin
+                 reference = new();
