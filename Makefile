@@ -40,6 +40,7 @@ include eco/eco2_bench.mk
 include eco/eco2_metal.mk
 include eco/eco3.mk
 include eco/eco3_proof.mk
+include eco/eco3_bench.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
