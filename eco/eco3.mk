@@ -34,3 +34,52 @@ ECO3_SYNTH_DIR := $(ECO3_DIR)/synth
 
 eco3-synth: eco3-src
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO3_SYNTH_DIR) RTL_FILES="$(ECO3_RTL_FILES)"
+
+# ----------------------------------------------------------------------------
+# Bridge fix and revision 3 on the routed release 1.2
+# ----------------------------------------------------------------------------
+
+ECO3_FLOW := $(ECO3_DIR)/flow
+
+# The bridge registers whose input cones the RTL patch changes, and the new
+# reset synchronizer, which the stage takes whole from the synthesis
+ECO3_REGISTERS := u_bridge.state_q[0] u_bridge.state_q[1] u_bridge.state_q[2] u_bridge.request_q \
+                  u_bridge.u_ack_sync.meta u_bridge.u_ack_sync.q u_bridge.u_ready_sync.meta \
+                  u_bridge.u_ready_sync.q u_bridge.u_capture_gate.u_icg:ENA \
+                  $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_bridge.reg_wdata[$(bit)])
+ECO3_NEW       := u_bridge.u_core_hreset.
+
+.PHONY: eco3 eco3-final
+$(ECO3_FLOW)/cones.tcl: eco3-synth
+	@flow/stage.sh --log $(ECO3_FLOW)/cones.log $(ECO3_FLOW)/cones.stamp $(ECO3_FLOW)/cones.tcl -- \
+	  $(ECO3_SYNTH_DIR)/$(TOP).v flow/eco3_cones.py -- \
+	  python3 flow/eco3_cones.py --netlist $(ECO3_SYNTH_DIR)/$(TOP).v --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+	    --keep u_revision. --new $(ECO3_NEW) $(foreach register,$(ECO3_REGISTERS),--register '$(register)') \
+	    --out $(ECO3_FLOW)/cones.tcl
+	@tail -n 1 $(ECO3_FLOW)/cones.log
+
+eco3: $(ECO3_FLOW)/cones.tcl eco2
+	@flow/stage.sh --log $(ECO3_FLOW)/eco3.log --fail-on '$(PNR_REFUSED)' \
+	  $(ECO3_FLOW)/eco3.stamp $(ECO3_FLOW)/eco.odb $(ECO3_FLOW)/eco.def $(ECO3_FLOW)/eco.v \
+	  $(ECO3_FLOW)/eco3.figures $(ECO3_FLOW)/eco3_removed.txt $(ECO3_FLOW)/eco3_nets.txt -- \
+	  $(ECO2_FLOW)/eco.odb $(ECO2_FLOW)/eco.def $(ECO3_FLOW)/cones.tcl $(FLOW_COMMON) $(SHIFT_SDC) \
+	  flow/eco3.tcl flow/eco3_shift.tcl flow/eco3_report.tcl flow/eco3_settings.tcl flow/eco_nets.py \
+	  flow/spares_kept.py $(PNR_HOOK_HOLD) -- \
+	  sh -c 'env $(FLOW_ENV) FLOW_OUT=$(ECO3_FLOW) ECO3_START=$(ECO2_FLOW)/eco.odb ECO3_CONES=$(ECO3_FLOW)/cones.tcl \
+	      $(PNR_RUN) flow/eco3.tcl && \
+	    env $(FLOW_ENV) FLOW_OUT=$(ECO3_FLOW) $(PNR_RUN) flow/eco3_shift.tcl && \
+	    env $(FLOW_ENV) FLOW_OUT=$(ECO3_FLOW) $(PNR_RUN) flow/eco3_report.tcl && \
+	    python3 flow/eco_nets.py --start $(ECO2_FLOW)/eco.def --final $(ECO3_FLOW)/eco.def --label eco3 \
+	      --list $(ECO3_FLOW)/eco3_nets.txt && \
+	    python3 flow/spares_kept.py --start $(ECO2_FLOW)/eco.def --final $(ECO3_FLOW)/eco.def --label eco3'
+	@grep '^eco3' $(ECO3_FLOW)/eco3.log
+
+eco3-final: eco3
+	@flow/stage.sh --log $(ECO3_FLOW)/final.log \
+	  $(ECO3_FLOW)/final.stamp $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.gds -- \
+	  $(ECO3_FLOW)/eco.def flow/gds.py -- \
+	  sh -c 'cp $(ECO3_FLOW)/eco.def $(ECO3_FLOW)/final.def && \
+	    $(PYTHON_EXE) flow/gds.py --def $(ECO3_FLOW)/final.def --top $(TOP) \
+	      --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEF) --gds $(GDS_CELLS) \
+	      --allow-empty "fake(ram|regfile).*" --out $(ECO3_FLOW)/final.gds'
+	@tail -n 1 $(ECO3_FLOW)/final.log
