@@ -14,9 +14,10 @@ ECO_BIST_CONFIG := signoff/sre_eco1_bist.toml
 ECO2_CONFIG      := signoff/sre_eco2.toml
 ECO2_BIST_CONFIG := signoff/sre_eco2_bist.toml
 ECO2M_CONFIG     := signoff/sre_eco2_metal.toml
+ECO3_BIST_CONFIG := signoff/sre_eco3_bist.toml
 
-.PHONY: all ci test signoff signoff-releases signoff-bist signoff-eco1-bist signoff-eco2-bist signoff-ci \
-        signoff-ci-eco1 signoff-ci-eco2 clean
+.PHONY: all ci test signoff signoff-releases signoff-bist signoff-eco1-bist signoff-eco2-bist signoff-eco3-bist \
+        signoff-ci signoff-ci-eco1 signoff-ci-eco2 clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -63,6 +64,9 @@ signoff-eco1-bist: eco1-final bumps
 
 signoff-eco2-bist: eco2-final bumps
 	signoff run $(ECO2_BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/eco2_bist_ir
+
+signoff-eco3-bist: eco3-final bumps
+	signoff run $(ECO3_BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/eco3_bist_ir
 
 # The same checks on release 1.2's patched RTL and bench
 signoff-ci-eco2: eco2-src
