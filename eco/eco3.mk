@@ -83,3 +83,26 @@ eco3-final: eco3
 	      --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEF) --gds $(GDS_CELLS) \
 	      --allow-empty "fake(ram|regfile).*" --out $(ECO3_FLOW)/final.gds'
 	@tail -n 1 $(ECO3_FLOW)/final.log
+
+# ----------------------------------------------------------------------------
+# Spare cells left as they were
+# ----------------------------------------------------------------------------
+
+# The spare check must see one spare flop moved and one spare input cut
+# from its tie in a copy of release 1.2's layout.
+SPARES_KEPT_BAD := tests/cases/spares_used/changes.sed
+
+.PHONY: spares-kept-fails
+spares-kept-fails:
+	@mkdir -p $(ECO3_DIR)/spares_kept
+	@test -f $(ECO2_FLOW)/final.def || { echo "spares-kept-fails: $(ECO2_FLOW)/final.def is missing" >&2; exit 1; }
+	@sed -f $(SPARES_KEPT_BAD) $(ECO2_FLOW)/final.def > $(ECO3_DIR)/spares_kept/changed.def
+	@if python3 flow/spares_kept.py --start $(ECO2_FLOW)/final.def --final $(ECO3_DIR)/spares_kept/changed.def \
+	    > $(ECO3_DIR)/spares_kept/changed.log 2>&1; then \
+	  echo "spares-kept-fails: the changed spares passed" >&2; exit 1; \
+	fi
+	@log=$(ECO3_DIR)/spares_kept/changed.log; \
+	grep -q '^MISS spare_0_dff was' $$log && grep -q '^MISS spare_1_buf/A was on spare_1_tie_lo, now on no net' $$log && \
+	  test $$(grep -c '^MISS' $$log) -eq 2 || \
+	  { cat $$log; echo "spares-kept-fails: the changed spares were not reported as expected" >&2; exit 1; }
+	@grep '^MISS' $(ECO3_DIR)/spares_kept/changed.log | sed 's/^/spares-kept-fails: /'

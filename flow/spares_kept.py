@@ -41,6 +41,11 @@ def read(path):
     return cells, pins
 
 
+def describe(cell):
+    master, place = cell
+    return f"{master} at {' '.join(place)}" if place else f"{master}, unplaced"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
@@ -59,7 +64,7 @@ def main():
         elif name not in start_cells:
             misses.append(f"{name} is new")
         elif start_cells[name] != final_cells[name]:
-            misses.append(f"{name} was {start_cells[name]}, now {final_cells[name]}")
+            misses.append(f"{name} was {describe(start_cells[name])}, now {describe(final_cells[name])}")
     for key in sorted(set(start_pins) | set(final_pins)):
         if key[0] in start_cells and key[0] in final_cells and start_pins.get(key) != final_pins.get(key):
             misses.append(f"{key[0]}/{key[1]} was on {start_pins.get(key, 'no net')}, "
