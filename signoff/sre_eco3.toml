@@ -73,9 +73,10 @@ max    = 252
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Adds to the shared entry of the acknowledgement and ready levels.
+# The acknowledgement and ready levels are ANDed with the core's synchronized
+# reset ahead of the fabric's two-flop synchronizers (release 1.3).
 [[crossing]]
-scheme   = "synchroniser"
-from     = ["u_bridge.ack_q", "u_bridge.armed_q"]
-gated_by = ["u_core_reset.stage_2"]
-reason   = "the core's acknowledgement and ready levels are ANDed with the core's synchronized reset before the fabric's synchronizers, so that both fall as the core reset asserts and no level from before it reaches the fabric"
+scheme = "reset"
+from   = ["u_core_reset.stage_2"]
+to     = ["u_bridge.u_ack_sync.meta", "u_bridge.u_ready_sync.meta"]
+reason = "the core's synchronized reset clears the acknowledgement and ready levels sent to the fabric as it asserts, ahead of the fabric's two-flop synchronizers of those levels; its release only lets them rise later from their own registers, which the synchronizers take like any change of level"
