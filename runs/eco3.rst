@@ -1,0 +1,155 @@
+..
+   ===========================================================================
+   eco3.rst : release 1.3 ECO stage on the routed release 1.2
+   ===========================================================================
+
+=========================
+Release 1.3 ECO stage
+=========================
+
+1. Change
+=========
+
+Release 1.3 fixes the bridge's core-reset fault (DR-5) and reads revision
+3. The RTL change is ``eco/eco3_rtl.patch``: the fabric half gets its own
+``hclk`` reset synchronizer of the raw ``rst_n`` (``u_bridge.u_core_hreset``),
+which refuses and ends transfers while the core is in reset and clears the
+fabric's copies of the core's ready and acknowledgement levels, and those
+two levels are ANDed with the core's synchronized reset before they cross.
+``make eco3`` applies it on the routed database of release 1.2 in five
+steps, on 4 threads, in about 4 minutes:
+
+- ``flow/eco3_cones.py`` takes the input cones of 25 register pins from
+  the patched RTL's synthesis, and the two new flops whole. The cones hold
+  102 cells and read 32 registers, 24 ports and one constant.
+- ``flow/eco3.tcl`` clocks the new flops from an ungated ``hclk`` leaf,
+  places the copied cells, moves the registers' inputs to them, removes
+  the gates of release 1.2 that no longer drive anything, moves revision
+  bit 0 to its tie-high, routes the changed nets and repairs the new cells.
+- ``flow/eco3_shift.tcl`` repairs hold in shift mode on the copied cells.
+- ``flow/eco3_report.tcl`` gives the functional figures and the timing of
+  the new flops' clear pins.
+- ``flow/eco_nets.py`` counts the rerouted nets and
+  ``flow/spares_kept.py`` compares every spare cell with release 1.2.
+
+The registers whose cones are copied are listed below.
+
+==================================================  ==========  ====================================
+Register                                            Pin         Change in the patch
+==================================================  ==========  ====================================
+``u_bridge.state_q[2:0]``                           D           ERROR on a core reset in ``Wait``,
+                                                                ``Request`` and ``Confirm``
+``u_bridge.request_q``                              D           Dropped on a core reset in ``Request``
+``u_bridge.u_ack_sync.meta``, ``.q``                D           Cleared by the core reset, level
+                                                                gated by the core's reset
+``u_bridge.u_ready_sync.meta``, ``.q``              D           As above
+``u_bridge.reg_wdata[15:0]``                        D           Loaded on the changed launch
+``u_bridge.u_capture_gate.u_icg``                   ENA         Enabled on the changed launch
+``u_bridge.u_core_hreset.stage_1``, ``stage_2``     all         New (DFFASRHQNx1, not scanned)
+==================================================  ==========  ====================================
+
+2. Stage
+========
+
+The new flops join ``clknet_leaf_4_hclk``, the ungated ``hclk`` leaf whose
+nearest flop lies 0.8 um from the bridge's synchronizers. Each leaf's path
+to the clock port is traced, and the leaves behind the capture gate are
+passed over (DR-36), although one of them lies 1.4 um away::
+
+   eco3: leaf clknet_leaf_0__013994_ of hclk, gated through clkbuf_0_hclk clkbuf_leaf_0_hclk u_bridge.u_capture_gate.u_icg clkbuf_0__013994_ clkbuf_leaf_0__013994_, nearest flop 1.4 um from the synchronizers
+   eco3: leaf clknet_leaf_4_hclk of hclk, ungated through clkbuf_0_hclk clkbuf_1_0_0_hclk clkbuf_2_1__f_hclk clkbuf_leaf_4_hclk, nearest flop 0.8 um from the synchronizers
+   eco3: new flops on the ungated leaf clknet_leaf_4_hclk
+
+Their data and set pins take one new tie-high, and their clear pin a copy
+of the OR of ``rst_n`` and ``test_mode``, as in the design's other reset
+synchronizers. After the registers take the copied cones, a gate of
+release 1.2 whose output reaches no pin or port is removed, and in turn
+the gates that fed it alone. 55 went, the bridge's old next-state,
+launch, capture-enable and synchronizer logic (23 AO32, 10 inverters and
+22 others), with 55 nets. No register and no spare is ever removed. The
+stage lists them in ``eco3_replaced.txt``. Revision bit 0's net moves from
+``u_revision.u_bit_0/L`` to ``eco2_rev_pair_0/H``, and the TIELO stays in
+place with its output open.
+
+Fill and decap are taken out only in 3 um windows around the 105 new
+cells (382 cells out). The new cells are legalized with every other cell
+locked, and no cell of release 1.2 moved. Repair may size only the copied
+cells and buffer their outputs, and it added nothing. The shift pass found
+the shift hold at +4.0 ps before and after, and added no hold buffer.
+Detailed routing ended with no marker in both passes, and the antenna
+check found no violation. The stage's summary::
+
+   eco3: 2 flops, 1 ties, 102 copied gates, 0 repair cells added; 55 cells removed; 143 fill and decap cells not put back as they were
+   eco3: 197 nets rerouted, 105 new and 92 with changed wiring; 55 nets gone
+   eco3: 684 spare cells as in the start layout, none used or moved
+
+Every spare cell keeps its cell, place and pin nets, so the spare-reach
+rule of release 1.2 still holds (DR-37). ``make spares-kept-fails`` sees
+the spare check fail on a copy of release 1.2's layout with one spare flop
+moved by a site and one spare input cut from its tie.
+
+3. Results
+==========
+
+The stage's figures are the layout tool's, with the flow constraints. The
+sign-off figures come from ``--only`` runs of ``slack`` and ``electrical``
+on each release's routed DEF: ``build/signoff/eco2_slack`` with
+``signoff/sre_eco2.toml`` and ``build/signoff/eco3_slack`` with
+``signoff/sre_eco3.toml``.
+
+The figures before and after the change are listed below.
+
+======================================  ===============  ================
+Figure                                  Release 1.2      Release 1.3
+======================================  ===============  ================
+Setup at SS, flow                       +100.3 ps        +100.3 ps
+Hold at FF, flow                        +4.0 ps          +4.0 ps
+Hold in shift at FF, flow               +4.0 ps          +4.0 ps
+Setup at SS, sign-off                   +100.8 ps        +98.3 ps
+Hold at FF, sign-off                    +2.3 ps          +2.3 ps
+Recovery at SS, sign-off                +1,087.1 ps      +1,083.0 ps
+Cells added, sign-off                   836              106
+Cells removed, sign-off                 0                56
+Nets rerouted, sign-off                 376              252
+Wire length                             486,497 um       486,741 um
+======================================  ===============  ================
+
+The worst setup path is the same in both, ``ha_tx_ready`` to the ICG of
+``u_retx.u_queue.g_entry[2]``, an untouched path of release 1.0. The input
+delay counts from a reference register's clock pin that sign-off chooses
+for the mean arrival of ``clk``. That choice moved to another register,
+whose clock arrives 2.6 ps later, and the slack fell by the same amount.
+The worst recovery check is now the new synchronizer, from ``rst_n``::
+
+   recovery/func/SS  1.083 ns (at least 0), rst_n to u_bridge.u_core_hreset.stage_2$_DFF_PP0_/RESETN
+
+The constraints bound every path from ``rst_n`` by 1,111 ps with no hold
+check, which covers the new clear pins as it covers the other reset
+synchronizers, so no constraint was added. The stage's report gives
++1,082.2 ps at the slow corner and +1,095.2 ps at the fast corner
+(``eco3.clear.rpt``).
+
+The other ``--only`` runs on the final layout passed. The equivalence with
+the patched RTL's synthesis passed (``eco3_equiv``, 47 s). Frozen passed
+with the two new flops as clock-tree changes and the 55 replaced gates as
+placement changes under ``except`` (``eco3_frozen``). The goals were judged
+in the same run: 106 cells added, 56 removed (the 55 gates and the open
+TIELO) and 252 nets rerouted, the stage's 197 and the 55 nets gone.
+Crossings passed once the core's synchronized reset into the two
+synchronizers was listed as a reset crossing (``eco3_crossings``).
+Placement and structure passed (``eco3_layout``). The project's own layout
+check passed on the final DEF (16 chains of 809 to 810, 0 misses).
+
+4. Not checked
+==============
+
+- No whole sign-off run was made. The groups ``lock``, ``design``,
+  ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``routing``,
+  ``grid``, ``macros``, ``power``, ``ir``, ``drc``, ``lvs``, ``clocks``,
+  ``sdc``, ``constrained``, ``exceptions`` and ``record`` were not run, nor
+  the BIST power and IR run of ``signoff/sre_eco3_bist.toml``.
+- The bench in ``build/eco3/src`` is still release 1.2's, since no bench
+  patch of release 1.3 exists yet. It expects revision 2, so bench and
+  gate simulation are expected to fail until that patch lands.
+- Removal checks of the new clear pins are not timed, as for every reset
+  synchronizer: the constraints give paths from ``rst_n`` no hold check.
