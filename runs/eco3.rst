@@ -137,17 +137,21 @@ in the same run: 106 cells added, 56 removed (the 55 gates and the open
 TIELO) and 252 nets rerouted, the stage's 197 and the 55 nets gone.
 Crossings passed once the core's synchronized reset into the two
 synchronizers was listed as a reset crossing (``eco3_crossings``).
-Placement and structure passed (``eco3_layout``). The project's own layout
+Placement, routing and structure passed, and antenna has no rules in the
+kit (``eco3_layout``). Clocks, constrained and exceptions passed, with the
+new flops on the built tree and no unconstrained endpoint
+(``eco3_clocks``). The project's own layout
 check passed on the final DEF (16 chains of 809 to 810, 0 misses).
 
 4. Not checked
 ==============
 
 - No whole sign-off run was made. The groups ``lock``, ``design``,
-  ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``routing``,
-  ``grid``, ``macros``, ``power``, ``ir``, ``drc``, ``lvs``, ``clocks``,
-  ``sdc``, ``constrained``, ``exceptions`` and ``record`` were not run, nor
-  the BIST power and IR run of ``signoff/sre_eco3_bist.toml``.
+  ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``rtl``,
+  ``grid``, ``macros``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``,
+  ``parasitics``, ``sdc``, ``rebuilt``, ``levels``, ``faults`` and
+  ``record`` were not run, nor the BIST power and IR run of
+  ``signoff/sre_eco3_bist.toml``.
 - The bench in ``build/eco3/src`` is still release 1.2's, since no bench
   patch of release 1.3 exists yet. It expects revision 2, so bench and
   gate simulation are expected to fail until that patch lands.
