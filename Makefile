@@ -14,10 +14,11 @@ ECO_BIST_CONFIG := signoff/sre_eco1_bist.toml
 ECO2_CONFIG      := signoff/sre_eco2.toml
 ECO2_BIST_CONFIG := signoff/sre_eco2_bist.toml
 ECO2M_CONFIG     := signoff/sre_eco2_metal.toml
+ECO3_CONFIG      := signoff/sre_eco3.toml
 ECO3_BIST_CONFIG := signoff/sre_eco3_bist.toml
 
 .PHONY: all ci test signoff signoff-releases signoff-bist signoff-eco1-bist signoff-eco2-bist signoff-eco3-bist \
-        signoff-ci signoff-ci-eco1 signoff-ci-eco2 clean
+        signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-ci-eco3 clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -42,6 +43,7 @@ include eco/eco2_metal.mk
 include eco/eco3.mk
 include eco/eco3_proof.mk
 include eco/eco3_bench.mk
+include eco/eco3_release.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -72,6 +74,10 @@ signoff-eco3-bist: eco3-final bumps
 signoff-ci-eco2: eco2-src
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco2
 
+# The same checks on release 1.3's patched RTL and bench
+signoff-ci-eco3: eco3-src
+	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco3
+
 # The releases before the newest, each judged again by its configuration:
 # release 1.0 and its release 1.1 ECO with their BIST power and IR runs and
 # the own scripts; release 1.2 with its BIST power and IR run, the own
@@ -100,15 +106,24 @@ signoff-release-1-2:
 	  THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-# Release 1.3 (the newest): until its configuration lands, the newest
-# release judged here is 1.2
-signoff: signoff-release-1-2
+# Release 1.3, the newest, judged by its configuration with its BIST power
+# and IR run, the own scripts of release 1.2 on its layout, the bridge
+# proof, its bench and the replay of the proof's case on the routed
+# netlists of releases 1.3 and 1.2. Every part runs whatever the verdict of
+# the others, and the target fails if any failed.
+signoff:
+	@status=0; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco3-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own-eco3 eco3-unscanned-fails eco3-spare-reach spares-kept-fails \
+	  eco3-bench eco3-bench-fails eco3-bridge-gate eco3-bridge-gate-fails bridge-proof bridge-proof-1-2-fails \
+	  handoff-tap-fails-eco3 THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci signoff-ci-eco1 signoff-ci-eco2 flow-ci
+ci: signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-ci-eco3 flow-ci
 
 test: ci
 

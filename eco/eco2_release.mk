@@ -75,7 +75,7 @@ ECO2_TAP_LIST     = python3 flow/handoff_tap.py --rtl $(ECO2_SRC)/rtl/sre_tap.sv
 ECO2_TAP_COMPARE  = $(ECO2_TAP_LIST) --netlist $(ECO2_HANDOFF_DIR)/sre_top.v --check $(ECO2_IDCODE)
 
 .PHONY: handoff-tap-eco2 handoff-tap-fails-eco2
-handoff: handoff-eco2
+handoff-1.2: handoff-eco2
 
 handoff-eco2: eco2-own-layout eco-chains-base
 	@$(MAKE) --no-print-directory $(ECO2_HANDOFF_VARS) -o final -o bumps handoff-views

@@ -8,7 +8,7 @@
 
 ECO3_DIR      := build/eco3
 ECO3_SRC      := $(ECO3_DIR)/src
-ECO3_PATCHES  := $(ECO2_PATCHES) eco/eco3_rtl.patch $(wildcard eco/eco3_tb.patch)
+ECO3_PATCHES  := $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_tb.patch
 ECO3_RTL_FILES = $(addprefix $(ECO3_SRC)/,$(RTL_FILES) rtl/sre_revision.sv)
 
 .PHONY: eco3-src eco3-synth
@@ -42,19 +42,20 @@ eco3-synth: eco3-src
 ECO3_FLOW := $(ECO3_DIR)/flow
 
 # The bridge registers whose input cones the RTL patch changes, and the new
-# reset synchronizer, which the stage takes whole from the synthesis
+# reset synchronizers, which the stage takes whole from the synthesis
 ECO3_REGISTERS := u_bridge.state_q[0] u_bridge.state_q[1] u_bridge.state_q[2] u_bridge.request_q \
                   u_bridge.u_ack_sync.meta u_bridge.u_ack_sync.q u_bridge.u_ready_sync.meta \
                   u_bridge.u_ready_sync.q u_bridge.u_capture_gate.u_icg:ENA \
-                  $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_bridge.reg_wdata[$(bit)])
-ECO3_NEW       := u_bridge.u_core_hreset.
+                  $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_bridge.reg_wdata[$(bit)]) \
+                  u_bridge.u_request_sync.meta u_bridge.u_request_sync.q u_bridge.ack_q
+ECO3_NEW       := u_bridge.u_core_hreset. u_bridge.u_fabric_creset.
 
 .PHONY: eco3 eco3-final
 $(ECO3_FLOW)/cones.tcl: eco3-synth
 	@flow/stage.sh --log $(ECO3_FLOW)/cones.log $(ECO3_FLOW)/cones.stamp $(ECO3_FLOW)/cones.tcl -- \
 	  $(ECO3_SYNTH_DIR)/$(TOP).v flow/eco3_cones.py -- \
 	  python3 flow/eco3_cones.py --netlist $(ECO3_SYNTH_DIR)/$(TOP).v --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-	    --keep u_revision. --new $(ECO3_NEW) $(foreach register,$(ECO3_REGISTERS),--register '$(register)') \
+	    --keep u_revision. $(foreach prefix,$(ECO3_NEW),--new $(prefix)) $(foreach register,$(ECO3_REGISTERS),--register '$(register)') \
 	    --out $(ECO3_FLOW)/cones.tcl
 	@tail -n 1 $(ECO3_FLOW)/cones.log
 

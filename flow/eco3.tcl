@@ -175,7 +175,7 @@ global_route -start_incremental
 set touched_nets [dict create]
 
 # ==========================================================================
-# Ungated leaf of hclk for the new flops
+# Ungated clock leaves for the new flops
 # ==========================================================================
 # A leaf counts when its path back to the clock port passes buffers and
 # inverters alone. A leaf behind a clock gate, such as the bridge's
@@ -207,45 +207,62 @@ proc clock_path {net port} {
   }
 }
 
-set anchor_insts {}
-foreach name $eco3(clock_anchor) { lappend anchor_insts [register_inst $name] }
-set anchor_x 0
-set anchor_y 0
-foreach inst $anchor_insts {
-  lassign [centre $inst] x y
-  incr anchor_x $x
-  incr anchor_y $y
-}
-set anchor_x [expr {$anchor_x / [llength $anchor_insts]}]
-set anchor_y [expr {$anchor_y / [llength $anchor_insts]}]
+# The ungated leaf of a clock nearest to the registers that the new flops
+# serve
+proc nearest_leaf {port anchors} {
+  global block dbu touched_nets
+  set anchor_insts {}
+  foreach name $anchors { lappend anchor_insts [register_inst $name] }
+  set anchor_x 0
+  set anchor_y 0
+  foreach inst $anchor_insts {
+    lassign [centre $inst] x y
+    incr anchor_x $x
+    incr anchor_y $y
+  }
+  set anchor_x [expr {$anchor_x / [llength $anchor_insts]}]
+  set anchor_y [expr {$anchor_y / [llength $anchor_insts]}]
 
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  if {![sequential $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  lassign [centre $inst] x y
-  set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-  set name [[$iterm getNet] getName]
-  if {![dict exists $leaves $name] || $distance < [dict get $leaves $name]} { dict set leaves $name $distance }
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![sequential $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    set name [[$iterm getNet] getName]
+    if {![dict exists $leaves $name] || $distance < [dict get $leaves $name]} { dict set leaves $name $distance }
+  }
+  set leaf NULL
+  set best 0
+  foreach name [lsort [dict keys $leaves]] {
+    set net [$block findNet $name]
+    lassign [clock_path $net $port] kind path
+    if {$kind eq "none"} continue
+    set distance [dict get $leaves $name]
+    puts [format "eco3: leaf %s of %s, %s through %s, nearest flop %.1f um from the served registers" \
+      $name $port $kind [join $path " "] [expr {$distance / double($dbu)}]]
+    if {$kind eq "ungated" && ($leaf eq "NULL" || $distance < $best)} {
+      set leaf $net
+      set best $distance
+    }
+  }
+  if {$leaf eq "NULL"} { error "eco3: no ungated leaf of $port" }
+  puts "eco3: new flops of $port on the ungated leaf [$leaf getName]"
+  dict set touched_nets [$leaf getName] 1
+  return [list $leaf $anchor_x $anchor_y]
 }
-set clock_leaf NULL
-set best 0
-foreach name [lsort [dict keys $leaves]] {
-  set net [$block findNet $name]
-  lassign [clock_path $net $eco3(clock_port)] kind path
-  if {$kind eq "none"} continue
-  set distance [dict get $leaves $name]
-  puts [format "eco3: leaf %s of %s, %s through %s, nearest flop %.1f um from the synchronizers" \
-    $name $eco3(clock_port) $kind [join $path " "] [expr {$distance / double($dbu)}]]
-  if {$kind eq "ungated" && ($clock_leaf eq "NULL" || $distance < $best)} {
-    set clock_leaf $net
-    set best $distance
+
+# A new cell that no placed cell pulls goes beside the hclk registers
+set clock_leaves [dict create]
+foreach port [lsort [dict keys $eco3(clock_anchor)]] {
+  lassign [nearest_leaf $port [dict get $eco3(clock_anchor) $port]] leaf x y
+  dict set clock_leaves $port $leaf
+  if {$port eq "hclk"} {
+    set anchor_x $x
+    set anchor_y $y
   }
 }
-if {$clock_leaf eq "NULL"} { error "eco3: no ungated leaf of $eco3(clock_port)" }
-puts "eco3: new flops on the ungated leaf [$clock_leaf getName]"
-dict set touched_nets [$clock_leaf getName] 1
 
 # ==========================================================================
 # Cones and flops from the patched synthesis
@@ -268,7 +285,7 @@ proc constant_net {value} {
 }
 
 proc reference_net {reference} {
-  global clock_leaf
+  global clock_leaves
   set kind [lindex $reference 0]
   switch $kind {
     new {
@@ -279,7 +296,11 @@ proc reference_net {reference} {
     reg   { return [pin_net [register_inst [lindex $reference 1]] [lindex $reference 2]] }
     port  { return [port_net [lindex $reference 1]] }
     const { return [constant_net [lindex $reference 1]] }
-    clock { return $clock_leaf }
+    clock {
+      set port [lindex $reference 1]
+      if {![dict exists $clock_leaves $port]} { error "eco3: no leaf chosen for clock $port" }
+      return [dict get $clock_leaves $port]
+    }
   }
   error "eco3: reference $reference"
 }

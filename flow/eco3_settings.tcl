@@ -5,11 +5,13 @@
 # ==========================================================================
 # New flops and constants
 # ==========================================================================
-# The new reset synchronizer joins the ungated hclk leaf nearest to these
-# registers, the fabric half's synchronizers that it clears.
-set eco3(clock_port)    hclk
-set eco3(clock_anchor)  {u_bridge.u_ack_sync.meta u_bridge.u_ack_sync.q u_bridge.u_ready_sync.meta
-                         u_bridge.u_ready_sync.q}
+# Each new reset synchronizer joins the ungated leaf of its clock nearest
+# to the registers that it clears: the fabric half's synchronizers on hclk,
+# the core half's request synchronizer and acknowledgement on clk.
+set eco3(clock_anchor) {
+  hclk {u_bridge.u_ack_sync.meta u_bridge.u_ack_sync.q u_bridge.u_ready_sync.meta u_bridge.u_ready_sync.q}
+  clk  {u_bridge.u_request_sync.meta u_bridge.u_request_sync.q u_bridge.ack_q}
+}
 set eco3(tie_hi)        TIEHIx1_ASAP7_75t_L
 set eco3(tie_lo)        TIELOx1_ASAP7_75t_L
 
