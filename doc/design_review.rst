@@ -60,9 +60,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        1.3 gives the fabric half its own synchronizer of the core reset
        (DR-35)
      - Bench ``resets``; bridge proof of rules B1 to B4 (``make
-       @bridge_proof@``, ``runs/bridge_proof.rst``), seen to fail on the
-       RTL of release 1.2 (``make @bridge_proof_fails@``); directed case
-       ``@bridge_case@`` of the release 1.3 bench
+       bridge-proof``, ``runs/bridge_proof.rst``), seen to fail on the
+       RTL of release 1.2 (``make bridge-proof-1-2-fails``); directed case
+       ``test=bridge_reset`` of the release 1.3 bench
    * - DR-6
      - 64 outstanding full messages need 640 flits in a 512-flit window.
      - serious
@@ -402,8 +402,8 @@ fix. The resulting rules are those of the specification, sections 9.2 and
        No spare flop has an asynchronous clear, so release 1.3 is a
        functional ECO on release 1.2
      - Bridge proof of B1 to B4 with ``hclk`` at 2.0, 1.0 and 4.0 ns
-       (``make @bridge_proof@``), seen to fail on the RTL of release 1.2
-       (``make @bridge_proof_fails@``); directed case ``@bridge_case@``
+       (``make bridge-proof``), seen to fail on the RTL of release 1.2
+       (``make bridge-proof-1-2-fails``); directed case ``test=bridge_reset``
        from its trace, failing on the RTL of release 1.2 and passing on
        the RTL and routed netlist of release 1.3
    * - DR-36
@@ -418,8 +418,8 @@ fix. The resulting rules are those of the specification, sections 9.2 and
        leaf of its domain unless its RTL gates it, and the record names the
        leaf
      - Equivalence of the ECO netlist of release 1.3 with the patched
-       RTL's synthesis in its sign-off (``@eco3_signoff@``); the leaf of
-       the two new flops named in the ECO record (``@eco3_record@``)
+       RTL's synthesis in its sign-off (``signoff/sre_eco3.toml``); the leaf of
+       the four new flops named in the ECO record (``runs/eco3.rst``)
    * - DR-37
      - The spare-reach script counts a cluster only while every cell is
        still on its tie. A metal-only fix that takes spare flops from the
@@ -433,6 +433,22 @@ fix. The resulting rules are those of the specification, sections 9.2 and
      - ``make spare-reach`` on the layout of release 1.3; the rule's
        wording in specification section 11.11 and integration notes
        section 9.2
+   * - DR-38
+     - Found by the bridge proof on the first RTL of release 1.3. A request
+       cut by a fabric reset stays high in the core's request synchronizer
+       for a few ``clk`` edges. With ``hclk`` at 1.0 ns the core performed
+       it after the reset and its acknowledgement ended the fabric's next
+       write with OKAY before the core saw that write. With ``hclk`` at
+       4.0 ns and the core's copy released from ``hresetn`` itself, the
+       core performed the cut request a second time.
+     - serious
+     - The core half gets its own ``clk`` reset synchronizer of the fabric's
+       synchronized reset, which clears its request copy and
+       acknowledgement while asserted and releases only after an ``hclk``
+       edge has cleared the request (specification section 9.2)
+     - Bridge proof of B1 to B3 with ``hclk`` at 1.0, 2.0 and 4.0 ns
+       (``make bridge-proof``), which failed on both earlier forms of the
+       RTL
 
 The results of the runs named here are recorded in
-``runs/bridge_proof.rst`` and ``@release_1_3_record@``.
+``runs/bridge_proof.rst`` and ``runs/release_1_3.rst``.

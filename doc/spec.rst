@@ -636,6 +636,19 @@ every level that the core sends returns to the same value at each of its
 resets, and no level echoed back to the fabric half can show that a reset
 came in between (DR-35).
 
+The core half likewise learns of a fabric reset through its own ``clk``
+reset synchronizer, ``u_bridge.u_fabric_creset``, asserted asynchronously
+by the fabric's synchronized reset and released on ``clk``. While it is
+asserted, the core half holds its copy of the request and its
+acknowledgement cleared. A request cut by a fabric reset therefore cannot
+be performed after the core has seen the reset, and its acknowledgement
+cannot end the fabric's next transfer. It takes the fabric's synchronized
+reset rather than ``hresetn``, because that releases only after an ``hclk``
+edge has cleared the fabric's request, so the core never samples a request
+from before the reset. A request that the core performs at the first
+``clk`` edge after ``hresetn`` falls belongs to the transfer that the reset
+cut, and the bus gives it no response.
+
 The bridge keeps the rules below at a reset of either side, for every phase
 and ratio of the two clocks.
 
@@ -736,7 +749,7 @@ length, sorted by clock domain, with a lockup latch (``DLLx1``) wherever a
 chain passes from one domain to another. Clock gates are ICG cells with the
 test enable tied to ``scan_en`` (section 11.8).
 
-The eight reset-synchronizer flops, ``stage_1`` and ``stage_2`` of each
+The ten reset-synchronizer flops, ``stage_1`` and ``stage_2`` of each
 synchronizer listed below, are the only unscanned flops of the logic. They
 need an asynchronous clear, which no ASAP7 scan flop has.
 
@@ -747,13 +760,17 @@ Synchronizer                  Clock     Reset input  From release
 ``u_fabric_reset``            ``hclk``  ``hresetn``  1.0
 ``u_tap_reset``               ``tck``   ``trst_n``   1.0
 ``u_bridge.u_core_hreset``    ``hclk``  ``rst_n``    1.3
+``u_bridge.u_fabric_creset``  ``clk``   ``hrst_n``   1.3
 ============================  ========  ===========  ======================
+
+The reset input ``hrst_n`` is the fabric's synchronized reset, the output
+of ``u_fabric_reset``.
 
 The layout check names every flop outside the chains and fails on any flop
 that is not one of these. The spare flops of section 11.11 serve no
 function until a fix uses them, and stay outside the chains, counted apart.
-The two flops of release 1.3 are new clock sinks of ``hclk`` and leave the
-chain definitions of release 1.0 unchanged.
+The four flops of release 1.3 are new clock sinks of ``hclk`` and ``clk``
+and leave the chain definitions of release 1.0 unchanged.
 
 11. Floorplan and clocking
 ==========================

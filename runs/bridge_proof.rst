@@ -107,15 +107,18 @@ Target                        RTL     ``hclk``    Engine                Result  
 ============================  ======  ==========  ====================  ==========  ========
 ``bridge-proof-1-2-fails``    1.2     18 units    bounded, 40 steps     FAIL (1)    3 s
 (writes alone)                1.2     18 units    bounded, 40 steps     FAIL (1)    2 s
-``bridge-proof-hclk-18``      1.3     18 units    PDR                   PASS        17 s
-``bridge-proof-hclk-9``       1.3     9 units     PDR                   FAIL (2)    8 s
+``bridge-proof-hclk-18``      1.3     18 units    PDR                   PASS        11 s
+``bridge-proof-hclk-9``       1.3     9 units     PDR                   PASS        31 s
 ``bridge-proof-hclk-36``      1.3     36 units    PDR                   PASS        21 s
-``bridge-access-times``       1.3     18 units    bounded, 100 steps    PASS        1,204 s
+``bridge-access-times``       1.3     18 units    bounded, 100 steps    PASS        1,517 s
 ============================  ======  ==========  ====================  ==========  ========
 
 (1) As required: ``b1_no_effect`` fails at step 26 in both searches, so
-``bridge-proof-1-2-fails`` passes. (2) ``b2_performed`` fails at step 29
-(section 5); the target fails and stays listed until the RTL is changed.
+``bridge-proof-1-2-fails`` passes.
+
+The release 1.3 rows are the runs on the final RTL patch (commit
+``b1d9de8``). Two earlier forms of the patch failed the same targets, as
+section 5 records.
 
 .. code-block:: text
 
@@ -150,10 +153,11 @@ nanoseconds, replayed on the release 1.2 RTL in an event-driven
 simulator, gives the same perform and ERROR, and on release 1.3's RTL an
 ERROR in 3 cycles with no perform.
 
-5. Release 1.3 with ``hclk`` at 1.0 ns
-======================================
+5. Earlier forms of release 1.3
+===============================
 
-With ``hclk`` faster than ``clk``, release 1.3 fails on a fabric reset
+The first form of the patch gave the fabric half its synchronizer of the
+core reset alone. With ``hclk`` faster than ``clk`` it failed on a fabric reset
 alone. The core reset is high throughout. A read of ``0x000`` is launched
 at 11.889 ns. ``hresetn`` is low from 12.167 to 12.611 ns, over the
 ``clk`` edge of 12.444 ns where the core's request synchronizer takes the
@@ -172,9 +176,19 @@ with ``WritesOnly`` set, not a make target) fails ``b3_data`` at step 23: the
 late perform writes the bundle cleared by the fabric reset (data 0) to the
 address of a new write that the fabric takes at the same edge. A stale
 request from before a fabric reset therefore both performs and ends a
-transfer started after it, against B3. At 18 and 36 units PDR proves B1 to B3, so there the fabric's
-recovery from its own reset outlasts the core's handling of the old
-request and its acknowledgement. The RTL is not changed here.
+transfer started after it, against B3 (review finding DR-38). At 18 and
+36 units PDR proved B1 to B3 on that form.
+
+The second form added the core half's ``clk`` synchronizer of the raw
+``hresetn``, clearing the core's request copy and acknowledgement. It
+proved at 9 and 18 units and failed ``b3_once`` and ``b3_open`` at step 49
+with ``hclk`` at 36 units. A fabric reset of 0.9 ns released the core's
+copy two ``clk`` edges later, while ``request_q`` was still high until the
+next ``hclk`` edge, so the core performed the cut read a second time. The
+final form takes the fabric's synchronized reset as the input of the
+core's synchronizer. That reset releases only after an ``hclk`` edge has
+cleared ``request_q``, and the three PDR runs of section 3 prove B1 to B3
+on it.
 
 6. What the model leaves out
 ============================

@@ -16,13 +16,16 @@ Release 1.3 fixes the bridge's core-reset fault (DR-5) and reads revision
 which refuses and ends transfers while the core is in reset and clears the
 fabric's copies of the core's ready and acknowledgement levels, and those
 two levels are ANDed with the core's synchronized reset before they cross.
+The core half gets its own ``clk`` reset synchronizer of the fabric's
+synchronized reset (``u_bridge.u_fabric_creset``), which clears its request
+copy and acknowledgement.
 ``make eco3`` applies it on the routed database of release 1.2 in five
 steps, on 4 threads, in about 4 minutes:
 
-- ``flow/eco3_cones.py`` takes the input cones of 25 register pins from
-  the patched RTL's synthesis, and the two new flops whole. The cones hold
-  102 cells and read 32 registers, 24 ports and one constant.
-- ``flow/eco3.tcl`` clocks the new flops from an ungated ``hclk`` leaf,
+- ``flow/eco3_cones.py`` takes the input cones of 28 register pins from
+  the patched RTL's synthesis, and the four new flops whole. The cones
+  hold 106 cells.
+- ``flow/eco3.tcl`` clocks the new flops from an ungated leaf of each clock,
   places the copied cells, moves the registers' inputs to them, removes
   the gates of release 1.2 that no longer drive anything, moves revision
   bit 0 to its tie-high, routes the changed nets and repairs the new cells.
@@ -45,42 +48,48 @@ Register                                            Pin         Change in the pa
 ``u_bridge.u_ready_sync.meta``, ``.q``              D           As above
 ``u_bridge.reg_wdata[15:0]``                        D           Loaded on the changed launch
 ``u_bridge.u_capture_gate.u_icg``                   ENA         Enabled on the changed launch
+``u_bridge.u_request_sync.meta``, ``.q``            D           Cleared by the core's view of the
+                                                                fabric reset
+``u_bridge.ack_q``                                  D           As above
 ``u_bridge.u_core_hreset.stage_1``, ``stage_2``     all         New (DFFASRHQNx1, not scanned)
+``u_bridge.u_fabric_creset.stage_1``, ``stage_2``   all         New (DFFASRHQNx1, not scanned)
 ==================================================  ==========  ====================================
 
 2. Stage
 ========
 
-The new flops join ``clknet_leaf_4_hclk``, the ungated ``hclk`` leaf whose
-nearest flop lies 0.8 um from the bridge's synchronizers. Each leaf's path
+The ``hclk`` flops join ``clknet_leaf_4_hclk``, the ungated ``hclk`` leaf
+whose nearest flop lies 0.8 um from the bridge's fabric synchronizers, and
+the ``clk`` flops ``clknet_leaf_86_clk``, the ungated ``clk`` leaf whose
+nearest flop lies 0.2 um from the core's request synchronizer. Each leaf's path
 to the clock port is traced, and the leaves behind the capture gate are
 passed over (DR-36), although one of them lies 1.4 um away::
 
    eco3: leaf clknet_leaf_0__013994_ of hclk, gated through clkbuf_0_hclk clkbuf_leaf_0_hclk u_bridge.u_capture_gate.u_icg clkbuf_0__013994_ clkbuf_leaf_0__013994_, nearest flop 1.4 um from the synchronizers
    eco3: leaf clknet_leaf_4_hclk of hclk, ungated through clkbuf_0_hclk clkbuf_1_0_0_hclk clkbuf_2_1__f_hclk clkbuf_leaf_4_hclk, nearest flop 0.8 um from the synchronizers
-   eco3: new flops on the ungated leaf clknet_leaf_4_hclk
+   eco3: new flops of hclk on the ungated leaf clknet_leaf_4_hclk
+   eco3: new flops of clk on the ungated leaf clknet_leaf_86_clk
 
 Their data and set pins take one new tie-high, and their clear pin a copy
 of the OR of ``rst_n`` and ``test_mode``, as in the design's other reset
 synchronizers. After the registers take the copied cones, a gate of
 release 1.2 whose output reaches no pin or port is removed, and in turn
-the gates that fed it alone. 55 went, the bridge's old next-state,
-launch, capture-enable and synchronizer logic (23 AO32, 10 inverters and
-22 others), with 55 nets. No register and no spare is ever removed. The
+the gates that fed it alone. 59 went, the bridge's old next-state,
+launch, capture-enable and synchronizer logic, with 59 nets. No register and no spare is ever removed. The
 stage lists them in ``eco3_replaced.txt``. Revision bit 0's net moves from
 ``u_revision.u_bit_0/L`` to ``eco2_rev_pair_0/H``, and the TIELO stays in
 place with its output open.
 
-Fill and decap are taken out only in 3 um windows around the 105 new
-cells (382 cells out). The new cells are legalized with every other cell
-locked, and no cell of release 1.2 moved. Repair may size only the copied
-cells and buffer their outputs, and it added nothing. The shift pass found
+Fill and decap are taken out only in 3 um windows around the new cells
+(111 windows, 385 cells out). The new cells are legalized with every other
+cell locked, and no cell of release 1.2 moved. Repair may size only the
+copied cells and buffer their outputs, and it added 3 buffers. The shift pass found
 the shift hold at +4.0 ps before and after, and added no hold buffer.
 Detailed routing ended with no marker in both passes, and the antenna
 check found no violation. The stage's summary::
 
-   eco3: 2 flops, 1 ties, 102 copied gates, 0 repair cells added; 55 cells removed; 143 fill and decap cells not put back as they were
-   eco3: 197 nets rerouted, 105 new and 92 with changed wiring; 55 nets gone
+   eco3: 4 flops, 1 ties, 106 copied gates, 3 repair cells added; 59 cells removed; 155 fill and decap cells not put back as they were
+   eco3: 210 nets rerouted, 114 new and 96 with changed wiring; 59 nets gone
    eco3: 684 spare cells as in the start layout, none used or moved
 
 Every spare cell keeps its cell, place and pin nets, so the spare-reach
@@ -90,6 +99,16 @@ moved by a site and one spare input cut from its tie.
 
 3. Results
 ==========
+
+The ``--only`` runs of this section were made on the stage's first form,
+with the fabric's synchronizer alone (two flops, 106 cells added, 56
+removed, 252 nets). The final stage's sign-off figures are those of the
+whole run in ``runs/release_1_3.rst``. On the final stage, ``--only``
+runs of ``crossings``, ``frozen`` and ``goals`` passed (115 cells added,
+60 removed, 269 nets rerouted), after the fabric's synchronized reset into
+the core's synchronizer was listed as a reset crossing, and the stage gives
+the new clear pins +932.7 ps at the slow corner from the fabric's
+synchronized reset and +1,082.0 ps from ``rst_n``.
 
 The stage's figures are the layout tool's, with the flow constraints. The
 sign-off figures come from ``--only`` runs of ``slack`` and ``electrical``

@@ -83,3 +83,24 @@ sre_eco2_metal,setup_slack_ns,0.10084
 sre_eco2_metal,synth_cells,49846
 sre_eco2_metal,timed_endpoints,110144
 sre_eco2_metal,wire_length_um,486542
+sre_eco3,bench_applied_records_per_cycle,1
+sre_eco3,bench_bist_from_ns,16316.8
+sre_eco3,bench_bist_to_ns,19136.8
+sre_eco3,bench_cycles,16815
+sre_eco3,bench_ingress_events_per_cycle,0.5
+sre_eco3,bench_last_flit_to_update_cycles,5
+sre_eco3,bench_same_session_events_per_cycle,0.5
+sre_eco3,bench_sync_records_per_cycle,0.8
+sre_eco3,cell_area_um2,9418.29
+sre_eco3,core_area_um2,36476.1
+sre_eco3,die_area_um2,37317.6
+sre_eco3,excepted_endpoints,902
+sre_eco3,exceptions,16
+sre_eco3,hold_slack_ns,0.002252
+sre_eco3,max_delays_ns,23.111
+sre_eco3,period_ns,1.111
+sre_eco3,power_mw,80.9018
+sre_eco3,setup_slack_ns,0.100891
+sre_eco3,synth_cells,49925
+sre_eco3,timed_endpoints,110160
+sre_eco3,wire_length_um,486790
