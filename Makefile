@@ -17,7 +17,7 @@ ECO2M_CONFIG     := signoff/sre_eco2_metal.toml
 ECO3_CONFIG      := signoff/sre_eco3.toml
 ECO3_BIST_CONFIG := signoff/sre_eco3_bist.toml
 
-.PHONY: all ci test signoff signoff-releases signoff-bist signoff-eco1-bist signoff-eco2-bist signoff-eco3-bist \
+.PHONY: all ci ci-lane-1 ci-lane-2 ci-lane-3 test signoff signoff-releases signoff-bist signoff-eco1-bist signoff-eco2-bist signoff-eco3-bist \
         signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-ci-eco3 clean
 all: ci
 
@@ -123,7 +123,23 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-ci-eco3 flow-ci
+# The checks run in three lanes side by side: releases 1.0 and 1.1, releases
+# 1.2 and 1.3, and the flow through global placement. A lane runs its
+# targets one after the other, and the target fails if any lane fails.
+# Each lane's output is printed as one block when the lane ends.
+CI_LANES := ci-lane-1 ci-lane-2 ci-lane-3
+
+ci:
+	@$(MAKE) --no-print-directory -j3 --output-sync=recurse $(CI_LANES)
+
+ci-lane-1:
+	@$(MAKE) --no-print-directory -j1 signoff-ci signoff-ci-eco1
+
+ci-lane-2:
+	@$(MAKE) --no-print-directory -j1 signoff-ci-eco2 signoff-ci-eco3
+
+ci-lane-3:
+	@$(MAKE) --no-print-directory -j1 flow-ci
 
 test: ci
 
