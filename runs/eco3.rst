@@ -100,79 +100,69 @@ moved by a site and one spare input cut from its tie.
 3. Results
 ==========
 
-The ``--only`` runs of this section were made on the stage's first form,
-with the fabric's synchronizer alone (two flops, 106 cells added, 56
-removed, 252 nets). The final stage's sign-off figures are those of the
-whole run in ``runs/release_1_3.rst``. On the final stage, ``--only``
-runs of ``crossings``, ``frozen`` and ``goals`` passed (115 cells added,
-60 removed, 269 nets rerouted), after the fabric's synchronized reset into
-the core's synchronizer was listed as a reset crossing, and the stage gives
-the new clear pins +932.7 ps at the slow corner from the fabric's
-synchronized reset and +1,082.0 ps from ``rst_n``.
-
-The stage's figures are the layout tool's, with the flow constraints. The
-sign-off figures come from ``--only`` runs of ``slack`` and ``electrical``
-on each release's routed DEF: ``build/signoff/eco2_slack`` with
-``signoff/sre_eco2.toml`` and ``build/signoff/eco3_slack`` with
-``signoff/sre_eco3.toml``.
-
-The figures before and after the change are listed below.
+The figures of release 1.3 below come from the whole sign-off run of
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+``0fba1ef`` with an empty build folder (``runs/release_1_3.rst``), whose
+design and flow are those of ``aa93470``. Release 1.2's sign-off figures
+come from its closing run (``runs/release_1_2.rst``). The flow figures are
+the stage's own, with the flow constraints, in the same build
+(``build/eco3/flow/eco3.figures``, ``eco3.shift_hold.rpt``) and in release
+1.2's (``build/eco2/flow/eco2.figures``).
 
 ======================================  ===============  ================
 Figure                                  Release 1.2      Release 1.3
 ======================================  ===============  ================
 Setup at SS, flow                       +100.3 ps        +100.3 ps
 Hold at FF, flow                        +4.0 ps          +4.0 ps
-Hold in shift at FF, flow               +4.0 ps          +4.0 ps
-Setup at SS, sign-off                   +100.8 ps        +98.3 ps
-Hold at FF, sign-off                    +2.3 ps          +2.3 ps
-Recovery at SS, sign-off                +1,087.1 ps      +1,083.0 ps
-Cells added, sign-off                   836              106
-Cells removed, sign-off                 0                56
-Nets rerouted, sign-off                 376              252
-Wire length                             486,497 um       486,741 um
+Hold in shift at FF, flow               +3.97 ps         +3.99 ps
+Setup at SS, sign-off, every mode       +100.8 ps        +100.9 ps
+Hold at FF, sign-off, func              +2.3 ps          +2.3 ps
+Recovery at SS, sign-off                +1,087.1 ps      +935.9 ps
+Cells added, sign-off                   836              115
+Cells removed, sign-off                 0                60
+Nets rerouted, sign-off                 376              269
+Wire length, sign-off                   486,497 um       486,790 um
 ======================================  ===============  ================
 
 The worst setup path is the same in both, ``ha_tx_ready`` to the ICG of
-``u_retx.u_queue.g_entry[2]``, an untouched path of release 1.0. The input
-delay counts from a reference register's clock pin that sign-off chooses
-for the mean arrival of ``clk``. That choice moved to another register,
-whose clock arrives 2.6 ps later, and the slack fell by the same amount.
-The worst recovery check is now the new synchronizer, from ``rst_n``::
+``u_retx.u_queue.g_entry[2]``, an untouched path of release 1.0. The worst
+recovery check is now the core half's new synchronizer, cleared by the
+fabric's synchronized reset::
 
-   recovery/func/SS  1.083 ns (at least 0), rst_n to u_bridge.u_core_hreset.stage_2$_DFF_PP0_/RESETN
+   recovery/func/SS  0.93592 ns (at least 0), u_fabric_reset.stage_2$_DFF_PP0_/QN to u_bridge.u_fabric_creset.stage_1$_DFF_PP0_/RESETN
 
-The constraints bound every path from ``rst_n`` by 1,111 ps with no hold
-check, which covers the new clear pins as it covers the other reset
-synchronizers, so no constraint was added. The stage's report gives
-+1,082.2 ps at the slow corner and +1,095.2 ps at the fast corner
-(``eco3.clear.rpt``).
+The constraints bound every path from ``rst_n`` and from the fabric's
+synchronized reset by 1,111 ps with no hold check, as for the design's
+other reset synchronizers. The stage's own report gives the new clear pins
++1,082.0 ps (``rst_n``) and +932.7 ps (fabric reset) at the slow corner,
+and +1,095.1 ps and +1,020.4 ps at the fast corner (``eco3.clear.rpt``).
 
-The other ``--only`` runs on the final layout passed. The equivalence with
-the patched RTL's synthesis passed (``eco3_equiv``, 47 s). Frozen passed
-with the two new flops as clock-tree changes and the 55 replaced gates as
-placement changes under ``except`` (``eco3_frozen``). The goals were judged
-in the same run: 106 cells added, 56 removed (the 55 gates and the open
-TIELO) and 252 nets rerouted, the stage's 197 and the 55 nets gone.
-Crossings passed once the core's synchronized reset into the two
-synchronizers was listed as a reset crossing (``eco3_crossings``).
-Placement, routing and structure passed, and antenna has no rules in the
-kit (``eco3_layout``). Clocks, constrained and exceptions passed, with the
-new flops on the built tree and no unconstrained endpoint
-(``eco3_clocks``). The project's own layout
-check passed on the final DEF (16 chains of 809 to 810, 0 misses).
+An earlier ``--only`` run of ``slack`` and ``electrical`` on the stage's
+first form, with the fabric half's synchronizer alone (two flops, 106
+cells added, 56 removed, 252 nets), gave setup +98.3 ps and hold +2.3 ps
+(``build/signoff/eco3_slack``, the first sign-off row of release 1.3 in
+``runs/runs.rst``). Its setup path was the same; the input delay counts
+from a reference register's clock pin that sign-off chooses for the mean
+arrival of ``clk``, and that choice had moved to a register whose clock
+arrives 2.6 ps later.
+
+In the same whole run, equivalence with the patched RTL's synthesis passed, and
+frozen passed with the four new flops as clock-tree changes and the 59
+removed gates as placement changes under ``except``. The goals were met
+exactly: 115 cells added (106 copied gates, 3 repair buffers, 4 flops,
+their tie-high, and revision bit 0's TIEHI, open in release 1.2, which now
+drives the bit), 60
+removed (the 59 gates and the open TIELO) and 269 nets rerouted (the
+stage's 210 and the 59 nets gone). Crossings passed with the fabric's
+synchronized reset into the core half's synchronizer listed as a reset
+crossing. The project's layout check passed on the final DEF (16 chains of
+809 to 810, the ten reset-synchronizer flops outside the chains listed by
+name, 0 misses).
 
 4. Not checked
 ==============
 
-- No whole sign-off run was made. The groups ``lock``, ``design``,
-  ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``rtl``,
-  ``grid``, ``macros``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``,
-  ``parasitics``, ``sdc``, ``rebuilt``, ``levels``, ``faults`` and
-  ``record`` were not run, nor the BIST power and IR run of
-  ``signoff/sre_eco3_bist.toml``.
-- The bench in ``build/eco3/src`` is still release 1.2's, since no bench
-  patch of release 1.3 exists yet. It expects revision 2, so bench and
-  gate simulation are expected to fail until that patch lands.
 - Removal checks of the new clear pins are not timed, as for every reset
-  synchronizer: the constraints give paths from ``rst_n`` no hold check.
+  synchronizer: the constraints give paths from ``rst_n`` and from the
+  fabric's synchronized reset no hold check.
+- Antennas: the kit has no antenna rules.

@@ -42,6 +42,7 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-23    Sign-off     +100.8    0.0       +2.3      0           0       36,476      release_1_2.rst
 2026-12-23    ECO (11)     +100.3    0.0       +4.0      0           0       36,476      eco3.rst
 2026-12-23    Sign-off     +98.3     0.0       +2.3      n/a         n/a     36,476      eco3.rst
+2026-12-24    Sign-off     +100.9    0.0       +2.3      0           0       36,476      release_1_3.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -75,9 +76,12 @@ clean-checkout closing run.
 the sign-off row below it is the whole run of
 ``signoff/sre_eco2_metal.toml`` in the same closing run.
 (11) Release 1.3 ECO stage on the routed release 1.2 (copied bridge cones,
-the new reset synchronizer on an ungated ``hclk`` leaf, 55 replaced gates
-removed); the sign-off row below it ran the slack and electrical checks
-alone, and the DRC deck was not run.
+the two new reset synchronizers on an ungated leaf of ``hclk`` and of
+``clk``, 59 replaced gates removed). The first sign-off row below it ran
+the slack and electrical checks alone on the stage's first form, with one
+synchronizer, and the DRC deck was not run; the second is the whole run of
+``signoff/sre_eco3.toml`` in the clean-checkout closing run of the final
+stage.
 
 (1) Placement density overflow; nothing is routed yet, so there is no
 routing overflow and no DRC count. The synthesis slack is the tool's own
@@ -137,7 +141,12 @@ Record                    Decision
                           the base layers unchanged
 ``release_1_2.rst``       Release 1.2: the closing run of release 1.2 and the
                           rehearsal, and the hand-off views
-``eco3.rst``              Release 1.3 ECO stage: 102 copied gates and two
-                          synchronizer flops on the nearest ungated hclk leaf,
-                          55 gates of release 1.2 removed, no spare used
+``eco3.rst``              Release 1.3 ECO stage: 106 copied gates and four
+                          synchronizer flops on the nearest ungated leaf of
+                          each clock, 59 gates of release 1.2 removed, no
+                          spare used
+``bridge_proof.rst``      Bridge proof of B1 to B4 at three clock ratios, and
+                          its failing case on release 1.2
+``release_1_3.rst``       Release 1.3: the closing run from a clean checkout,
+                          the hand-off views and the earlier releases again
 ========================  ============================================================
