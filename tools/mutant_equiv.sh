@@ -4,6 +4,9 @@
 # ==========================================================================
 # mutant_equiv.sh NAME FOLDER
 #
+# MUTANT_SRC names the folder that holds rtl/ (default: the checkout), so
+# that a later release's patched copy can be proved with the same scopes.
+#
 # The RTL with tests/cases/mutants/PATCH applied is the golden, and a
 # netlist of the unchanged RTL is the candidate, so a pass says that the
 # mutant and the design agree at every output of the scope, from reset on.
@@ -42,6 +45,17 @@ case $name in
     clocks="'tck'"
     reset="{trst_n: 0}"
     constants=""
+    ;;
+  tap_reset_held_rev|tap_reset_scan_rev)
+    # The same two cases on release 1.2 and later, whose TAP reads the
+    # revision field: the scope takes it as a free input
+    patch=tap_reset_held.patch
+    top=sre_tap_unit
+    rtl="rtl/sre_sync.sv rtl/sre_reset_sync.sv rtl/sre_tap.sv $cases/sre_tap_rev_unit.sv"
+    clocks="'tck'"
+    reset="{trst_n: 0}"
+    constants="{scan_en: 0, test_mode: 0}"
+    [[ $name == tap_reset_scan_rev ]] && constants=""
     ;;
   bridge_launch)
     patch=bridge_launch.patch
@@ -148,10 +162,27 @@ rm -rf "$folder/mutant" "$folder/eq"
 mkdir -p "$folder/mutant" "$folder/eq/in"
 
 # ==========================================================================
-# Mutated copy
+# Design and mutated copies
 # ==========================================================================
-cp --parents $rtl "$folder/mutant"
+# The RTL files come from MUTANT_SRC (the checkout by default, or a patched
+# release's copy), the scope wrappers from the checkout.
+src=${MUTANT_SRC:-.}
+copy_scope() {
+  local file
+  for file in $rtl; do
+    mkdir -p "$1/$(dirname "$file")"
+    case $file in
+      rtl/*) cp "$src/$file" "$1/$file" ;;
+      *)     cp "$file" "$1/$file" ;;
+    esac
+  done
+}
+rm -rf "$folder/design"
+copy_scope "$folder/design"
+copy_scope "$folder/mutant"
 patch -s -p1 -d "$folder/mutant" < "$cases/$patch"
+design_rtl=()
+for file in $rtl; do design_rtl+=("$folder/design/$file"); done
 
 # ==========================================================================
 # Libraries, slow corner, as in synthesis
@@ -179,7 +210,7 @@ if [[ $top == sre_top ]]; then
 else
   if ! gatesyn --top "$top" "${lib_flags[@]}" --same-polarity --registers keep \
        --dont-use 'SDF*' --dont-use 'ICG*' --threads "$threads" \
-       --stages "$folder/eq/in/stages" -o "$folder/eq/in/net.v" $rtl > "$folder/synth.log" 2>&1; then
+       --stages "$folder/eq/in/stages" -o "$folder/eq/in/net.v" "${design_rtl[@]}" > "$folder/synth.log" 2>&1; then
     tail -n 20 "$folder/synth.log"
     echo "mutant_equiv.sh: $name: the scope could not be synthesized" >&2
     exit 1

@@ -105,21 +105,23 @@ eco1-equiv-fails: eco eco1-synth
 # differ at tdo, and mutant-equiv-fails sees the check report it.
 MUTANT_DIR    := build/mutants
 MUTANT_PROVED := tap_reset_held collar_enable
+MUTANT_SRC    ?= .
+MUTANT_FAILS  ?= tap_reset_scan
 .PHONY: mutant-equiv mutant-equiv-fails
 mutant-equiv:
 	@failed=0; \
 	for name in $(MUTANT_PROVED); do \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_NET=$(SYNTH_NET) SYNTH_STAGES=$(SYNTH_DIR)/stages \
-	    tools/mutant_equiv.sh $$name $(MUTANT_DIR)/$$name || failed=1; \
+	    MUTANT_SRC=$(MUTANT_SRC) tools/mutant_equiv.sh $$name $(MUTANT_DIR)/$$name || failed=1; \
 	done; \
 	test $$failed -eq 0
 
 mutant-equiv-fails:
-	@if env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	    tools/mutant_equiv.sh tap_reset_scan $(MUTANT_DIR)/tap_reset_scan; then \
+	@if env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MUTANT_SRC=$(MUTANT_SRC) \
+	    tools/mutant_equiv.sh $(MUTANT_FAILS) $(MUTANT_DIR)/$(MUTANT_FAILS); then \
 	  echo "mutant-equiv-fails: a mutant that differs at tdo was proved equal" >&2; exit 1; \
 	fi
-	@grep -q 'Found difference for PO: tdo' $(MUTANT_DIR)/tap_reset_scan/eq/run.log || \
+	@grep -q 'Found difference for PO: tdo' $(MUTANT_DIR)/$(MUTANT_FAILS)/eq/run.log || \
 	  { echo "mutant-equiv-fails: no difference reported at tdo" >&2; exit 1; }
 	@echo "mutant-equiv-fails: the difference at tdo is found"
 
