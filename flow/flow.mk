@@ -231,34 +231,35 @@ signoff-own: check-layout check-layout-fails check-floorplan-fails clock-ports c
 PROOF_DIR    := build/mutant_proof
 PROOF_NAMES  ?= record_counts_reset record_counts_retx window_read_enable drain_fetch_reset bridge_launch
 PROOF_WALL_S ?= 1200
+MUTANT_SRC   ?= .
 .PHONY: mutant-proof mutant-proof-fails
 mutant-proof:
 	@failed=0; \
 	for name in $(PROOF_NAMES); do \
-	  env PROOF_WALL_S=$(PROOF_WALL_S) scripts/mutant_proof.sh $$name $(PROOF_DIR)/$$name prove || failed=1; \
+	  env PROOF_WALL_S=$(PROOF_WALL_S) MUTANT_SRC=$(MUTANT_SRC) scripts/mutant_proof.sh $$name $(PROOF_DIR)/$$name prove || failed=1; \
 	done; \
 	test $$failed -eq 0
 
 mutant-proof-fails:
-	@if env PROOF_WALL_S=600 scripts/mutant_proof.sh record_counts_shifted $(PROOF_DIR)/record_counts_shifted bmc; then \
+	@if env PROOF_WALL_S=600 MUTANT_SRC=$(MUTANT_SRC) scripts/mutant_proof.sh record_counts_shifted $(PROOF_DIR)/record_counts_shifted bmc; then \
 	  echo "mutant-proof-fails: a mutant that reads a stale count was passed" >&2; exit 1; \
 	fi
 	@grep -q 'DONE (FAIL' $(PROOF_DIR)/record_counts_shifted/bmc.log || \
 	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
 	@echo "mutant-proof-fails: the stale count is found"
-	@if env PROOF_WALL_S=600 scripts/mutant_proof.sh window_read_skip $(PROOF_DIR)/window_read_skip bmc; then \
+	@if env PROOF_WALL_S=600 MUTANT_SRC=$(MUTANT_SRC) scripts/mutant_proof.sh window_read_skip $(PROOF_DIR)/window_read_skip bmc; then \
 	  echo "mutant-proof-fails: a mutant that sends a stale record was passed" >&2; exit 1; \
 	fi
 	@grep -q 'DONE (FAIL' $(PROOF_DIR)/window_read_skip/bmc.log || \
 	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
 	@echo "mutant-proof-fails: the stale record is found"
-	@if env PROOF_WALL_S=600 scripts/mutant_proof.sh drain_fetch_short $(PROOF_DIR)/drain_fetch_short bmc; then \
+	@if env PROOF_WALL_S=600 MUTANT_SRC=$(MUTANT_SRC) scripts/mutant_proof.sh drain_fetch_short $(PROOF_DIR)/drain_fetch_short bmc; then \
 	  echo "mutant-proof-fails: a drain mutant with one-cycle resets was passed" >&2; exit 1; \
 	fi
 	@grep -q 'DONE (FAIL' $(PROOF_DIR)/drain_fetch_short/bmc.log || \
 	  { echo "mutant-proof-fails: no counterexample was reported" >&2; exit 1; }
 	@echo "mutant-proof-fails: the transaction kept through a short reset is found"
-	@if env PROOF_WALL_S=600 scripts/mutant_proof.sh bridge_launch_fast $(PROOF_DIR)/bridge_launch_fast bmc; then \
+	@if env PROOF_WALL_S=600 MUTANT_SRC=$(MUTANT_SRC) scripts/mutant_proof.sh bridge_launch_fast $(PROOF_DIR)/bridge_launch_fast bmc; then \
 	  echo "mutant-proof-fails: a bridge mutant with hclk at 1.0 ns was passed" >&2; exit 1; \
 	fi
 	@grep -q 'DONE (FAIL' $(PROOF_DIR)/bridge_launch_fast/bmc.log || \

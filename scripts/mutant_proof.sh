@@ -7,6 +7,7 @@
 # TASK prove (the default) runs an unbounded proof, by k-induction or by
 # property directed reachability as the mutant's scope needs, and bmc a
 # bounded search. Exit 0 only when every assertion holds for the task.
+# MUTANT_SRC names the folder that holds rtl/ (default: the checkout).
 
 set -euo pipefail
 
@@ -140,10 +141,23 @@ esac
 # ==========================================================================
 # Design and mutated copies
 # ==========================================================================
+# The RTL files come from MUTANT_SRC (the checkout by default, or a patched
+# release's copy), the scope wrappers and proof cells from the checkout.
+src=${MUTANT_SRC:-.}
+copy_scope() {
+  local file
+  for file in $rtl $cases/formal_cells.sv; do
+    mkdir -p "$1/$(dirname "$file")"
+    case $file in
+      rtl/*) cp "$src/$file" "$1/$file" ;;
+      *)     cp "$file" "$1/$file" ;;
+    esac
+  done
+}
 rm -rf "$folder"
 mkdir -p "$folder/design" "$folder/mutant"
-cp --parents $rtl $cases/formal_cells.sv "$folder/design"
-cp --parents $rtl $cases/formal_cells.sv "$folder/mutant"
+copy_scope "$folder/design"
+copy_scope "$folder/mutant"
 patch -s -p1 -d "$folder/mutant" < "$cases/$patch"
 # Every register of the scope but the mutated ones is set by the reset, so
 # those power up at zero; the mutated registers of the mutant power up free.
