@@ -566,3 +566,58 @@ survivors were 17, 21, 25 and 28, with 92 and 111 in control logic.
    PASS  mutants      2 of 2 items passed, 435 s
    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
    control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+5. Release 1.3
+==============
+
+Sign-off's draw on release 1.3's patched RTL, in the whole run of the
+release's closing run (``runs/release_1_3.rst``), caught 27 of 30 and 19
+of 20:
+
+.. code-block:: text
+
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
+
+Its survivors are the changes of release 1.0's survivors 17 (numbered 20
+there, and named by another alias of the ``test_mode`` net), 25, 28 and
+111 (numbered 110), at the same lines. Mutant 92 was set aside by rule,
+and the bridge launch mutant 21 was not drawn, since the bridge's lines
+differ; the draw's 21 is another bridge change, caught by
+``test=registers``.
+
+``make mutants-eco3`` runs the proofs of sections 2 and 3 on release
+1.3's RTL files (``build/eco3/src/rtl``, the 1.0 RTL with the patches of
+releases 1.1 to 1.3), with release 1.0's scopes and patches. Of the files
+that the scopes read, ``sre_mbist_ctrl.sv`` (collar and drain scopes) and
+``sre_tap.sv`` (TAP scope) differ from release 1.0's. The TAP of release
+1.2 and later reads the revision field, so its scope is
+``tests/cases/mutants/sre_tap_rev_unit.sv``, which takes the field as a
+free input. Run in the working checkout on commit ``6860583``:
+
+==============================  ==========================================  ===========================
+Target                          Mutant (release 1.3's number)               Result
+==============================  ==========================================  ===========================
+``mutant-equiv-eco3``           20, TAP reset synchronizer held             equivalent, ``scan_en`` and
+                                (``tap_reset_held_rev``)                    ``test_mode`` held at 0
+``mutant-equiv-eco3``           25, record collar clock gate                equivalent
+                                (``collar_enable``)
+``mutant-proof-eco3``           28, counts' reset, link transmit scope      proved (k-induction)
+                                (``record_counts_reset``)
+``mutant-proof-eco3``           28, counts' reset, retransmit scope         proved (k-induction)
+                                (``record_counts_retx``)
+``mutant-proof-eco3``           110, drain fetch valid                      proved (k-induction)
+                                (``drain_fetch_reset``)
+``mutant-equiv-fails-eco3``     20 with ``scan_en`` and ``test_mode`` free  difference at ``tdo``, as
+                                (``tap_reset_scan_rev``)                    required
+``mutant-proof-fails-eco3``     the stale count and the one-cycle drain     counterexamples found, as
+                                reset (``record_counts_shifted``,           required
+                                ``drain_fetch_short``)
+==============================  ==========================================  ===========================
+
+The first run of the TAP case used release 1.0's scope, which leaves the
+revision input of release 1.3's TAP open: the checker ended INCONCLUSIVE
+(``golden-x``, a difference that may rest on an open bit of the golden),
+which is not a pass. The scope with the field as an input then proved it.
+As for release 1.0, mutant 20 differs at ``tdo`` with ``scan_en`` free,
+which no functional run may drive, so it stays a survivor of the draw.

@@ -113,8 +113,11 @@ releases 1.1 to 1.3 touches, as a survivor of release 1.0's draw recorded
 in ``runs/mutants.rst``: 20 is that record's 17 (the TAP's reset
 synchronizer, named by another alias of the ``test_mode`` net, and still
 in the logic of ``u_tap.u_busy_sync.rst_n``), 25 and 28 keep their
-numbers, and 110 is its 111. The proofs of that record were run on release
-1.0's RTL and were not run again on release 1.3's. The bridge launch
+numbers, and 110 is its 111. ``make mutants-eco3``, run after the
+closing run, proves 20 (with ``scan_en`` and ``test_mode`` held low), 25,
+28 and 110 equal to the design on release 1.3's RTL files with that
+record's scopes, and sees its failing cases fail (``runs/mutants.rst``,
+section 5). The bridge launch
 mutant of that record (its 21) was not drawn on release 1.3's RTL, whose
 bridge lines differ; the draw's 21 here is another bridge mutant, caught
 by ``test=registers``.
@@ -203,8 +206,8 @@ every release.
 7. Not checked
 ==============
 
-- The mutant proofs of ``runs/mutants.rst`` were not run again on release
-  1.3's RTL (section 2).
+- ``make mutants-eco3`` is not part of ``make signoff`` and ran after the
+  closing run (section 2).
 - The rehearsal of release 1.2 (a copy of its database) was not carried
   to release 1.3.
 - Antennas: the kit has no antenna rules.
