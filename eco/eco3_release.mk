@@ -150,3 +150,17 @@ handoff-fails-eco3: eco-chains-base
 # ----------------------------------------------------------------------------
 
 signoff: eco2-final eco2-synth eco3-final eco3-synth
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+
+# The cells that release 1.3 added and removed, against release 1.2's
+# routed layout, with the two clock leaf buffers that the new flops join
+.PHONY: eco3-image
+eco3-image: eco3
+	@flow/stage.sh --log $(ECO3_FLOW)/eco3_image.log $(ECO3_FLOW)/eco3_image.stamp runs/sre_eco3_change.png -- \
+	  $(ECO2_FLOW)/eco.def $(ECO3_FLOW)/eco.def flow/eco_image.py -- \
+	  python3 flow/eco_image.py --before $(ECO2_FLOW)/eco.def --after $(ECO3_FLOW)/eco.def \
+	    --mark clkbuf_leaf_4_hclk --mark clkbuf_leaf_86_clk --out runs/sre_eco3_change.png
+	@tail -n 1 $(ECO3_FLOW)/eco3_image.log
