@@ -179,8 +179,20 @@ refused against release 1.3's IDCODE.
 5. Earlier releases
 ===================
 
-``make signoff-releases SIGNOFF_ARGS=--record`` ran in a clean clone of
-commit ``08445a1`` with an empty build folder in 182 min 40 s and ended
+``make signoff-releases SIGNOFF_ARGS=--record`` ran again in a clean clone
+of commit ``07d616e`` (this record's first commit) with an empty build
+folder and home folder, in 213 min 9 s, and ended with exit code 0:
+SIGNOFF PASS for ``sre`` (1.0, 27 checks), ``sre_eco1`` (1.1, 28),
+``sre_eco2`` (1.2, 28) and ``sre_eco2_metal`` (the rehearsal, 28), with
+their BIST power and IR runs and every own script, including the layout
+check that names the flops outside the chains. The figures that it wrote
+equal the rows of ``runs/signoff.csv``, which did not change. The script
+changes after ``07d616e`` (``MUTANT_SRC``) leave release 1.0's mutant
+proofs as they were; they were run again in the working checkout and
+passed.
+
+The earlier run of the same target in a clean clone of commit ``08445a1``,
+with an empty build folder, took 182 min 40 s and ended
 with exit code 0: SIGNOFF PASS for ``sre`` (1.0), ``sre_eco1`` (1.1),
 ``sre_eco2`` (1.2) and ``sre_eco2_metal`` (the rehearsal), with their BIST
 power and IR runs and own scripts. The commits after it change no input of
@@ -201,7 +213,9 @@ it, on commit ``88c1782``::
 ``.ci/run`` in a clean clone with an empty home folder passed in 28 min
 32 s on ``0fba1ef`` with its checks run one after the other, and in 13 min
 40 s with the three lanes of ``88c1782``, with the same mutant verdicts in
-every release.
+every release. On ``ef33a4b`` the same commands passed in a clean clone
+with the thread counts lowered to 2 and 3 (24 min, beside the run of
+section 5), again with the same verdicts.
 
 7. Not checked
 ==============
