@@ -18,6 +18,9 @@ SYNTH_PARAMS ?=
 
 SYNTH_DIR    := build/synth
 SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
+# The constraints that synthesis reads: the layout flow's mode, whose clock
+# period is the release's (constraints/sre_1ghz_flow.sdc for release 2.0)
+SYNTH_SDC    ?= constraints/sre_flow.sdc
 
 # ==========================================================================
 # Layout tool
@@ -45,9 +48,9 @@ synth:
 	@rm -f $(SYNTH_DIR)/rtl.f.new
 	@flow/stage.sh --log $(SYNTH_DIR)/synth.log --fail-on '\[SDC-002\]' \
 	  $(SYNTH_DIR)/synth.stamp $(SYNTH_NET) $(SYNTH_DIR)/cells.rpt -- \
-	  $(SYNTH_DIR)/rtl.f $(RTL_FILES) tools/synth.tcl constraints/sre_common.sdc constraints/sre_flow.sdc -- \
+	  $(SYNTH_DIR)/rtl.f $(RTL_FILES) tools/synth.tcl constraints/sre_common.sdc $(SYNTH_SDC) -- \
 	  env SYNTH_RTL=$(SYNTH_DIR)/rtl.f SYNTH_TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
-	      SYNTH_SDC=constraints/sre_flow.sdc SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	      SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	      PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl
 	@cat $(SYNTH_DIR)/cells.rpt
 
