@@ -9,13 +9,18 @@ if {![info exists sre_mode] || $sre_mode ni {func bist capture shift flow}} {
 }
 set sre_shift [expr {$sre_mode eq "shift"}]
 
+# The core clock's functional period in ps. Releases 1.0 to 1.3 run clk at
+# 1111 ps (900 MHz); the mode files of the 1.0 GHz grade (release 2.0) set
+# 1000 before sourcing this file.
+if {![info exists sre_clk_ps]} { set sre_clk_ps 1111 }
+
 # ==========================================================================
 # Clocks
 # ==========================================================================
 #            name   functional  shift
-set periods {clk    1111        10000
-             hclk   2000        10000
-             tck    20000       10000}
+set periods [list clk    $sre_clk_ps 10000 \
+                  hclk   2000        10000 \
+                  tck    20000       10000]
 
 foreach {name functional shift} $periods {
   set period [expr {$sre_shift ? $shift : $functional}]
@@ -38,6 +43,17 @@ set_timing_derate -late  1.05 -net_delay
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# The 1.0 GHz grade (release 2.0) budgets each macro input's setup at SS like
+# the macro's clock to output: the typical view's setup and hold margins
+# times 1.5 (the kit's cells at SS against TT) with the 10% derate, 1.65 in
+# all. Its mode files set sre_macro_check_derate; releases 1.0 to 1.3 leave
+# the typical margins as they are.
+if {[info exists sre_macro_check_derate]} {
+  foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
+    set_timing_derate -late $sre_macro_check_derate -cell_check [get_lib_cells */$macro]
+  }
 }
 
 # ==========================================================================
@@ -181,7 +197,7 @@ if {!$sre_shift} {
   # Each reset is asserted asynchronously and released through its own
   # synchronizer, so its path is bounded by one period of its domain and
   # has no hold requirement.
-  foreach {port period} {rst_n 1111 hresetn 2000 trst_n 20000} {
+  foreach {port period} [list rst_n $sre_clk_ps hresetn 2000 trst_n 20000] {
     set_max_delay $period -ignore_clock_latency -from [get_ports $port]
     set_false_path -hold -from [get_ports $port]
   }
@@ -194,8 +210,8 @@ if {!$sre_shift} {
   # period of the destination clock and has no hold requirement.
   # No path runs from tck to hclk: the TAP and the bus bridge meet only in
   # the core domain.
-  foreach {from to period} {clk hclk 2000  clk tck 20000  hclk clk 1111
-                            hclk tck 20000 tck clk 1111} {
+  foreach {from to period} [list clk hclk 2000  clk tck 20000  hclk clk $sre_clk_ps \
+                                 hclk tck 20000 tck clk $sre_clk_ps] {
     set_max_delay $period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }

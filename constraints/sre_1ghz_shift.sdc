@@ -1,0 +1,9 @@
+# ==========================================================================
+# sre_1ghz_shift.sdc : Crewkerne-SRE constraints at the 1.0 GHz grade, scan shift
+# ==========================================================================
+# Release 2.0: clk at 1000 ps, macro input setup at its SS budget; every
+# other constraint as in releases 1.0 to 1.3.
+set sre_mode shift
+set sre_clk_ps 1000
+set sre_macro_check_derate 1.65
+source [file join [file dirname [info script]] sre_common.sdc]
