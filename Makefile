@@ -44,6 +44,7 @@ include eco/eco3.mk
 include eco/eco3_proof.mk
 include eco/eco3_bench.mk
 include eco/eco3_release.mk
+include rel2/rel2.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

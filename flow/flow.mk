@@ -7,11 +7,15 @@
 FLOW_DIR    := build/flow
 FLOW_SDC    := constraints/sre_flow.sdc
 SHIFT_SDC   := constraints/sre_shift.sdc
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/sre_common.sdc $(FLOW_SDC)
+# A release built again from RTL may name its own settings, sourced after
+# flow/settings.tcl (release 2.0: flow/rel2_settings.tcl).
+FLOW_SETTINGS ?=
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/sre_common.sdc $(FLOW_SDC) \
+               $(FLOW_SETTINGS)
 FLOW_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
                FLOW_OUT=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_THREADS=$(THREADS) \
                FLOW_HOOK_PLACE=$(PNR_HOOK_PLACE) FLOW_HOOK_CTS=$(PNR_HOOK_CTS) FLOW_HOOK_ECO=$(PNR_HOOK_ECO) \
-               FLOW_HOOK_HOLD=$(PNR_HOOK_HOLD)
+               FLOW_HOOK_HOLD=$(PNR_HOOK_HOLD) $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 SIGNOFF_CFG ?= signoff/sre.toml
 
 IR_LOGIC_MW ?= 50

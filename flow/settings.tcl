@@ -137,3 +137,13 @@ set eco(setup_margin)     0
 set eco(hold_margin)      4
 set eco(reroute_rounds)   2
 set eco(shift_hold)       4
+
+# ==========================================================================
+# A release's own settings
+# ==========================================================================
+# A release built again from RTL names a file of its own in FLOW_SETTINGS
+# (release 2.0: flow/rel2_settings.tcl), sourced last so that it may change
+# any setting above. Releases 1.0 to 1.3 name none.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

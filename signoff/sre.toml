@@ -2,7 +2,7 @@
 # sre.toml : sign-off configuration of the level sre
 # ============================================================================
 
-include = ["signoff/sre.limits.toml", "flow/sre.sources.toml", "signoff/sre_common.toml"]
+include = ["signoff/sre.limits.toml", "flow/sre.sources.toml", "signoff/sre_common.toml", "signoff/sre_modes.toml"]
 design  = "design.json"
 patience = 3
 

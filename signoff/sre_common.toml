@@ -1,26 +1,6 @@
 # ============================================================================
-# sre_common.toml : modes, macros and structures of every sre configuration
+# sre_common.toml : macros and structures of every sre configuration
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/sre_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/sre_bist.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/sre_capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sre_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Scan ports outside shift

@@ -2,7 +2,7 @@
 # sre_eco2.toml : sign-off of release 1.2, ECO on routed release 1.1
 # ============================================================================
 
-include = ["signoff/sre.limits.toml", "flow/sre.sources.toml", "signoff/sre_common.toml"]
+include = ["signoff/sre.limits.toml", "flow/sre.sources.toml", "signoff/sre_common.toml", "signoff/sre_modes.toml"]
 design   = "design_eco2.json"
 patience = 3
 

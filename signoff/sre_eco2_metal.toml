@@ -2,7 +2,7 @@
 # sre_eco2_metal.toml : sign-off of the metal-only rehearsal on release 1.2
 # ============================================================================
 
-include = ["signoff/sre.limits.toml", "flow/sre.sources.toml", "signoff/sre_common.toml"]
+include = ["signoff/sre.limits.toml", "flow/sre.sources.toml", "signoff/sre_common.toml", "signoff/sre_modes.toml"]
 name     = "sre_eco2_metal"
 design   = "design_eco2_metal.json"
 patience = 3

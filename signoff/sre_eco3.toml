@@ -2,7 +2,7 @@
 # sre_eco3.toml : sign-off of release 1.3, ECO on routed release 1.2
 # ============================================================================
 
-include = ["signoff/sre.limits.toml", "flow/sre.sources.toml", "signoff/sre_common.toml"]
+include = ["signoff/sre.limits.toml", "flow/sre.sources.toml", "signoff/sre_common.toml", "signoff/sre_modes.toml"]
 design   = "design_eco3.json"
 patience = 3
 
