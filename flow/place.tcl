@@ -33,6 +33,11 @@ buffer_ports
 repair_design
 detailed_placement
 check_placement
+
+# A release may add cells to the legal placement (release 2.0: spare clusters)
+if {[info exists pl(after_legalize)]} {
+  source $pl(after_legalize)
+}
 global_connect
 
 # ==========================================================================
