@@ -452,3 +452,160 @@ fix. The resulting rules are those of the specification, sections 9.2 and
 
 The results of the runs named here are recorded in
 ``runs/bridge_proof.rst`` and ``runs/release_1_3.rst``.
+
+6. Release 2.0 review
+=====================
+
+The findings below concern release 2.0, the 1.0 GHz grade of release 1.3,
+which is built again from the RTL on new base layers and keeps the outline
+and pins of release 1.3. Each finding names the case that shows it, the
+fix, and the test or run that covers the fix. The resulting rules are
+those of the specification, sections 12 and 14, of the interface document,
+sections 5.4 and 6.2, and of the integration notes, sections 2.3, 4.3 and
+9.
+
+.. list-table:: Release 2.0 review findings
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - The grid plan took its drop from an early run (81.55 and 92.70 mW)
+       and named VDD, but the closing run of release 1.3 has VSS as the
+       worse rail in both cases (workload 2.159%, BIST 2.202%). Scaled to
+       1.0 GHz with leakage held, VSS reaches about 2.40% for the workload
+       and 2.44% for BIST before any upsizing. The M8 and M9 mesh (1.6 um
+       straps on 5.4 and 5.2 um pitches) is already at its least spacing,
+       so it has no room left, and a full BIST fix alone still leaves the
+       workload at the limit.
+     - serious
+     - Drop taken per rail from the closing run of release 1.3. The grid
+       is sized from the drop map of the first placed design of 2.0, on
+       both rails and in both cases, for at most 2.2%, with added metal in
+       M5 and M6 straps and their via stacks at the worst points, and a
+       global route of the placed design is checked for overflow before
+       routing (specification section 14.3)
+     - Sign-off ``ir`` of the workload and of concurrent BIST on the
+       layout of 2.0 (``make signoff``, ``make signoff-rel2-bist``); the
+       drop map and grid in ``runs/rel2_grid.rst``; the global-route
+       overflow check before routing (``make rel2-groute``)
+   * - DR-40
+     - The plan named only the ordering window and apply arrays, but
+       eleven more clock gates hold the datapath reset in their enables
+       (coalesce event and write, drain, drain stage, drain age groups,
+       packer buffers, TX queue entries, receive flit and record). The two
+       named arrays account for 4.7 mW of the 11.3 mW by which the logic
+       of BIST exceeds the workload's.
+     - moderate
+     - Every clock gate whose enable includes the datapath reset opens only
+       for the edges that the reset needs, however the reset is entered
+       and in the scan modes (specification section 14.2); BIST power is
+       given against the workload's
+     - BIST power of 2.0 against the breakdown of release 1.3
+       (``runs/rel2_power.rst``); the four-state reset run (``make
+       rel2-reset-x``); bench ``resets``, ``restart`` and
+       ``restart_twice`` (``make rel2-bench``)
+   * - DR-41
+     - The sizing rule would move ``ORD_DEPTH`` to 92 once synthesis at
+       1.0 GHz adds about 200 cells (92 gave 49,690 cells and 96 gave
+       50,080). The locked bench reads the depth from ``PARAMS`` and would
+       pass a shallower window, which stalls applies more often on hot
+       sessions.
+     - moderate
+     - ``ORD_DEPTH`` stays 96, and the cell count is reported as
+       synthesized (specification section 12.1)
+     - ``PARAMS`` read in bench ``registers`` on 2.0 (``make
+       rel2-bench``); the synthesis record (``runs/rel2_trial.rst``)
+   * - DR-42
+     - The plan allowed a ready input to be taken into a register. That
+       breaks valid/ready on the ports that the block sends on. The TX
+       queue cannot hold or advance its flit on the previous cycle's
+       ``ha_tx_ready``, and the peer model flags a valid that falls, or a
+       flit that changes, before it is accepted.
+     - moderate
+     - Ready inputs act in the cycle in which they are sampled. Their
+       paths are shortened by moving logic off them (an entry written on
+       every push, the write index advanced only on a push that is taken),
+       never by registering them (specification section 14.2)
+     - The locked bench and its peer model checks on the RTL and routed
+       netlist of 2.0 (``make rel2-bench``, ``make rel2-bench-gate``); the
+       timing report of the changed path (``runs/rel2_trial.rst``)
+   * - DR-43
+     - The specification holds 0.8 records per cycle for a round trip
+       under 500 cycles, which was 555 ns at 900 MHz and is 500 ns at
+       1.0 GHz. A link sized in nanoseconds for the 900 MHz grade can miss
+       the rate with release 2.0.
+     - moderate
+     - The integration notes give the round-trip limit of each grade in
+       nanoseconds (section 4.3). ``RETX_TIMEOUT`` at 1,024 cycles still
+       covers it
+     - Integration notes section 4.3; bench ``workload`` at 1.0 GHz
+       (``make rel2-bench``)
+   * - DR-44
+     - One spare flop with an asynchronous clear per cluster cannot build
+       a fix like that of release 1.3, which needed four such flops. The
+       kit's set-and-clear flop also needs its set pin held high, and the
+       clusters carry only tie-low cells.
+     - moderate
+     - Two set-and-clear flops ``DFFASRHQNx1`` per cluster with a
+       ``TIEHIx1`` for their set pins, so that a two-flop reset
+       synchronizer can be built in metal near any register. The record
+       states the spare flops and gates within reach of the bridge
+       (integration notes section 9.4)
+     - Spare-reach run on 2.0 (``make rel2-spare-reach``); equivalence in
+       the sign-off of 2.0 with the spare flops under ``except``
+   * - DR-45
+     - At exactly 2:1 the bench's fixed clock start times put every
+       ``hclk`` edge 0.558 ns after a ``clk`` edge, so the gate-level
+       crossing runs see one phase only. At 1.111 ns the phase walked
+       through all values.
+     - moderate
+     - The crossings of this grade rest on the bridge proof with ``hclk``
+       at 20 units against ``clk`` at 10 (besides 18, 9 and 36), the
+       ``resets`` run with its random phases, and added bench runs at
+       several ``hclk`` offsets in a file of their own
+     - Bridge proof at 20 units (``make rel2-bridge-proof``); bench
+       ``resets`` (``make rel2-bench``); the offset runs (``make
+       rel2-bench-offsets``)
+   * - DR-46
+     - Both grades stay in service. Revision 4 for release 2.0 would
+       collide with the next metal-only revision of the 900 MHz grade, and
+       software could not tell the grade from the revision.
+     - moderate
+     - One allocation of the revision field, 1 to 7 for the 900 MHz grade
+       and 8 to 15 for the 1.0 GHz grade. Release 2.0 reads revision 8
+       (IDCODE 32'h8C5E_0001, ``ID`` 32'h5352_4508), and the table stands
+       in the integration notes, section 9.1
+     - IDCODE through the TAP and ``ID`` over AHB-Lite on the RTL and
+       routed netlist of 2.0 (``make rel2-bench``, ``make
+       rel2-bench-gate``); the hand-off TAP list (``make handoff-rel2``)
+   * - DR-47
+     - The hand-off check compares the chain definitions with those of
+       release 1.0. The chains of 2.0 are ordered again on its own
+       layout, so the check fails by construction.
+     - moderate
+     - The hand-off of 2.0 compares its chain definitions with its own
+       scan-inserted netlist
+     - ``make handoff`` of 2.0 and its failing case (``make
+       handoff-rel2-chains-fails``)
+   * - DR-48
+     - Macro input setup at SS has no budget. The inputs had 120 to
+       580 ps of slack at 1.111 ns, which leaves about 9 ps on the
+       tightest input at 1.000 ns, on typical-only views derated 10%,
+       while the kit's cells are 1.4 to 1.5 times slower at SS.
+     - moderate
+     - Macro input setup at SS budgeted like the clock to output, 50 ps
+       times 1.5 with the 10% derate (82.5 ps). The constraints of the
+       1.0 GHz grade apply it as a late check derate of 1.65 on the three
+       macro cells, so every macro input endpoint is held to it
+       (specification section 12.3)
+     - Timing record of the macro input endpoints at SS on the layout of
+       2.0 (``runs/rel2_signoff.rst``)
+
+The results of the runs named here are recorded in
+``runs/rel2_trial.rst``, ``runs/rel2_grid.rst``, ``runs/rel2_power.rst``
+and ``runs/rel2_signoff.rst``.

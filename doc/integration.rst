@@ -11,10 +11,11 @@ Crewkerne-SRE integration notes
 ========
 
 ``sre`` is the session state replication engine of the firewall ASIC, a flat
-hard block (top module ``sre_top``) in ASAP7 with a core clock of 900 MHz, 12
-SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP. It routes its
-signals on M2 to M7 and carries a power grid up to M9. Chip buses can cross it
-on one third of the M7 tracks, in vertical stripes that it leaves free.
+hard block (top module ``sre_top``) in ASAP7 with a core clock of 900 MHz, or
+1.0 GHz in release 2.0, 12 SRAM macros, full scan, memory BIST and an IEEE
+1149.1 TAP. It routes its signals on M2 to M7 and carries a power grid up
+to M9. Chip buses can cross it on one third of the M7 tracks, in vertical
+stripes that it leaves free.
 
 The figures of these notes come from the layout of commit ``850b6d4``
 (``make final`` on 4 threads), and from sign-off's checks on that layout
@@ -36,6 +37,12 @@ Release 1.3 is a functional ECO on the routed layout of release 1.2. It
 fixes the bridge's behaviour at a core reset during an AHB-Lite transfer,
 which in releases 1.0 to 1.2 can make a write answered ERROR take effect
 (section 10.1), and reads revision 3. Nothing else in the function changes.
+
+Release 2.0 is the 1.0 GHz grade of release 1.3. It is built again from
+the RTL on new base layers with ``clk`` at 1.000 ns, reads revision 8, and
+takes the place of release 1.3 in the chip's floorplan unchanged (section
+2.3). Both grades stay in service. The figures of these notes are those of
+the 900 MHz grade unless a section names release 2.0.
 
 2. Outline and pins
 ===================
@@ -81,6 +88,18 @@ The last two rows are AHB-Lite inputs that the block does not read (word
 addressing, SEQ served like NONSEQ, no register field above bit 15). They have
 no load and stand apart from the bus.
 
+2.3 Drop-in of release 2.0
+--------------------------
+
+Release 2.0 replaces release 1.3 in the chip's floorplan without change.
+Its die is 163.566 x 228.150 um, and every pin keeps the layer, place and
+order that it has in release 1.3. The seven M7 stripes of section 6 stay
+reserved for chip buses, and the grid is fed from the 50 um bump grid of
+section 5.2. The sign-off of release 2.0 holds its ports, pins, pin order
+and outline to the routed layout of release 1.3. Its cells, clock trees,
+scan chains and power straps are its own, and its hand-off views give
+them.
+
 3. Clocks, resets and modes
 ===========================
 
@@ -104,6 +123,9 @@ Clock     Period      Setup        Hold          Latency, slow        Latency, f
 ``tck``   20.0 ns     60 ps        10 ps         63.7 (61 to 64)      37.3 (36 to 38)
 ========  ==========  ===========  ============  ===================  ===================
 
+Release 2.0 runs ``clk`` at 1.000 ns with the same uncertainties, and
+``hclk`` and ``tck`` as above. Its latencies are those of its own layout.
+
 3.2 Resets
 ----------
 
@@ -124,7 +146,8 @@ BIST request raised before the core's reset has ended starts nothing
 ---------
 
 The modes of the timing views and what the chip drives in each are listed
-below. ``test_mode`` holds all resets inactive.
+below. ``test_mode`` holds all resets inactive. Release 2.0 has the same
+modes, with ``clk`` at 1.000 ns in place of 1.111 ns.
 
 ===========  =============  ===========  =========================================
 Mode         ``test_mode``  ``scan_en``  Clocks
@@ -168,6 +191,10 @@ registered ``ord_sid``. The resets are bounded by one period of their own
 clock and have no hold check. ``test_mode`` and ``scan_en`` are static outside
 shift.
 
+Release 2.0 keeps these budgets in picoseconds at 1.000 ns. The chip side
+keeps its time, and the block's own share of each ``clk`` port path is 111
+ps shorter (Crewkerne-SRE design specification, section 12.3).
+
 4.2 Flow pipeline rules
 -----------------------
 
@@ -175,6 +202,27 @@ The flow pipeline must keep the rules of the interface document (Crewkerne-SRE
 interface, section 4.2): pops in push order, never more pops than pushes,
 ``ord_count`` exact, and a pop never waiting for ``ev_ready``. Breaking the
 last rule can deadlock two busy peers.
+
+4.3 HA link round trip
+----------------------
+
+The sync rate of 0.8 records per cycle holds only while the link's round
+trip, counted with the peer's time to answer, stays under 500 core cycles
+(Crewkerne-SRE design specification, section 7.4). The limit in time
+depends on the grade, as listed below.
+
+=====================  ==========  ==================  ==================================
+Grade                  ``clk``     Round trip under    ``RETX_TIMEOUT`` at reset
+=====================  ==========  ==================  ==================================
+900 MHz, 1.0 to 1.3    1.111 ns    555 ns              1,024 cycles, about 1.14 us
+1.0 GHz, 2.0           1.000 ns    500 ns              1,024 cycles, 1.024 us
+=====================  ==========  ==================  ==================================
+
+A link whose round trip lies between 500 and 555 ns holds the rate with
+release 1.3 but not with release 2.0. ``RETX_TIMEOUT`` must exceed the
+round trip, both for the replay timer and for the quiet time after a
+restart (Crewkerne-SRE design specification, section 7.5). Its reset value
+of 1,024 cycles covers the limit at both grades (DR-43).
 
 5. Power
 ========
@@ -373,7 +421,10 @@ request rises, and each later one 21 cycles after the one before. With the
 scans back to back, DONE first shows in the eighth status scan, whose
 capture comes 160 ``tck`` cycles after the rise. The whole program then
 takes 1 + 10 + 6 + 10 + 8 x 21 + 16 = 211 ``tck`` cycles (4.2 us), and the
-retry of step 6 adds 53. These counts are derived from the TAP state diagram
+retry of step 6 adds 53. With ``clk`` at 1.000 ns (release 2.0) the same
+run lasts about 130 ``tck`` cycles, DONE first shows in the seventh status
+scan, 139 ``tck`` cycles after the rise, and the program takes 190 ``tck``
+cycles (3.8 us). These counts are derived from the TAP state diagram
 and the run length of release 1.0. In the gate-level run on the routed
 netlist of release 1.1, the run from power-on after its retry showed DONE
 at the status read 3,205 core cycles after the retry's Update-DR, the
@@ -618,12 +669,26 @@ Release  Revision  IDCODE           ``ID``           Change
 1.1      1         32'h1C5E_0001    32'h5352_4501    TAP starts BIST whatever ``CTRL.ENABLE`` holds
 1.2      2         32'h2C5E_0001    32'h5352_4502    Revision field and spare cells
 1.3      3         32'h3C5E_0001    32'h5352_4503    Bridge at a core reset (section 10.1)
+2.0      8         32'h8C5E_0001    32'h5352_4508    1.0 GHz grade of release 1.3, built again
+                                                     from RTL (section 2.3)
 =======  ========  ===============  ===============  ==============================================
 
 Releases 1.0 and 1.1 cannot be told apart by these reads. Only a TAP start
 of BIST while ``CTRL.ENABLE`` is 1 shows the difference, because release 1.0
 refuses it and sets REFUSED (section 7.2). From release 1.2 on, each
 revision reads a new value in both registers.
+
+Both grades stay in service, so the field is allocated once for both, as
+listed below. Bit 3 gives software the grade, 0 for 900 MHz and 1 for 1.0
+GHz.
+
+===========  ==========  ===========================================================
+Revisions    Grade       Use
+===========  ==========  ===========================================================
+1 to 7       900 MHz     Releases 1.0, 1.1, 1.2 and 1.3 read 1, 1, 2 and 3. The
+                         next metal-only revision of release 1.3 takes 4.
+8 to 15      1.0 GHz     Release 2.0 reads 8, and its later revisions take 9 and up.
+===========  ==========  ===========================================================
 
 9.2 Metal-only revision
 -----------------------
@@ -727,10 +792,10 @@ Its revision 3 was a rehearsal value, which release 1.3 now carries.
 9.3 Limit of the spare cells
 ----------------------------
 
-No spare flop has an asynchronous clear, so a fix that needs one, such as a
-reset synchronizer, cannot be made in metal alone. A clear built from spare
-gates around a plain flop would take the raw reset into the logic behind
-the flop without a synchronizer.
+No spare flop of releases 1.2 and 1.3 has an asynchronous clear, so a fix
+that needs one, such as a reset synchronizer, cannot be made in metal alone.
+A clear built from spare gates around a plain flop would take the raw reset
+into the logic behind the flop without a synchronizer.
 
 The fault of section 10.1 needs such a synchronizer in the fabric half of
 the bridge (design specification, section 9.2). The only fix that plain
@@ -739,7 +804,34 @@ with an acknowledgement or a refusal, holds the bus waiting while the core
 is in reset, against the access times of the interface document
 (Crewkerne-SRE interface, section 5.1). Release 1.3 is therefore a
 functional ECO on release 1.2, which places its new cells in fill cleared
-around the bridge and leaves the spares unused.
+around the bridge and leaves the spares unused. The clusters of release 2.0
+carry flops with an asynchronous clear for such fixes (section 9.4).
+
+9.4 Spare cells of release 2.0
+------------------------------
+
+Release 2.0 places its spare clusters with its own layout, after the legal
+placement and before the clock trees. Each cluster holds the twelve cells
+of release 1.2 (design specification, section 11.11), two set-and-clear
+flops ``DFFASRHQNx1`` and a ``TIEHIx1`` for their set pins, 15 LVT cells in
+all. The set pins (``SETN``) are on the tie-high, and every other input of
+the cluster but the clock pins is on the cluster's tie-low, so the two
+flops are held in clear with their outputs open. With them, a two-flop
+reset synchronizer like those of release 1.3 can be built in metal near
+any register.
+
+The clock pins of the three spare flops of each cluster are on ``clk``, and
+the tree builder hangs each on the nearest ungated leaf of ``clk``, never
+on a leaf behind a clock gate (DR-36). A fix in ``clk`` therefore needs no
+clock wiring, and a fix in another domain moves the flop's clock pin to the
+nearest ungated leaf of that domain, as section 9.2 describes. The spare
+flops stay outside the scan chains.
+
+Every register of release 2.0 has a complete cluster within 20 um, measured
+as in the design specification, section 11.11. The record of the layout
+gives the number of clusters, the distance from the farthest register to
+its nearest complete cluster, and the spare flops and gates within reach of
+the bridge.
 
 10. Errata
 ==========
@@ -815,7 +907,8 @@ Restart within one link round trip          Covered by the quiet time after rese
                                             specification, section 7.5) as long as
                                             ``RETX_TIMEOUT`` exceeds the link's round trip.
                                             The reset value of 1,024 cycles covers round
-                                            trips under 500 cycles.
+                                            trips under 500 cycles, which are 555 ns at
+                                            900 MHz and 500 ns at 1.0 GHz (section 4.3).
 BIST from the TAP alone                     Accepted in release 1.1 whatever
                                             ``CTRL.ENABLE`` holds (section 7.2). Release
                                             1.0 refuses it until ``CTRL.ENABLE`` is

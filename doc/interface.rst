@@ -21,13 +21,16 @@ happens at the rising edge that ends a cycle in which both valid and ready are
 high. Cycle numbers in this document count those edges.
 
 This document describes release 1.3, which reads revision 3 in ``ID`` and
-IDCODE (sections 5.4 and 6.2). Release 1.2 reads revision 2, and its bridge
-can break the outcomes of section 4.5 at a short core reset during an
-AHB-Lite transfer (integration notes, section 10.1). Release 1.1 differs
-from release 1.2 only in reading revision 1. Release 1.0 also reads
-revision 1 and differs from release 1.1 in the BIST start rules of section
-7.1. The ports, the modes and the scan chains are the same in all four
-releases.
+IDCODE (sections 5.4 and 6.2), and release 2.0, the 1.0 GHz grade of
+release 1.3, which reads revision 8. Release 2.0 runs ``clk`` at 1.000 ns
+and has the ports, formats, registers and behaviour of release 1.3. Release
+1.2 reads revision 2, and its bridge can break the outcomes of section 4.5
+at a short core reset during an AHB-Lite transfer (integration notes,
+section 10.1). Release 1.1 differs from release 1.2 only in reading
+revision 1. Release 1.0 also reads revision 1 and differs from release 1.1
+in the BIST start rules of section 7.1. The ports, the modes and the scan
+chains are the same in releases 1.0 to 1.3. Release 2.0 keeps the ports and
+the modes, and its 16 chains are ordered again on its own layout.
 
 2. Ports
 ========
@@ -42,7 +45,8 @@ logic behind a reset leaves it two cycles of its clock after the port rises.
 ======================  ====  ==========================================================
 Port                    Dir   Description
 ======================  ====  ==========================================================
-``clk``                 in    Core clock, 900 MHz (1.111 ns)
+``clk``                 in    Core clock, 900 MHz (1.111 ns), or 1.0 GHz (1.000 ns) in
+                              release 2.0
 ``rst_n``               in    Core reset, active low
 ``hclk``                in    Fabric clock for AHB-Lite, 500 MHz
 ``hresetn``             in    Fabric reset, active low
@@ -299,6 +303,9 @@ normal length. After ``hresetn`` rises, ``hreadyout`` stays low for two
 ``hclk`` cycles while the fabric reset synchronizer releases, so an access in
 the first cycle after the reset waits and then completes normally.
 
+These access times are counted in ``hclk`` cycles. They are unchanged in
+release 2.0, because ``hclk`` stays at 2.0 ns.
+
 Registers are word-addressed by ``haddr[11:2]``, and the writable fields lie
 in bits [15:0]. ``hwdata[31:16]`` is not read. Offsets are byte addresses.
 
@@ -311,7 +318,8 @@ The registers are listed below. Reset values apply after ``rst_n``.
 Offset   Name                  Type  Reset        Description
 =======  ====================  ====  ===========  ==============================================
 0x000    ``ID``                RO    0x5352_4503  Block identifier and revision
-                                                  (section 5.4)
+                                                  (section 5.4), 0x5352_4508 in
+                                                  release 2.0
 0x004    ``CTRL``              RW    0x0000_0001  [0] ENABLE (cleared by every accepted BIST
                                                   run), [8] CLEAR (writes 1 to clear every
                                                   counter; reads 0)
@@ -385,17 +393,19 @@ it.
 
 The block carries a 4-bit revision field, which ``ID`` and IDCODE both read
 from the same four cells, so ``ID`` [3:0] always equals IDCODE [31:28].
-Release 1.3 is revision 3. Each later revision increments the field, and a
-metal-only revision changes it in metal alone. The fields of ``ID`` are
-listed below.
+Release 1.3 is revision 3 and release 2.0 revision 8. Revisions 1 to 7
+belong to the 900 MHz grade and 8 to 15 to the 1.0 GHz grade, so bit 3
+gives the grade (integration notes, section 9.1). Each later revision takes
+the next value of its grade, and a metal-only revision changes it in metal
+alone. The fields of ``ID`` are listed below.
 
-===========  ============  ==================================================
-Bits         Value         Field
-===========  ============  ==================================================
-[31:8]       24'h5352_45   Block identifier
-[7:4]        4'h0          Zero
-[3:0]        4'h3          Revision
-===========  ============  ==================================================
+===========  ==========================  ==================================================
+Bits         Value                       Field
+===========  ==========================  ==================================================
+[31:8]       24'h5352_45                 Block identifier
+[7:4]        4'h0                        Zero
+[3:0]        4'h3 (1.3), 4'h8 (2.0)      Revision
+===========  ==========================  ==================================================
 
 The field is constant. No reset or register write changes it. Its cells
 are described in the design specification, section 9.4.
@@ -416,7 +426,9 @@ register. The instructions are listed below.
 =======  ==============  ======  ==================================  ==================================
 Code     Instruction     Length  Capture-DR                          Update-DR
 =======  ==============  ======  ==================================  ==================================
-4'b0001  IDCODE          32      32'h3C5E_0001 (section 6.2)         No effect
+4'b0001  IDCODE          32      32'h3C5E_0001 in release 1.3,       No effect
+                                 32'h8C5E_0001 in release 2.0
+                                 (section 6.2)
 4'b1000  MBIST_CTRL      1       0                                   Loads the BIST request level,
                                                                      a 0 to 1 change starts a run
                                                                      (section 7.3)
@@ -440,14 +452,14 @@ whatever the request level is, and the level cannot be read back.
 
 The fields of the IDCODE value are listed below.
 
-===========  ============  ==================================================
-Bits         Value         Field
-===========  ============  ==================================================
-[31:28]      4'h3          Version, the revision field (section 5.4)
-[27:12]      16'hC5E0      Part number
-[11:1]       11'h000       Manufacturer identity (none assigned)
-[0]          1'b1          Fixed by IEEE 1149.1
-===========  ============  ==================================================
+===========  ==========================  ==================================================
+Bits         Value                       Field
+===========  ==========================  ==================================================
+[31:28]      4'h3 (1.3), 4'h8 (2.0)      Version, the revision field (section 5.4)
+[27:12]      16'hC5E0                    Part number
+[11:1]       11'h000                     Manufacturer identity (none assigned)
+[0]          1'b1                        Fixed by IEEE 1149.1
+===========  ==========================  ==================================================
 
 6.3 Clocking and reset
 ----------------------
@@ -564,7 +576,8 @@ runs, and step 4 then reads neither BUSY nor DONE.
 Step 4 captures the status 13 ``tck`` cycles after the request rises. A run
 that has started shows BUSY by then, because it starts within four core
 cycles and two ``tck`` cycles and BUSY crosses to ``tck`` in two more. A run
-lasts about 145 ``tck`` cycles, so it cannot show DONE there instead. If
+lasts about 145 ``tck`` cycles at 900 MHz and about 130 at 1.0 GHz, so it
+cannot show DONE there instead. If
 step 4 still shows neither bit after step 5, ``clk`` is stopped or the core
 is held in reset. Step 8 must not be left out. With the request still
 high, a later step 2 makes no 0 to 1 change, and its status shows the DONE

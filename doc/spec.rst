@@ -20,14 +20,15 @@ update port, held back while the ordering window shows a live local event for
 the same session.
 
 The block is one flat sign-off level, ``sre``, with top module ``sre_top``,
-implemented in ASAP7 at 900 MHz. The ports, record and flit formats, and
-registers are specified in the interface document (Crewkerne-SRE interface).
+implemented in ASAP7 in two speed grades, with the core clock at 900 MHz or
+at 1.0 GHz. The ports, record and flit formats, and registers are specified
+in the interface document (Crewkerne-SRE interface).
 
-This specification describes release 1.3, which is revision 3 of the block.
-Release 1.3 gives the fabric half of the bridge its own synchronizer of the
-core reset, so that a core reset during an AHB-Lite transfer can no longer
-make a transfer answered ERROR take effect (section 9.2). Nothing else in
-the function changes. The ports, the other registers, the modes, the clocks,
+This specification describes release 1.3, which is revision 3 of the block,
+and its 1.0 GHz grade, release 2.0. Release 1.3 gives the fabric half of
+the bridge its own synchronizer of the core reset, so that a core reset
+during an AHB-Lite transfer can no longer make a transfer answered ERROR
+take effect (section 9.2). Nothing else in the function changes. The ports, the other registers, the modes, the clocks,
 the scan chains and the macros are those of release 1.2. Release 1.3 is a
 functional ECO on the routed database of release 1.2, which adds a revision
 field that a metal-only revision can change (section 9.4) and spare cells
@@ -36,24 +37,31 @@ routed database of release 1.1, in which the TAP starts BIST whatever
 ``CTRL.ENABLE`` holds, and release 1.1 a functional ECO on that of release
 1.0, which differs from it only in the BIST start rules of section 8.2.
 Releases 1.0 and 1.1 both read revision 1, and release 1.2 reads revision 2.
+Releases 1.0 to 1.3 form the 900 MHz grade.
 
-The targets are listed below.
+Release 2.0 is the 1.0 GHz grade of release 1.3 and reads revision 8. It
+has the function, outline, pins and macros of release 1.3 and is built
+again from the RTL on new base layers, with ``clk`` at 1.000 ns at SS
+(section 14). Both grades stay in service.
 
-======================================  ================================
-Target                                  Value
-======================================  ================================
-Core clock at SS, 0.63 V, 100 C         900 MHz (1.111 ns)
-Ingress rate, events to many sessions   0.5 events per cycle
-Ingress rate, events to one session     0.5 events per cycle
-Sync rate, aged backlog, ingress idle   0.8 records per cycle
-Apply rate                              1.0 records per cycle
-CRC flit to first record on the port    at most 6 cycles
-Standard cells (synthesized netlist)    about 50,000
-SRAM macros                             12
-BIST, all macros from TAP or AHB        under 5,000 core cycles
-Revision, IDCODE [31:28] and ID [3:0]   3 (4'b0011)
-Register to nearest complete cluster    at most 20 um, Manhattan
-======================================  ================================
+The targets of the two grades are listed below.
+
+======================================  ==========================  ==========================
+Target                                  Release 1.3, 900 MHz        Release 2.0, 1.0 GHz
+======================================  ==========================  ==========================
+Core clock at SS, 0.63 V, 100 C         900 MHz (1.111 ns)          1.0 GHz (1.000 ns)
+Ingress rate, events to many sessions   0.5 events per cycle        0.5 events per cycle
+Ingress rate, events to one session     0.5 events per cycle        0.5 events per cycle
+Sync rate, aged backlog, ingress idle   0.8 records per cycle       0.8 records per cycle
+Apply rate                              1.0 records per cycle       1.0 records per cycle
+CRC flit to first record on the port    at most 6 cycles            at most 6 cycles
+Standard cells (synthesized netlist)    about 50,000                as synthesized with
+                                                                    ``ORD_DEPTH`` 96
+SRAM macros                             12                          12
+BIST, all macros from TAP or AHB        under 5,000 core cycles     under 5,000 core cycles
+Revision, IDCODE [31:28] and ID [3:0]   3 (4'b0011)                 8 (4'b1000)
+Register to nearest complete cluster    at most 20 um, Manhattan    at most 20 um, Manhattan
+======================================  ==========================  ==========================
 
 2. Units
 ========
@@ -95,14 +103,16 @@ Wrappers            ``sre_ram_*``,        Macros with their MBIST collars, ICG c
 
 The three clocks are mutually asynchronous. Their domains are listed below.
 
-===========  ===========  ===========  =========================================================
-Clock        Reset        Period       Contents
-===========  ===========  ===========  =========================================================
-``clk``      ``rst_n``    1.111 ns     Datapath units, registers and counters, MBIST controller
-                                       and collars, core half of the bridge
-``hclk``     ``hresetn``  2.0 ns       AHB-Lite slave and the fabric half of the bridge
-``tck``      ``trst_n``   20 ns        TAP controller, instruction and data registers
-===========  ===========  ===========  =========================================================
+===========  ===========  ================  =========================================================
+Clock        Reset        Period            Contents
+===========  ===========  ================  =========================================================
+``clk``      ``rst_n``    1.111 ns,         Datapath units, registers and counters, MBIST controller
+                          1.000 ns in 2.0   and collars, core half of the bridge
+``hclk``     ``hresetn``  2.0 ns            AHB-Lite slave and the fabric half of the bridge
+``tck``      ``trst_n``   20 ns             TAP controller, instruction and data registers
+===========  ===========  ================  =========================================================
+
+The 1.0 GHz grade of release 2.0 changes the period of ``clk`` alone.
 
 Clock uncertainty is 35 ps for setup on ``clk`` and 60 ps on ``hclk`` and
 ``tck``, with 10 ps for hold on all three. The TCK figure follows the fabric's
@@ -146,7 +156,8 @@ The behaviour when one domain alone is reset is this.
 3.3 Modes
 ---------
 
-The sign-off modes are listed below.
+The sign-off modes are listed below. Release 2.0 has the same four modes,
+with ``clk`` at 1.000 ns in ``func``, ``bist`` and ``capture``.
 
 ===========  =======================  ===================================================
 Mode         Clocks                   Held by case analysis
@@ -711,8 +722,11 @@ version, bits [31:28] of IDCODE, and the ``ID`` register returns it in bits
 [3:0] with bits [7:4] zero (interface document, sections 5.2 and 6.2). Both
 reads take the same four cells, so they always agree. Release 1.3 is
 revision 3 (4'b0011). Its RTL makes bit 0 a tie-high, and its layout moves
-bit 0's net from the tie-low of release 1.2 to the tie-high beside it. The
-releases and their values are listed in the integration notes
+bit 0's net from the tie-low of release 1.2 to the tie-high beside it.
+Release 2.0 is revision 8 (4'b1000). Its RTL ties bit 3 high and bits 0 to
+2 low, and its layout is built from that RTL. Revisions 1 to 7 belong to the
+900 MHz grade and 8 to 15 to the 1.0 GHz grade, so bit 3 gives the grade.
+The releases and their values are listed in the integration notes
 (Crewkerne-SRE integration notes, section 9.1). The ties of release 1.3 are
 listed below.
 
@@ -737,9 +751,9 @@ stage of release 1.2 beside the four kept ties, with their outputs open. All
 eight stand beside the TAP data register bits that capture the version
 (``u_tap.dr_q[31:28]``). A revision sets a bit by moving the bit's net from
 one tie to the other, and leaves both cells in place, so a bit can be moved
-again later. Each later revision increments the field, a metal-only one in
-metal alone. The procedure is given in the integration notes (Crewkerne-SRE
-integration notes, section 9).
+again later. Each later revision takes the next value of its grade, a
+metal-only one in metal alone. The procedure is given in the integration
+notes (Crewkerne-SRE integration notes, section 9).
 
 10. Test
 ========
@@ -1261,10 +1275,11 @@ fix names the leaf net. Such a flop stays outside the chains. The floorplan
 and layout checks count ``spare_*`` flops apart from the design's flops,
 and still fail on a design flop that scan insertion left unswapped (DR-27).
 
-A spare flop has no asynchronous clear, so a fix must build any reset that
-it needs from spare gates, as a synchronous one. A fix that needs an
-asynchronous clear, such as a reset synchronizer, cannot be made in metal
-alone (Crewkerne-SRE integration notes, section 9.3).
+A spare flop of these clusters has no asynchronous clear, so a fix must
+build any reset that it needs from spare gates, as a synchronous one. A fix
+that needs an asynchronous clear, such as a reset synchronizer, cannot be
+made in metal alone (Crewkerne-SRE integration notes, section 9.3). The
+clusters of release 2.0 add flops for such fixes (section 14.3).
 
 While the ECO stage runs, it keeps the spares and the revision ties of
 section 9.4 out of repair and sizing by their names. It writes no
@@ -1297,6 +1312,13 @@ with the quiet time of section 7.5 it gives 49,815 in the closing run of
 ``runs/signoff_closing.rst``. The
 ``PARAMS`` register reads the depth of the build.
 
+Release 2.0 keeps ``ORD_DEPTH`` at 96 and reports its cell count as
+synthesized. The rule above is not applied again at 1.000 ns. Synthesis at
+the shorter period adds cells, and the rule would then move the depth to
+92, a shallower window that stalls applies more often on hot sessions,
+while the bench, which reads the depth from ``PARAMS``, would still pass
+(DR-41).
+
 12.2 Derived figures
 --------------------
 
@@ -1316,6 +1338,9 @@ Macro clock to output at SS, 330 ps         Typical 218 ps times 1.5, with the 1
                                             derate for a typical-only view
 Macro clock to output at FF, 165 ps         Typical 218 ps times 0.76, for hold on
                                             the paths out of the macros
+Macro input setup at SS, 82.5 ps            Typical 50 ps times 1.5, with the 10%
+                                            derate, for the 1.0 GHz grade
+                                            (section 12.3)
 Static IR drop limit, 2.4% at the workload  3% at 1.25 times the heavier workload
 M8 and M9 pitch, 5.4 and 5.2 um             Static drop of the placed grid
                                             (section 11.5)
@@ -1326,6 +1351,67 @@ Core, 161.406 x 225.990 um                  52% utilization of the frozen netlis
                                             RTL freeze on
 Die, 163.566 x 228.150 um (37,317.6 um2)    Core with a 1.08 um margin on every side
 ==========================================  ==========================================
+
+12.3 Cycle budgets
+------------------
+
+Each timed path gets its clock period less what its constraints take
+outside the logic. The clock uncertainty is 35 ps on ``clk`` and 60 ps on
+``hclk``. A port's budget is the chip side's part of the period, counted
+from the mean clock arrival at the port registers, and it applies to the
+inputs and the outputs alike (Crewkerne-SRE integration notes, section
+4.1). The macro figures are those of section 12.2. A macro read runs from
+the macro's clock pin to the read register of its collar, and a macro
+input from a register to a macro pin. What each path keeps at SS, in ps,
+is listed below for both grades.
+
+========================  ==============================================  ==========  ==========
+Path                      Taken outside the logic                         Left at     Left at
+                                                                          1.111 ns    1.000 ns
+========================  ==============================================  ==========  ==========
+Register to register      Uncertainty 35                                  1,076       965
+Macro read                Uncertainty 35, macro clock to output 330       746         635
+Macro input               Uncertainty 35, macro setup 50 at 1.111 ns      1,026       882.5
+                          (typical view) and 82.5 at 1.000 ns (SS)
+Flow pipeline ports       Uncertainty 35, port budget 445                 631         520
+HA link ports             Uncertainty 35, port budget 610                 466         355
+AHB-Lite ports            Uncertainty 60, port budget 900 of ``hclk``'s   1,040       1,040
+                          2.0 ns
+========================  ==============================================  ==========  ==========
+
+Each figure left still holds the clock to output of the launching register
+and the setup of the capturing one, where the path has them. For the kit's
+LVT scan flop ``SDFHx1`` at SS, with 40 ps slews and a 2.88 fF load, these
+are about 77 ps and 25 ps. Cell and net delays on every path carry the 5%
+late derate, and the macro arcs 10%. The macros are clocked one buffer
+ahead of the registers (section 3.4), which takes that buffer's delay from
+every macro input path and adds it to every read path. The table leaves it
+out.
+
+The forwarding stage of section 4.5 is the register-to-register path with
+the most logic. Its 24-bit compare, field merge and 128-bit bypass select
+must fit in 965 ps less the two registers at 1.000 ns, against 1,076 ps at
+1.111 ns.
+
+The port budgets stay in picoseconds at both grades. The HA link's 610 ps
+is wire across the die and does not shrink with the period, and the flow
+pipeline's 445 ps and the AHB-Lite's 900 ps are kept, so the block takes
+no time from its neighbours. The whole 111 ps of the shorter period comes
+out of the block's share of each ``clk`` port path, and the HA link is left
+with the least. In release 1.3 the worst setup path ran from
+``ha_tx_ready`` to the clock-gate enable of a retransmit queue entry, with
+100.9 ps of slack at 1.111 ns, which is about 10 ps short of 1.000 ns
+(section 14.2).
+
+The macros have typical-only views, and the kit's cells are 1.4 to 1.5
+times slower at SS than at TT. The 900 MHz grade times each macro input
+against the typical setup of 50 ps. Its macro inputs had 120 to 580 ps of
+setup slack at 1.111 ns, which would leave about 9 ps at the tightest input
+at 1.000 ns, on a typical margin. The 1.0 GHz grade therefore budgets macro
+input setup at SS like the clock to output, 50 ps times 1.5 and times 1.1
+for the typical-only view, which is 82.5 ps (DR-48). Its constraints apply
+this as a late derate of 1.65 on the timing checks of the three macro
+cells, so every macro input endpoint is held to the budget.
 
 13. RTL freeze
 ==============
@@ -1366,3 +1452,103 @@ every cell of release 1.2 fixed, hangs the two synchronizer flops on an
 ungated leaf of ``hclk`` (section 11.11), moves bit 0's net to its tie-high
 and leaves the spares unused. Equivalence compares the ECO's netlist with
 the synthesis of the patched RTL.
+
+14. Release 2.0
+===============
+
+14.1 Speed grade
+----------------
+
+Release 2.0 is the 1.0 GHz grade of release 1.3. It runs ``clk`` at 1.000
+ns at SS, 0.63 V, 100 C, and keeps every other clock, mode and figure of
+release 1.3. Its figures are listed below.
+
+================================  ============================================================
+Figure                            Release 2.0
+================================  ============================================================
+``clk``                           1.000 ns (1.0 GHz) in ``func``, ``bist`` and ``capture``
+``hclk``, ``tck``                 2.0 ns and 20 ns
+Shift                             10 ns on all three clock pins, same phase
+Clock uncertainty                 Setup 35 ps on ``clk`` and 60 ps on ``hclk`` and ``tck``,
+                                  hold 10 ps on all three
+Modes                             ``func``, ``bist``, ``capture`` and ``shift`` (section 3.3)
+Vt mix                            SLVT at most 28% of instances, LVT unrestricted
+Scan                              16 placement-ordered chains within 2% in length, a lockup
+                                  latch at every change of domain, scan nets under 4% of the
+                                  routed signal wire
+BIST                              Under 5,000 core cycles, now of 1.0 ns, from the TAP and
+                                  from AHB-Lite
+Rates                             0.5 events per cycle in, to many sessions and to one, 0.8
+                                  records per cycle out, 1.0 applied record per cycle
+Latency                           CRC flit to first record at most 6 cycles, forwarding in
+                                  one cycle
+Static IR drop                    2.4% at the heavier of the workload and concurrent BIST,
+                                  which is 3% at 1.25 times that power
+Macro power for IR analysis       4.444 mW per 256x128 macro and 1.667 mW per 256x32 or
+                                  128x64 macro, the 900 MHz figures scaled to 1.0 GHz
+Port budgets                      445, 610 and 900 ps, 10 ns on the TAP, 5 ns on every port
+                                  in shift (section 12.3)
+``ORD_DEPTH``                     96, cell count as synthesized (section 12.1)
+Outline, pins, M7 stripes, bumps  Those of release 1.3 (Crewkerne-SRE integration notes,
+                                  section 2.3)
+Revision                          8 (section 9.4)
+================================  ============================================================
+
+The cycle figures are counted in cycles of ``clk`` and so shorten with the
+period. The link round trip that holds 0.8 records per cycle is 500
+cycles, which is 500 ns at this grade (Crewkerne-SRE integration notes,
+section 4.3).
+
+14.2 RTL
+--------
+
+The RTL of release 2.0 is that of release 1.3 with ``rel2/rel2_rtl.patch``
+applied after release 1.3's patches. Besides the revision, it changes the
+clock gates that the datapath reset holds open, and whatever the timing
+reports at 1.000 ns call for, each such change naming its report. No
+change may alter a cycle figure or a latency of this
+specification. The forwarding stage closes in one cycle, a message's CRC
+flit reaches the update port within six cycles, the rates stay at 0.5, 0.8,
+1.0 and 0.5, and every port keeps its protocol and its edge register.
+Release 1.3 meets 0.5 and 0.8 exactly, so one added bubble per message
+would fail them.
+
+A ready input (``ha_tx_ready``, ``upd_ready``) must act in the cycle in
+which it is sampled, as valid/ready requires. Its path is shortened by
+moving logic off it and is never registered (DR-42). A queue entry can be
+written on every push, for example, with the write index advanced only on
+a push that is taken, so that the entry's clock gate no longer waits for
+the ready. Compares and selects may be restructured.
+
+In release 1.3 every clock gate whose enable includes the datapath reset is
+held open for the whole of that reset. The registers behind these gates
+are clocked in every cycle of a BIST run while they hold still, and BIST
+draws 12.1 mW more than the workload (section 11.5). In release 2.0 each
+such gate opens only for the edges that the synchronous reset needs, for
+every way in which the datapath reset is entered (power-on, BIST start,
+engine restart) and in scan capture and shift (DR-40).
+
+14.3 Layout
+-----------
+
+Release 2.0 is placed and routed again on release 1.3's outline, with every
+pin on its layer and at its place and order of release 1.3. Its sign-off
+holds the ports, pins, pin order and outline to the routed layout of
+release 1.3. The layout figures of section 11 are those of the 900 MHz
+grade.
+
+Power rises with the clock, so the grid is sized again from the drop map of
+release 2.0's first placed design, on both rails and in both cases, for at
+most 2.2% against the limit of 2.4% (DR-39). The M8 and M9 mesh is already
+at its least spacing, so added metal goes into M5 and M6 straps and their
+via stacks where the map puts the worst points, and M7 still carries only
+via stacks outside the reserved stripes. Those straps take tracks from the
+densest logic, so a global route of the placed design is checked for
+overflow before routing.
+
+Release 2.0 changes base layers, so every register must have a complete
+spare cluster within 20 um (section 11.11). Each cluster adds two
+set-and-clear flops to release 1.2's twelve cells, so that a two-flop reset
+synchronizer can be built in metal near any register (DR-44). The clusters
+are described in the integration notes (Crewkerne-SRE integration notes,
+section 9.4).
