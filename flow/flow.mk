@@ -327,25 +327,27 @@ clock-ports-unrun-fails:
 # ==========================================================================
 # Routing congestion at global route, from the layout entering routing
 # ==========================================================================
+CONGESTION_IMAGE ?= runs/sre_congestion.png
 congestion-image: hold
 	@flow/stage.sh --log $(FLOW_DIR)/congestion.log \
-	  $(FLOW_DIR)/congestion.stamp $(FLOW_DIR)/congestion.csv runs/sre_congestion.png -- \
+	  $(FLOW_DIR)/congestion.stamp $(FLOW_DIR)/congestion.csv $(CONGESTION_IMAGE) -- \
 	  $(FLOW_DIR)/hold.def flow/congestion_image.tcl flow/congestion_map.py flow/settings.tcl -- \
 	  sh -c 'env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FLOW_DIR)/hold.def \
 	      FLOW_CONGESTION_REPORT=$(FLOW_DIR)/congestion.rpt FLOW_CONGESTION_MAP=$(FLOW_DIR)/congestion.csv \
 	      openroad -gui flow/congestion_image.tcl && \
-	    python3 flow/congestion_map.py --csv $(FLOW_DIR)/congestion.csv --png runs/sre_congestion.png'
+	    python3 flow/congestion_map.py --csv $(FLOW_DIR)/congestion.csv --png $(CONGESTION_IMAGE)'
 	@grep '^congestion_map' $(FLOW_DIR)/congestion.log
 
 # ==========================================================================
 # Picture of the routed layout
 # ==========================================================================
+ROUTE_IMAGE ?= runs/sre_route.png
 route-image: final
 	@flow/stage.sh --log $(FLOW_DIR)/route_image.log \
-	  $(FLOW_DIR)/route_image.stamp runs/sre_route.png -- \
+	  $(FLOW_DIR)/route_image.stamp $(ROUTE_IMAGE) -- \
 	  $(FLOW_DIR)/final.def flow/image.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FLOW_DIR)/final.def \
-	      FLOW_IMAGE=runs/sre_route.png openroad -exit flow/image.tcl
+	      FLOW_IMAGE=$(ROUTE_IMAGE) openroad -exit flow/image.tcl
 
 # ==========================================================================
 # README picture: units, macro roles and the M7 reservation

@@ -50,7 +50,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pg(m9_cut_pitch)
 # between them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo [lrepeat 4 $fp(macro_halo)]
-add_pdn_stripe -grid macros -layer M5 -width $pg(m5_width) -spacing $pg(m5_spacing) \
+add_pdn_stripe -grid macros -layer M5 -width $pg(macro_m5_width) -spacing $pg(m5_spacing) \
   -pitch $pg(macro_m5_pitch) -offset $pg(macro_m5_offset)
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

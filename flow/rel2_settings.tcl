@@ -3,6 +3,17 @@
 # ==========================================================================
 
 # ==========================================================================
+# Power grid
+# ==========================================================================
+# The 1.0 GHz drop peaks on the supply pins of the ingress FIFO macros, so
+# the macro grid's M5 straps are wider and twice as dense, and the M6
+# straps twice as wide; M8 and M9 stay at their least spacing.
+set pg(macro_m5_width)   0.312
+set pg(macro_m5_pitch)   1.35
+set pg(m6_width)         0.576
+set pg(m6_spacing)       2.124
+
+# ==========================================================================
 # Placement
 # ==========================================================================
 # Spare clusters within reach of every register

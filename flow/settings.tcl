@@ -52,6 +52,7 @@ set pg(m5_width)         0.12
 set pg(m5_spacing)       0.072
 set pg(m5_pitch)         5.4
 set pg(m5_offset)        0.3
+set pg(macro_m5_width)   0.12
 set pg(macro_m5_pitch)   2.7
 set pg(macro_m5_offset)  0.3
 # M6 VDD and VSS straps stand half a pitch apart, so that an M8 strap can
