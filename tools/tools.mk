@@ -67,7 +67,7 @@ equiv: synth
 equiv-place: place
 	@env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
 	  REMOVE_PORTS=scan_out \
-	  tools/eqcheck.sh build/flow/place.v $(SYNTH_DIR)/stages build/flow/eqcheck $(SYNTH_DIR)/rtl.f \
+	  tools/eqcheck.sh $(FLOW_DIR)/place.v $(SYNTH_DIR)/stages $(FLOW_DIR)/eqcheck $(SYNTH_DIR)/rtl.f \
 	  TAPCELL_ASAP7_75t_L
 
 # The routed netlist, with its clock trees, hold cells, fill and decap.
@@ -77,7 +77,7 @@ PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) F
 equiv-final: eco
 	@env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
 	  REMOVE_PORTS=scan_out \
-	  tools/eqcheck.sh build/flow/eco.v $(SYNTH_DIR)/stages build/flow/eqcheck_final $(SYNTH_DIR)/rtl.f \
+	  tools/eqcheck.sh $(FLOW_DIR)/eco.v $(SYNTH_DIR)/stages $(FLOW_DIR)/eqcheck_final $(SYNTH_DIR)/rtl.f \
 	  "$(PHYSICAL_CELLS)"
 
 # The release 1.1 ECO's routed netlist against the patched RTL (eco/eco.mk)
