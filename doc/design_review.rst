@@ -527,13 +527,14 @@ sections 5.4 and 6.2, and of the integration notes, sections 2.3, 4.3 and
        ``ha_tx_ready``, and the peer model flags a valid that falls, or a
        flit that changes, before it is accepted.
      - moderate
-     - Ready inputs act in the cycle in which they are sampled. Their
-       paths are shortened by moving logic off them (an entry written on
-       every push, the write index advanced only on a push that is taken),
-       never by registering them (specification section 14.2)
+     - Ready inputs act in the cycle in which they are sampled. A path
+       that must be shortened loses logic (an entry written on every push,
+       the write index advanced only on a push that is taken) and is never
+       registered (specification section 14.2)
      - The locked bench and its peer model checks on the RTL and routed
        netlist of 2.0 (``make rel2-bench``, ``make rel2-bench-gate``); the
-       timing report of the changed path (``runs/rel2_trial.rst``)
+       timing report of the ready-input paths at 1.000 ns, which closed
+       without an RTL change (``runs/rel2_trial.rst``)
    * - DR-43
      - The specification holds 0.8 records per cycle for a round trip
        under 500 cycles, which was 555 ns at 900 MHz and is 500 ns at

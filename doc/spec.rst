@@ -1400,8 +1400,9 @@ no time from its neighbours. The whole 111 ps of the shorter period comes
 out of the block's share of each ``clk`` port path, and the HA link is left
 with the least. In release 1.3 the worst setup path ran from
 ``ha_tx_ready`` to the clock-gate enable of a retransmit queue entry, with
-100.9 ps of slack at 1.111 ns, which is about 10 ps short of 1.000 ns
-(section 14.2).
+100.9 ps of slack at 1.111 ns, which would be about 10 ps short of 1.000 ns
+on that layout. Synthesized and placed again at 1.000 ns, the same path
+has +40.1 ps after the clock tree (section 14.2).
 
 The macros have typical-only views, and the kit's cells are 1.4 to 1.5
 times slower at SS than at TT. The 900 MHz grade times each macro input
@@ -1503,22 +1504,25 @@ section 4.3).
 --------
 
 The RTL of release 2.0 is that of release 1.3 with ``rel2/rel2_rtl.patch``
-applied after release 1.3's patches. Besides the revision, it changes the
-clock gates that the datapath reset holds open, and whatever the timing
-reports at 1.000 ns call for, each such change naming its report. No
-change may alter a cycle figure or a latency of this
-specification. The forwarding stage closes in one cycle, a message's CRC
+applied after release 1.3's patches. Besides the revision, it changes only
+the clock gates that the datapath reset holds open. Release 1.3's RTL,
+synthesized and placed at 1.000 ns on its floorplan, closed every path
+class at placement and after the clock tree, so no path calls for an RTL
+change (``runs/rel2_trial.rst``). Any later change for timing names the
+report that calls for it. No change may alter a cycle figure or a latency
+of this specification. The forwarding stage closes in one cycle, a message's CRC
 flit reaches the update port within six cycles, the rates stay at 0.5, 0.8,
 1.0 and 0.5, and every port keeps its protocol and its edge register.
 Release 1.3 meets 0.5 and 0.8 exactly, so one added bubble per message
 would fail them.
 
 A ready input (``ha_tx_ready``, ``upd_ready``) must act in the cycle in
-which it is sampled, as valid/ready requires. Its path is shortened by
-moving logic off it and is never registered (DR-42). A queue entry can be
-written on every push, for example, with the write index advanced only on
-a push that is taken, so that the entry's clock gate no longer waits for
-the ready. Compares and selects may be restructured.
+which it is sampled, as valid/ready requires. Should its path need to be
+shortened, logic is moved off it, and it is never registered (DR-42). A
+queue entry can be written on every push, for example, with the write
+index advanced only on a push that is taken, so that the entry's clock
+gate no longer waits for the ready. Compares and selects may be
+restructured.
 
 In release 1.3 every clock gate whose enable includes the datapath reset is
 held open for the whole of that reset. The registers behind these gates
