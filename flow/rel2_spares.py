@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--spread", type=float, default=2.0, help="cell to site, at most, um")
     parser.add_argument("--row-weight", type=float, default=5.0, help="cost of a row against a micron along one")
     parser.add_argument("--grid", type=float, default=1.0, help="pitch of the candidate sites, um")
+    parser.add_argument("--rounds", type=int, default=1500, help="rounds of the local search")
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -252,13 +254,86 @@ def main():
     # ======================================================================
     # Cover
     # ======================================================================
-    # Lazy greedy cover: the site that reaches the most registers still out
-    # of reach, with its cells packed again where a chosen cluster took its
-    # free runs.
+    # A greedy cover that favours sites reaching registers which few sites
+    # reach, then a local search: the clusters around a random one are
+    # taken out and the gap covered again greedily, kept when no worse. The
+    # seed is fixed, so that a placement always gets the same clusters.
+    holders = {point: np.array(found) for point, found in holders.items()}
+    weights = np.array([1.0 / len(holders[point]) for point in range(len(points))])
+    site_centres = {index: np.array(packs[index][1]) / units for index in usable}
+
+    def cover(start):
+        covered = np.zeros(len(points), dtype=bool)
+        chosen = list(start)
+        for index in chosen:
+            covered[covers[index]] = True
+        out = np.flatnonzero(~covered)
+        if not len(out):
+            return chosen
+        pool = np.unique(np.concatenate([holders[point] for point in out]))
+        heap = [(-weights[covers[index]][~covered[covers[index]]].sum(), int(index)) for index in pool]
+        heapq.heapify(heap)
+        left = len(out)
+        while left:
+            bound, index = heapq.heappop(heap)
+            fresh = covers[index][~covered[covers[index]]]
+            gain = weights[fresh].sum()
+            if gain <= 0:
+                continue
+            if gain < -bound - 1e-9:
+                heapq.heappush(heap, (-gain, index))
+                continue
+            chosen.append(index)
+            covered[fresh] = True
+            left -= len(fresh)
+        return chosen
+
+    def prune(chosen, sets):
+        counts = np.zeros(len(points), dtype=int)
+        for index in chosen:
+            counts[sets[index]] += 1
+        kept = []
+        for index in reversed(chosen):
+            if (counts[sets[index]] > 1).all():
+                counts[sets[index]] -= 1
+            else:
+                kept.append(index)
+        return kept[::-1]
+
+    sites = prune(cover([]), covers)
+    greedy = len(sites)
+    random = np.random.default_rng(args.seed)
+    for _ in range(args.rounds):
+        middle = site_centres[sites[random.integers(len(sites))]]
+        radius = (25.0, 35.0, 45.0)[random.integers(3)]
+        rest = [index for index in sites if np.abs(site_centres[index] - middle).sum() >= radius]
+        trial = prune(cover(rest), covers)
+        if len(trial) <= len(sites):
+            sites = trial
+
+    # ======================================================================
+    # Clusters in the free runs
+    # ======================================================================
+    # Each chosen site takes its cells where its trial packing put them. A
+    # site whose runs a neighbour took is packed again, and registers that
+    # the move put out of reach get clusters of their own.
+    def fits(placed):
+        return all(any(piece[0] <= x and x + width <= piece[1] for piece in free[row_y])
+                   for _, _, x, row_y, width in placed)
+
     chosen = []
     covered = np.zeros(len(points), dtype=bool)
-    nearby = round((2 * args.spread + 8.0) * units)
-    heap = [(-len(covers[index]), index, 0) for index in usable]
+    for index in sites:
+        if not fits(packs[index][0]):
+            packed = pack(*candidates[index])
+            if packed is None:
+                continue
+            packs[index] = packed
+        commit(packs[index][0])
+        chosen.append(packs[index])
+        covered[reached(packs[index][1])] = True
+    search = len(chosen)
+    heap = [(-int((~covered[covers[index]]).sum()), index, -1) for index in usable]
     heapq.heapify(heap)
     while not covered.all():
         if not heap:
@@ -266,8 +341,7 @@ def main():
         negative, index, version = heapq.heappop(heap)
         if version != len(chosen):
             cx, cy = candidates[index]
-            if any(abs(cx - centre[0]) <= nearby and abs(cy - centre[1]) <= nearby
-                   for _, centre in chosen[version:]):
+            if not fits(packs[index][0]):
                 packed = pack(cx, cy)
                 if packed is None:
                     continue
@@ -277,24 +351,14 @@ def main():
             if gain:
                 heapq.heappush(heap, (-gain, index, len(chosen)))
             continue
-        placed, centre = packs[index]
-        commit(placed)
-        chosen.append((placed, centre))
+        commit(packs[index][0])
+        chosen.append(packs[index])
         covered[covers[index]] = True
-    greedy = len(chosen)
+    added = len(chosen) - search
 
     # Clusters that no register needs, the last chosen first
     reach_sets = [reached(centre) for _, centre in chosen]
-    counts = np.zeros(len(points), dtype=int)
-    for reach in reach_sets:
-        counts[reach] += 1
-    kept = []
-    for number in reversed(range(len(chosen))):
-        if (counts[reach_sets[number]] > 1).all():
-            counts[reach_sets[number]] -= 1
-        else:
-            kept.append(number)
-    clusters = [chosen[number] for number in sorted(kept)]
+    clusters = [chosen[number] for number in prune(list(range(len(chosen))), reach_sets)]
 
     # ======================================================================
     # Results
@@ -319,8 +383,9 @@ def main():
             for role, master, x, row_y, _ in sorted(placed, key=lambda cell: (cell[3], cell[2])):
                 handle.write(f"  {{spare_{number}_{role} {master} {x} {row_y}}}\n")
         handle.write("}\n")
-    print(f"rel2_spares: {len(registers)} registers, {len(usable)} sites, {greedy} chosen, "
-          f"{greedy - len(clusters)} dropped, {len(clusters)} clusters of {len(cells)} cells, "
+    print(f"rel2_spares: {len(registers)} registers, {len(usable)} sites, {greedy} by greedy cover, "
+          f"{len(sites)} after search, {added} added and {len(chosen) - len(clusters)} dropped in packing, "
+          f"{len(clusters)} clusters of {len(cells)} cells, "
           f"at most {extent:.2f} um wide on {rows_used} rows; worst register {registers[worst][0]} "
           f"at {distance[worst]:.2f} um")
 
