@@ -70,7 +70,7 @@ dict for {cluster insts} $clusters {
   set tie_hi [$block findInst ${cluster}_tie_hi]
   if {$tie_lo eq "NULL" || $tie_hi eq "NULL"} { error "rel2_spares: $cluster lacks a tie" }
   set low  [odb::dbNet_create $block ${cluster}_tie_lo]
-  set high [odb::dbNet_create $block ${cluster}_tie_hi]
+  set high [odb::dbNet_create $block ${cluster}_high]
   [$tie_lo findITerm L] connect $low
   [$tie_hi findITerm H] connect $high
   foreach inst $insts {
