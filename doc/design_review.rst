@@ -501,10 +501,11 @@ sections 5.4 and 6.2, and of the integration notes, sections 2.3, 4.3 and
        named arrays account for 4.7 mW of the 11.3 mW by which the logic
        of BIST exceeds the workload's.
      - moderate
-     - Every clock gate whose enable includes the datapath reset opens only
-       for the edges that the reset needs, however the reset is entered
-       and in the scan modes (specification section 14.2); BIST power is
-       given against the workload's
+     - The 148 clock gates of the datapath open on a registered reset edge
+       in place of the datapath reset, at every edge of a core reset and at
+       the first edge alone of the datapath reset of a BIST run, which
+       clears every gated register (specification section 14.2); BIST
+       power is given against the workload's
      - BIST power of 2.0 against the breakdown of release 1.3
        (``runs/rel2_power.rst``); the four-state reset run (``make
        rel2-reset-x``); bench ``resets``, ``restart`` and

@@ -142,6 +142,18 @@ stays in Test-Logic-Reset whichever ``tck`` edge first sees the release. A
 BIST request raised before the core's reset has ended starts nothing
 (section 7.2).
 
+``clk`` need not run while ``rst_n`` is low. A pulse of ``rst_n`` of any
+length, even one that falls between two ``clk`` edges, clears the core's
+reset synchronizer at once, and the synchronizer then holds the core in
+reset for the first two ``clk`` edges after ``rst_n`` rises. The core's
+registers take their synchronous reset at those edges and the datapath's
+one edge later. In release 2.0 the datapath's clock gates open at every
+edge of a core reset (design specification, section 14.2), so its gated
+registers are cleared at the same edges as in release 1.3. ``clk`` must
+therefore run after ``rst_n`` rises, and every core register has taken its
+reset by the second ``clk`` edge after the rise. The bench's ``resets`` run
+draws core resets shorter than one ``clk`` period among its trials.
+
 3.3 Modes
 ---------
 

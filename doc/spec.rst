@@ -1524,13 +1524,17 @@ index advanced only on a push that is taken, so that the entry's clock
 gate no longer waits for the ready. Compares and selects may be
 restructured.
 
-In release 1.3 every clock gate whose enable includes the datapath reset is
-held open for the whole of that reset. The registers behind these gates
-are clocked in every cycle of a BIST run while they hold still, and BIST
-draws 12.1 mW more than the workload (section 11.5). In release 2.0 each
-such gate opens only for the edges that the synchronous reset needs, for
-every way in which the datapath reset is entered (power-on, BIST start,
-engine restart) and in scan capture and shift (DR-40).
+In release 1.3 the 148 clock gates of the datapath (section 11.8, every
+gate but those of the counters, the collars, the MBIST sequencer and the
+bridge) hold the datapath reset in their enables, so they stay open for
+the whole of that reset. The registers behind them are clocked in every
+cycle of a BIST run while they hold still, and BIST draws 12.1 mW more
+than the workload (section 11.5). In release 2.0 these gates open on a
+registered reset edge (``datapath_reset_edge``) instead. It is set at
+every ``clk`` edge of a core reset, and for the first edge alone of the
+datapath reset of a BIST run. Every gated register resets to a constant,
+so that one edge clears it, and the gates stay shut for the rest of the
+march (DR-40).
 
 14.3 Layout
 -----------
