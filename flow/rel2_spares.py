@@ -88,7 +88,11 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reach", type=float, default=20.0, help="rule, um")
-    parser.add_argument("--margin", type=float, default=0.5, help="kept under the rule, um")
+    # Registers still move after placement, in the clock tree's and the
+    # repairs' legalization: up to 2.1 um from placement to the tree on
+    # release 2.0 and 1.7 um from placement to the final layout on release
+    # 1.0, so the margin covers that besides rounding.
+    parser.add_argument("--margin", type=float, default=2.5, help="kept under the rule, um")
     parser.add_argument("--spread", type=float, default=2.0, help="cell to site, at most, um")
     parser.add_argument("--row-weight", type=float, default=5.0, help="cost of a row against a micron along one")
     parser.add_argument("--grid", type=float, default=1.0, help="pitch of the candidate sites, um")

@@ -13,10 +13,13 @@ REL2_SPARE_BAD   := tests/cases/rel2_spares_bad/clusters.sed
 # Distance from every register to a complete cluster
 # ----------------------------------------------------------------------------
 
+# The report lists the clusters in reach of the bridge's registers, whose
+# spares a metal fix of the bridge would use.
 rel2-spare-reach:
 	@mkdir -p $(REL2_SPARE_DIR)
 	@test -f $(REL2_SPARE_DEF) || { echo "rel2-spare-reach: $(REL2_SPARE_DEF) is missing" >&2; exit 1; }
-	@$(REL2_SPARE_CHECK) --def $(REL2_SPARE_DEF) | tee $(REL2_SPARE_DIR)/spare_reach.rpt; exit $${PIPESTATUS[0]}
+	@$(REL2_SPARE_CHECK) --def $(REL2_SPARE_DEF) --near u_bridge. | tee $(REL2_SPARE_DIR)/spare_reach.rpt; \
+	  exit $${PIPESTATUS[0]}
 
 # The bad copy keeps clusters 0 to 2 alone, with a set pin and a clock pin
 # cut, so the check must name both and the registers out of reach.
