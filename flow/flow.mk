@@ -10,6 +10,8 @@ SHIFT_SDC   := constraints/sre_shift.sdc
 # A release built again from RTL may name its own settings, sourced after
 # flow/settings.tcl (release 2.0: flow/rel2_settings.tcl).
 FLOW_SETTINGS ?=
+# Scripts that a release's settings source at placement
+FLOW_PLACE_EXTRA ?=
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/sre_common.sdc $(FLOW_SDC) \
                $(FLOW_SETTINGS)
 FLOW_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
@@ -42,7 +44,7 @@ place: floorplan
 	  $(FLOW_DIR)/place.stamp $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v \
 	  $(FLOW_DIR)/place.figures $(FLOW_DIR)/scan_chains.txt -- \
 	  $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_order.py \
-	  $(PNR_HOOK_PLACE) -- \
+	  $(PNR_HOOK_PLACE) $(FLOW_PLACE_EXTRA) -- \
 	  env $(FLOW_ENV) $(PNR_RUN) flow/place.tcl
 	@cat $(FLOW_DIR)/place.figures
 

@@ -20,7 +20,8 @@ REL2_BIST_CONFIG := signoff/sre_1ghz_bist.toml
 REL2_THREADS := 8
 REL2_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(REL2_SYNTH_DIR) FLOW_DIR=$(REL2_FLOW) \
             RTL_FILES="$(REL2_RTL_FILES)" SYNTH_SDC=$(REL2_SDC) FLOW_SDC=$(REL2_SDC) \
-            SHIFT_SDC=$(REL2_SHIFT_SDC) FLOW_SETTINGS=$(REL2_SETTINGS) THREADS=$(REL2_THREADS)
+            SHIFT_SDC=$(REL2_SHIFT_SDC) FLOW_SETTINGS=$(REL2_SETTINGS) THREADS=$(REL2_THREADS) \
+            FLOW_PLACE_EXTRA="flow/rel2_spares.tcl flow/rel2_spares.py"
 
 .PHONY: rel2-src rel2-synth
 
