@@ -69,6 +69,8 @@ dict for {cluster insts} $clusters {
   set tie_lo [$block findInst ${cluster}_tie]
   set tie_hi [$block findInst ${cluster}_tie_hi]
   if {$tie_lo eq "NULL" || $tie_hi eq "NULL"} { error "rel2_spares: $cluster lacks a tie" }
+  # The tie-high's net takes another name than the cell, because a
+  # netlist reader refuses a wire and a cell of one name.
   set low  [odb::dbNet_create $block ${cluster}_tie_lo]
   set high [odb::dbNet_create $block ${cluster}_high]
   [$tie_lo findITerm L] connect $low
