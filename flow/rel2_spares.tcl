@@ -125,3 +125,13 @@ puts [format "spares: legalization moved %d of %d placed cells (at most %.3f um)
   [expr {double($spare_most) / $dbu}]]
 puts "spares: [dict size $clusters] clusters, [dict size $targets] cells, $tied_inputs inputs tied,\
   $clocked_flops flops on [$clock_net getName]"
+
+# ==========================================================================
+# Spares out of the later repairs
+# ==========================================================================
+# The tree builder and the repairs give a tie's loads ties of their own
+# where a tie holds many pins, which would scatter a cluster's tie nets.
+# The flags are kept in the database through the later stages, and the
+# final stage clears them so that a metal fix can rewire the spares.
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets {spare_*_tie_lo spare_*_high}]
