@@ -14,6 +14,8 @@ HANDOFF_JOBS      ?= $(THREADS)
 # Model arcs against flat timing, in ps: the hold uncertainty of the clocks
 HANDOFF_TOLERANCE ?= 10
 HANDOFF_BAD       := tests/cases/handoff_bad
+# Prefix of the mode constraints files (release 2.0: constraints/sre_1ghz)
+HANDOFF_CONSTRAINTS ?= constraints/sre
 
 HANDOFF_SESSION   := flow/handoff_libs.tcl flow/handoff_lef.tcl
 HANDOFF_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=1
@@ -69,10 +71,10 @@ handoff-spef-%:
 handoff-sdc-%: $(foreach corner,$(HANDOFF_CORNERS),handoff-spef-$(corner))
 	@flow/stage.sh --log $(HANDOFF_DIR)/log/sdc_$*.log --fail-on '$(PNR_REFUSED)' \
 	  $(HANDOFF_DIR)/log/sdc_$*.stamp $(HANDOFF_DIR)/sdc/sre_top_$*.sdc $(HANDOFF_DIR)/check/sre_top_$*.nodrive.sdc -- \
-	  $(HANDOFF_DB) $(HANDOFF_SPEFS) constraints/sre_$*.sdc constraints/sre_common.sdc \
+	  $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS)_$*.sdc constraints/sre_common.sdc \
 	  $(HANDOFF_SESSION) flow/handoff_sdc.tcl -- \
 	  sh -c 'env $(HANDOFF_ENV) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SPEF_DIR=$(HANDOFF_DIR)/spef \
-	      HANDOFF_MODE_SDC=constraints/sre_$*.sdc \
+	      HANDOFF_MODE_SDC=$(HANDOFF_CONSTRAINTS)_$*.sdc \
 	      HANDOFF_SDC=$(HANDOFF_DIR)/check/sre_top_$*.written.sdc $(PNR_RUN) flow/handoff_sdc.tcl && \
 	    sed "s/^\(set_driving_cell\) -library [^ ]*/\1/" $(HANDOFF_DIR)/check/sre_top_$*.written.sdc | \
 	      awk "!(/^set_timing_derate / && seen[\$$0]++)" > $(HANDOFF_DIR)/sdc/sre_top_$*.sdc && \

@@ -43,11 +43,35 @@ def revision_bits(netlist, prefix, bits):
     return value, drivers
 
 
+def revision_ties(netlist, prefix, bits):
+    """Revision bits from the tie cells named PREFIX0 on, each of which
+    must drive a net that some other cell reads."""
+    text = open(netlist).read()
+    value = 0
+    drivers = []
+    for bit in range(bits):
+        instance = re.escape(f"{prefix}{bit}")
+        found = re.findall(rf"^\s*(TIE(?:HI|LO)x1_ASAP7_75t_\w+)\s+\\?{instance}\s+\(\s*(?:\.[HL]\(\s*(\S+?)\s*\))?\s*\)\s*;",
+                           text, re.M)
+        if len(found) != 1:
+            sys.exit(f"handoff_tap: {len(found)} tie cells named {prefix}{bit} in {netlist}")
+        master, net = found[0]
+        readers = re.findall(rf"\.\w+\(\s*{re.escape(net)}\s*\)", text) if net else []
+        if len(readers) < 2:
+            sys.exit(f"handoff_tap: the tie {prefix}{bit} drives {net or 'no net'}, which nothing reads")
+        if master.startswith("TIEHI"):
+            value |= 1 << bit
+        drivers.append((bit, f"{prefix}{bit}", master))
+    return value, drivers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True, help="the TAP's RTL")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--revision-net", default="eco2_revision_u_bit_")
+    parser.add_argument("--revision-tie", help="tie cells of the revision field, for a netlist built "
+                        "from RTL whose revision nets have no names of their own")
     parser.add_argument("--out")
     parser.add_argument("--check", help="IDCODE expected, as hexadecimal")
     args = parser.parse_args()
@@ -55,7 +79,10 @@ def main():
     rtl = open(args.rtl).read()
     ir_width, capture = localparam(rtl, "IrCapture")
     low_width, low = localparam(rtl, "IdcodeLow")
-    revision, drivers = revision_bits(args.netlist, args.revision_net, 32 - low_width)
+    if args.revision_tie:
+        revision, drivers = revision_ties(args.netlist, args.revision_tie, 32 - low_width)
+    else:
+        revision, drivers = revision_bits(args.netlist, args.revision_net, 32 - low_width)
     idcode = (revision << low_width) | low
 
     if args.out:
