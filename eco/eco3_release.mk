@@ -98,7 +98,6 @@ ECO3_IDCODE      := 3C5E_0001
 ECO3_TAP_LIST     = python3 flow/handoff_tap.py --rtl $(ECO3_SRC)/rtl/sre_tap.sv
 ECO3_TAP_COMPARE  = $(ECO3_TAP_LIST) --netlist $(ECO3_HANDOFF_DIR)/sre_top.v --check $(ECO3_IDCODE)
 
-handoff: handoff-eco3
 handoff-1.3: handoff-eco3
 
 handoff-eco3: eco3-own-layout eco-chains-base
