@@ -46,6 +46,7 @@ include eco/eco3_bench.mk
 include eco/eco3_release.mk
 include rel2/rel2.mk
 include rel2/rel2_spares.mk
+include rel2/rel2_release.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
