@@ -27,6 +27,14 @@ global_connect
 # ==========================================================================
 # Results
 # ==========================================================================
+# Spare cells and their tie nets leave the flow's protection, so the
+# released database holds no dont_touch
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells]} {
+  unset_dont_touch $spare_cells
+  unset_dont_touch [get_nets {spare_*_tie_lo spare_*_high}]
+}
+
 write_db      $out/eco.odb
 write_def     $out/eco.def
 write_verilog $out/eco.v
