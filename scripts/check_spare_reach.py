@@ -2,7 +2,7 @@
 # ==========================================================================
 # check_spare_reach.py : distance from every register to a spare cluster
 # ==========================================================================
-"""usage: check_spare_reach.py --def FINAL.def --platform PLATFORM_DIR [--reach 20]"""
+"""usage: check_spare_reach.py --def FINAL.def --platform PLATFORM_DIR [--reach 20] [--cluster 2.0]"""
 
 import argparse
 import re
@@ -21,6 +21,16 @@ CLUSTER = {
     "dff":     "DFFHQNx1",
     "tie":     "TIELOx1",
 }
+# Release 2.0's clusters add two set-and-clear flops, their set pins on a
+# tie-high of the cluster, and clock every spare flop from an ungated leaf
+# of clk
+CLUSTER_2_0 = {
+    "dffasr_0": "DFFASRHQNx1", "dffasr_1": "DFFASRHQNx1",
+    "tie_hi":   "TIEHIx1",
+}
+CLOCK_PORT = "clk"
+REPEATER = re.compile(r"^(BUF|HB|INV)")
+CLOCK_GATE = re.compile(r"^ICG")
 FLAVOUR = "_ASAP7_75t_L"
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 REGISTER = re.compile(r"^(ASYNC_)?(S?DF|DHL|DLL)")
@@ -209,7 +219,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--reach", type=float, default=20.0, help="Manhattan limit in um")
+    parser.add_argument("--cluster", choices=("1.2", "2.0"), default="1.2", help="release whose cluster is checked")
+    parser.add_argument("--near", help="lists the complete clusters in reach of the registers under this prefix")
     args = parser.parse_args()
+    roles = dict(CLUSTER, **(CLUSTER_2_0 if args.cluster == "2.0" else {}))
 
     misses = Misses()
     lef = read_lefs([f"{args.platform}/lef/{name}" for name in LEFS], misses)
@@ -243,10 +256,30 @@ def main():
             continue
         spare_cells += 1
         match = SPARE.match(name)
-        if not match or match.group(2) not in CLUSTER:
+        if not match or match.group(2) not in roles:
             misses.add("clusters", f"{name} ({master}) is a spare cell of no cluster role")
             continue
         clusters[int(match.group(1))][match.group(2)] = name
+
+    # A release 2.0 spare clock pin must reach the clk port through repeaters
+    # alone
+    def clock_fault(net):
+        for _ in range(64):
+            if net is None:
+                return "no net"
+            sources = drivers.get(net, [])
+            if len(sources) != 1:
+                return f"{net}, which has {len(sources)} drivers"
+            comp, pin = sources[0]
+            if comp == "PIN":
+                return None if pin == CLOCK_PORT else f"{net}, from port {pin}"
+            master = components[comp][0]
+            if CLOCK_GATE.match(master):
+                return f"{net}, behind the clock gate {comp}"
+            if not REPEATER.match(master):
+                return f"{net}, driven by {comp} ({master})"
+            net = pin_net.get((comp, "A"))
+        return f"{net}, over 64 levels from a port"
 
     # Complete clusters and their centres
     centres = {}
@@ -257,7 +290,9 @@ def main():
         cells = clusters[index]
         tie = cells.get("tie")
         tie_net = f"spare_{index}_tie_lo"
-        for role, base in CLUSTER.items():
+        high = cells.get("tie_hi")
+        high_net = f"spare_{index}_high"
+        for role, base in roles.items():
             name = f"spare_{index}_{role}"
             if role not in cells:
                 faults.append(f"{name} is missing")
@@ -277,16 +312,30 @@ def main():
             others = [driver for driver in drivers.get(tie_net, []) if driver[0] != tie]
             if others:
                 faults.append(f"{tie_net} is also driven by {others[0][0]} {others[0][1]}")
+        if high and components[high][0] in lef:
+            for pin in sorted(lef[components[high][0]]["outputs"]):
+                net = pin_net.get((high, pin))
+                if net != high_net:
+                    faults.append(f"{high} {pin} is on {net or 'no net'}, not {high_net}")
+            others = [driver for driver in drivers.get(high_net, []) if driver[0] != high]
+            if others:
+                faults.append(f"{high_net} is also driven by {others[0][0]} {others[0][1]}")
         for role, name in sorted(cells.items()):
             master = components[name][0]
-            if role == "tie" or master not in lef:
+            if role in ("tie", "tie_hi") or master not in lef:
                 continue
             for pin in sorted(lef[master]["inputs"]):
                 net = pin_net.get((name, pin))
+                if args.cluster == "2.0" and pin == "CLK":
+                    fault = clock_fault(net)
+                    if fault:
+                        faults.append(f"{name} {pin} is on {fault}, not on an ungated leaf of {CLOCK_PORT}")
+                    continue
+                wanted = high_net if args.cluster == "2.0" and pin == "SETN" else tie_net
                 if net is None:
                     faults.append(f"{name} {pin} is on no net")
-                elif net != tie_net:
-                    faults.append(f"{name} {pin} is on {net}, not {tie_net}")
+                elif net != wanted:
+                    faults.append(f"{name} {pin} is on {net}, not {wanted}")
         if faults:
             incomplete.append((index, faults))
             continue
@@ -298,7 +347,7 @@ def main():
             extent = (right - left, top - bottom)
 
     # Ties of the clusters and of the revision field
-    cluster_ties = sum(1 for cells in clusters.values() if "tie" in cells)
+    cluster_ties = sum(1 for cells in clusters.values() for role in ("tie", "tie_hi") if role in cells)
     revision_bits = sum(1 for name in components if REVISION_BIT.match(name))
     revision_pairs = sum(1 for name in components if REVISION_PAIR.match(name))
 
@@ -401,6 +450,25 @@ def main():
     total = f"{distances[0][0]:.2f}" if points and distances else "-"
     print(f"{'all':<20}{len(registers):>10}{len(points):>10}{total:>10}")
     print()
+
+    # Clusters in reach of one unit's registers
+    if args.near:
+        unit = [(x, y) for name, x, y in registers if name.startswith(args.near)]
+        if not unit:
+            misses.add("near", f"no register of the design starts with {args.near}")
+        print(f"{'cluster':<10}{'x um':>10}{'y um':>10}{'nearest':>10}{'farthest':>10}{'in reach':>10}  spare flops and gates")
+        for index, (cx, cy) in sorted(centres.items()):
+            distances_near = [abs(x - cx) + abs(y - cy) for x, y in unit]
+            inside = sum(1 for distance in distances_near if distance <= args.reach)
+            if not inside:
+                continue
+            masters = [components[name][0] for role, name in sorted(clusters[index].items())
+                       if not role.startswith("tie")]
+            flops = sum(1 for master in masters if REGISTER.match(master))
+            print(f"{index:<10}{cx:>10.2f}{cy:>10.2f}{min(distances_near):>10.2f}{max(distances_near):>10.2f}"
+                  f"{inside:>10}  {flops} flops, {len(masters) - flops} gates")
+        print(f"{args.near}* registers: {len(unit)}")
+        print()
 
     for line in misses.lines:
         print(line)
