@@ -238,6 +238,34 @@ puts [format "floorplan: scan ports under %d strips of %.2f um, the last chain's
   $scan(chains) $strip_w $tap_strip]
 
 # ==========================================================================
+# Pins of an earlier release
+# ==========================================================================
+# A release that drops into an earlier one's place takes every signal pin
+# exactly as that release has it, from a list made off its routed DEF.
+if {[info exists fp(pin_file)]} {
+  source $fp(pin_file)
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+  }
+  if {[llength $fp(pins)] != $signal_ports} {
+    error "floorplan: $fp(pin_file) places [llength $fp(pins)] of $signal_ports signal pins"
+  }
+  foreach pin $fp(pins) {
+    lassign $pin name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: no port $name" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+      expr {round($value * $dbu)}
+    }]
+    $bpin setPlacementStatus PLACED
+  }
+  puts "floorplan: [llength $fp(pins)] pins from $fp(pin_file)"
+}
+
+# ==========================================================================
 # Power grid and scan flops
 # ==========================================================================
 source [file join [file dirname [info script]] pdn.tcl]

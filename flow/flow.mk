@@ -10,8 +10,8 @@ SHIFT_SDC   := constraints/sre_shift.sdc
 # A release built again from RTL may name its own settings, sourced after
 # flow/settings.tcl (release 2.0: flow/rel2_settings.tcl).
 FLOW_SETTINGS ?=
-# Scripts that a release's settings source at placement
-FLOW_PLACE_EXTRA ?=
+# Files that a release's settings source in the floorplan or placement
+FLOW_EXTRA ?=
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/sre_common.sdc $(FLOW_SDC) \
                $(FLOW_SETTINGS)
 FLOW_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
@@ -33,7 +33,7 @@ IR_SUPPLY   ?= 0.7
 floorplan: synth
 	@flow/stage.sh --log $(FLOW_DIR)/floorplan.log --fail-on '$(PNR_REFUSED)' \
 	  $(FLOW_DIR)/floorplan.stamp $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def -- \
-	  $(SYNTH_NET) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl -- \
+	  $(SYNTH_NET) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_EXTRA) -- \
 	  env $(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl
 
 # ==========================================================================
@@ -44,7 +44,7 @@ place: floorplan
 	  $(FLOW_DIR)/place.stamp $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v \
 	  $(FLOW_DIR)/place.figures $(FLOW_DIR)/scan_chains.txt -- \
 	  $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_order.py \
-	  $(PNR_HOOK_PLACE) $(FLOW_PLACE_EXTRA) -- \
+	  $(PNR_HOOK_PLACE) $(FLOW_EXTRA) -- \
 	  env $(FLOW_ENV) $(PNR_RUN) flow/place.tcl
 	@cat $(FLOW_DIR)/place.figures
 

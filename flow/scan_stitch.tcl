@@ -193,14 +193,17 @@ proc order_scan_chains {block elements chain_count level_cost} {
     error "scan_stitch: the order holds $count of [llength $elements] cells"
   }
 
-  # No chain may end on a synchronizer's first stage: such a flop would
-  # drive a scan output beside its second stage. It trades places with the
-  # cell before it.
+  # No chain may end on a synchronizer's first stage, nor leave its domain
+  # there: such a flop would drive a scan output or a lockup latch beside
+  # its second stage. It trades places with the cell before it.
   set fixed {}
   foreach chain $chains {
-    set last [lindex $chain end]
-    if {[string match {*.meta$*} [lindex $last 0]]} {
-      set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+    for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+      set cell [lindex $chain $index]
+      if {![string match {*.meta$*} [lindex $cell 0]]} continue
+      set next [lindex $chain [expr {$index + 1}]]
+      if {$next ne "" && [lindex $next 3] eq [lindex $cell 3]} continue
+      set chain [lreplace $chain [expr {$index - 1}] $index $cell [lindex $chain [expr {$index - 1}]]]
     }
     lappend fixed $chain
   }
