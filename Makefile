@@ -47,6 +47,8 @@ include eco/eco3_release.mk
 include rel2/rel2.mk
 include rel2/rel2_spares.mk
 include rel2/rel2_release.mk
+include rel2/rel2_bench.mk
+include rel2/rel2_proof.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
