@@ -9,10 +9,11 @@ REL2_BENCH_BINARY  := $(REL2_BENCH_DIR)/verilator/Vsre_tb
 # run. The runs here take it in place of release 1.0's BENCH_PERIOD.
 REL2_BENCH_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design_rel2.json"))["clocks"][0]["period_ns"])')
 
-# Sign-off's twelve runs, then the own runs of release 1.3 and the two
-# restarts within one round trip
+# Sign-off's twelve runs, then the own runs of release 1.3, the two
+# restarts within one round trip, and two ordering runs whose seeds meet a
+# session held in window entries 28 and 56
 REL2_BENCH_RUNS    := python3 -c 'import json; print("\n".join(json.load(open("design_rel2.json"))["bench"]["plusargs"]))'
-REL2_OWN_RUNS      := $(ECO3_OWN_RUNS) +test=restart_twice
+REL2_OWN_RUNS      := $(ECO3_OWN_RUNS) +test=restart_twice '+test=ordering +seed=14' '+test=ordering +seed=22'
 
 REL2_BENCH_RTL     := $(call design_files,design_rel2.json)
 REL2_BENCH_MODELS  := $(addprefix $(REL2_SRC)/,$(BENCH_MODELS) $(ECO2_TIE_MODELS))
@@ -24,8 +25,8 @@ REL2_BENCH_SOURCES := $(addprefix $(REL2_SRC)/,$(BENCH_SOURCES))
 REL2_BENCH_MISSES  := rel2/rel2_bench_misses.txt
 
 # Every run of this file is made at release 2.0's core period
-rel2-bench rel2-bench-fails rel2-bench-offsets rel2-bench-offsets-fails rel2-bench-gate rel2-bench-gate-fails: \
-  BENCH_PERIOD = $(REL2_BENCH_PERIOD)
+rel2-bench rel2-bench-fails rel2-bench-window-fails rel2-window-gate-% rel2-bench-offsets rel2-bench-offsets-fails \
+  rel2-bench-gate rel2-bench-gate-fails: BENCH_PERIOD = $(REL2_BENCH_PERIOD)
 
 # ----------------------------------------------------------------------------
 # Release 2.0 bench
@@ -97,6 +98,36 @@ rel2-bench-fails: eco3-src rel2-src
 	@$(call eco2_verilate,$(REL2_FAILS_DIR),$(ECO3_BENCH_RTL) $(REL2_BENCH_MODELS) $(REL2_BENCH_SOURCES))
 	@$(call rel2_revision_fails,$(REL2_FAILS_DIR)/verilator/Vsre_tb,$(REL2_FAILS_DIR),release 1.3)
 	@echo "rel2-bench-fails: revision 3 is refused"
+
+# ----------------------------------------------------------------------------
+# Window entries whose clock gate stays open
+# ----------------------------------------------------------------------------
+
+# Two mutants of sign-off's draw hold open the clock gate of one entry of
+# the ordering window (28 and 56), so that a live entry takes the session
+# of every later push and its record is no longer held. No sign-off run
+# meets a held session in those entries. The own ordering run with each
+# seed must report the record released while its event is live.
+REL2_WINDOW_CASES   := 28:14 56:22
+REL2_WINDOW_MESSAGE := flow: record for session [0-9a-f]* offered while a matching event is live
+
+.PHONY: rel2-bench-window-fails
+rel2-bench-window-fails: $(addprefix rel2-window-gate-,$(basename $(subst :,.,$(REL2_WINDOW_CASES))))
+	@echo "rel2-bench-window-fails: the sessions held in entries 28 and 56 are released by their mutants, as required"
+
+rel2-window-gate-%: rel2-src
+	@folder=$(REL2_BENCH_DIR)/window_gate_$*; \
+	rm -rf $$folder && mkdir -p $$folder && cp -r $(REL2_SRC)/rtl $$folder && \
+	patch -s -p1 -d $$folder < tests/cases/rel2_window_gate_open/entry_$*.patch
+	@$(call eco2_verilate,$(REL2_BENCH_DIR)/window_gate_$*,$(addprefix $(REL2_BENCH_DIR)/window_gate_$*/rtl/,$(notdir $(REL2_BENCH_RTL))) \
+	  $(REL2_BENCH_MODELS) $(REL2_BENCH_SOURCES))
+	@seed=$(lastword $(subst :, ,$(filter $*:%,$(REL2_WINDOW_CASES)))); folder=$(REL2_BENCH_DIR)/window_gate_$*; \
+	log=$$folder/test=ordering,seed=$$seed.log; \
+	$$folder/verilator/Vsre_tb +test=ordering +seed=$$seed +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; \
+	if grep -q '^BENCH PASS$$' $$log; then echo "rel2-window-gate-$*: the ordering run passed with entry $* open" >&2; exit 1; fi; \
+	grep -q '^BENCH ERROR cycle [0-9]* $(REL2_WINDOW_MESSAGE)$$' $$log || \
+	  { echo "rel2-window-gate-$*: the ordering run did not report the released record" >&2; exit 1; }; \
+	echo "test=ordering,seed=$$seed with entry $* open:"; grep '^BENCH ERROR' $$log | head -n 3 | sed 's/^/    /'
 
 # ----------------------------------------------------------------------------
 # Runs at other hclk offsets
