@@ -95,8 +95,10 @@ define rel2_mutant_proof
   scripts/mutant_proof.sh $(1) $(CURDIR)/$(REL2_MUTANT_PROOF)/$(1) $(2))
 endef
 
-.PHONY: rel2-mutant-root mutant-equiv-rel2 mutant-equiv-fails-rel2 mutant-proof-rel2 mutant-proof-fails-rel2 mutants-rel2
-mutants-rel2: mutant-equiv-rel2 mutant-equiv-fails-rel2 mutant-proof-rel2 mutant-proof-fails-rel2
+.PHONY: rel2-mutant-root mutant-equiv-rel2 mutant-equiv-fails-rel2 mutant-proof-rel2 mutant-proof-fails-rel2 mutants-rel2 \
+        mutant-gates-rel2 mutant-gates-fails-rel2
+mutants-rel2: mutant-equiv-rel2 mutant-equiv-fails-rel2 mutant-proof-rel2 mutant-proof-fails-rel2 mutant-gates-rel2 \
+              mutant-gates-fails-rel2
 
 rel2-mutant-root: rel2-src
 	@rm -rf $(REL2_MUTANT_ROOT) && mkdir -p $(REL2_MUTANT_ROOT)/tests/cases/mutants
@@ -129,4 +131,35 @@ mutant-proof-fails-rel2: rel2-mutant-root
 	  grep -q 'DONE (FAIL' $(REL2_MUTANT_PROOF)/$$name/bmc.log || \
 	    { echo "mutant-proof-fails-rel2: no counterexample was reported for $$name" >&2; exit 1; }; \
 	  echo "mutant-proof-fails-rel2: $$name is found"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Survivors in release 2.0's clock gate enables
+# ----------------------------------------------------------------------------
+
+# Two survivors change only when a datapath clock gate opens: the age flops
+# of group 7 are loaded whenever an address of the group is driven, with or
+# without a write (survivor 94), and entry 14 of the ordering window no
+# longer opens on the reset edge (survivor 30). Both are proved equal to the
+# design over their unit with every reset edge that sre_top can give. An
+# entry gate held open and a group gate without the reset edge must be found.
+REL2_GATE_PROVED := age_group7_event window_entry14_no_edge
+REL2_GATE_FAILS  := age_group7_no_edge window_entry14_open
+REL2_GATE_PROOF  := $(REL2_PROOF_DIR)/gate_proof
+
+mutant-gates-rel2: rel2-src
+	@failed=0; \
+	for name in $(REL2_GATE_PROVED); do \
+	  env PROOF_WALL_S=$(PROOF_WALL_S) rel2/rel2_proof_gates.sh $$name $(REL2_SRC) $(REL2_GATE_PROOF)/$$name prove || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+mutant-gates-fails-rel2: rel2-src
+	@for name in $(REL2_GATE_FAILS); do \
+	  status=0; \
+	  env PROOF_WALL_S=600 rel2/rel2_proof_gates.sh $$name $(REL2_SRC) $(REL2_GATE_PROOF)/$$name bmc || status=$$?; \
+	  if [ $$status -ne 2 ]; then \
+	    echo "mutant-gates-fails-rel2: $$name gave no counterexample (exit $$status)" >&2; exit 1; \
+	  fi; \
+	  echo "mutant-gates-fails-rel2: $$name is found"; \
 	done
