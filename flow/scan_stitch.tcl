@@ -195,7 +195,8 @@ proc order_scan_chains {block elements chain_count level_cost} {
 
   # No chain may end on a synchronizer's first stage, nor leave its domain
   # there: such a flop would drive a scan output or a lockup latch beside
-  # its second stage. It trades places with the cell before it.
+  # its second stage. The nearest cell before it in its domain that is no
+  # first stage moves to the segment's end.
   set fixed {}
   foreach chain $chains {
     for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
@@ -203,7 +204,13 @@ proc order_scan_chains {block elements chain_count level_cost} {
       if {![string match {*.meta$*} [lindex $cell 0]]} continue
       set next [lindex $chain [expr {$index + 1}]]
       if {$next ne "" && [lindex $next 3] eq [lindex $cell 3]} continue
-      set chain [lreplace $chain [expr {$index - 1}] $index $cell [lindex $chain [expr {$index - 1}]]]
+      set other [expr {$index - 1}]
+      while {$other >= 0 && [string match {*.meta$*} [lindex $chain $other 0]]} { incr other -1 }
+      if {$other < 0 || [lindex $chain $other 3] ne [lindex $cell 3]} {
+        error "scan_stitch: [lindex $cell 0] has no other cell of its domain before it"
+      }
+      set moved [lindex $chain $other]
+      set chain [linsert [lreplace $chain $other $other] $index $moved]
     }
     lappend fixed $chain
   }
