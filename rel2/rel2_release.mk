@@ -48,6 +48,13 @@ rel2-own-layout: $(REL2_LAYOUT_TARGETS)
 REL2_RESET_X_BENCH := $(REL2_GATE_SRC)/tb/gate/sre_reset_x_tb.sv
 REL2_HALF_PERIOD   := $(shell awk 'BEGIN { printf "%.3f", $(REL2_PERIOD) / 2 }')
 
+# At 1.0 ns the bench's tck start of 3.337 ns puts every tck edge 124 ps
+# after a clk edge, inside its TAP edge guard, so its bist run measures no
+# TAP start. The BIST runs take a copy with tck started 250 ps after a clk
+# edge and nothing else changed.
+REL2_GATE_BENCH     := $(REL2_GATE_SRC)/tb/sre_tb.sv
+REL2_GATE_TCK_START := 3.463ns
+
 rel2-gate-src: $(REL2_SRC_TARGET)
 	@flow/stage.sh --log $(REL2_OWN_DIR)/gate_src.log $(REL2_OWN_DIR)/gate_src.stamp $(REL2_GATE_SRC)/tb/gate -- \
 	  $(REL2_LAYOUT_SRC)/tb/gate $(ECO_GATE_PATCH) -- \
@@ -61,6 +68,10 @@ rel2-gate-src: $(REL2_SRC_TARGET)
 	  grep -q "ID_VALUE *= 32'h$(REL2_ID);" $(REL2_RESET_X_BENCH) && \
 	  grep -q "IDCODE_VALUE *= 32'h$(REL2_IDCODE);" $(REL2_RESET_X_BENCH) || \
 	  { echo "rel2-gate-src: the reset bench's clock or revision values were not found" >&2; exit 1; }
+	@sed 's/^\( *\)#(3\.337ns);$$/\1#($(REL2_GATE_TCK_START));/' $(REL2_LAYOUT_SRC)/tb/sre_tb.sv > $(REL2_GATE_BENCH)
+	@test $$(grep -c '^ *#($(REL2_GATE_TCK_START));$$' $(REL2_GATE_BENCH)) -eq 1 && \
+	  test $$(diff $(REL2_LAYOUT_SRC)/tb/sre_tb.sv $(REL2_GATE_BENCH) | grep -c '^[<>]') -le 2 || \
+	  { echo "rel2-gate-src: the bench's tck start was not found once" >&2; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Own checks on the release 2.0 layout
@@ -76,7 +87,8 @@ REL2_OWN_VARS  = BUILD=$(REL2_OWN_DIR) FLOW_DIR=$(REL2_OWN_FLOW) SYNTH_DIR=$(REL
                  BENCH_PERIOD=$(REL2_PERIOD) \
                  BENCH_RTL="$(REL2_OWN_RTL)" \
                  BENCH_MODELS="$(addprefix $(REL2_LAYOUT_SRC)/,$(BENCH_MODELS))" \
-                 BENCH_SOURCES="$(addprefix $(REL2_LAYOUT_SRC)/,$(BENCH_SOURCES))" \
+                 BENCH_SOURCES="$(addprefix $(REL2_LAYOUT_SRC)/,$(filter-out tb/sre_tb.sv,$(BENCH_SOURCES))) \
+                                $(REL2_GATE_BENCH)" \
                  RESET_X_SOURCES="$(addprefix $(REL2_LAYOUT_SRC)/,tb/sre_ahb_master.sv tb/sre_tap_master.sv) \
                                   $(REL2_RESET_X_BENCH)" \
                  RESET_X_BAD_ROOT=$(REL2_OWN_DIR)/gate/reset_x_bad/$(REL2_RTL_ROOT) \
