@@ -18,7 +18,7 @@ ECO3_CONFIG      := signoff/sre_eco3.toml
 ECO3_BIST_CONFIG := signoff/sre_eco3_bist.toml
 
 .PHONY: all ci ci-lane-1 ci-lane-2 ci-lane-3 test signoff signoff-releases signoff-bist signoff-eco1-bist signoff-eco2-bist signoff-eco3-bist \
-        signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-ci-eco3 clean
+        signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-ci-eco3 signoff-rel2-bist clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -49,6 +49,7 @@ include rel2/rel2_spares.mk
 include rel2/rel2_release.mk
 include rel2/rel2_bench.mk
 include rel2/rel2_proof.mk
+include rel2/rel2_tck.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -87,9 +88,9 @@ signoff-ci-eco3: eco3-src
 # release 1.0 and its release 1.1 ECO with their BIST power and IR runs and
 # the own scripts; release 1.2 with its BIST power and IR run, the own
 # scripts and the spare checks; the metal-only rehearsal with its revision
-# reads on the netlist. Every part runs whatever the verdict of the others,
-# and the target fails if any failed.
-signoff-releases: final bumps eco1-final eco1-synth
+# reads on the netlist; release 1.3 with its own checks. Every part runs
+# whatever the verdict of the others, and the target fails if any failed.
+signoff-releases: final bumps eco1-final eco1-synth eco3-final
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
@@ -97,6 +98,7 @@ signoff-releases: final bumps eco1-final eco1-synth
 	$(MAKE) --no-print-directory signoff-eco1-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own-eco eco-bench-fails eco1-equiv-fails THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-release-1-2 SIGNOFF_J=$(SIGNOFF_J) THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-release-1-3 SIGNOFF_J=$(SIGNOFF_J) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Release 1.2 and its metal-only rehearsal
@@ -111,12 +113,13 @@ signoff-release-1-2:
 	  THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-# Release 1.3, the newest, judged by its configuration with its BIST power
-# and IR run, the own scripts of release 1.2 on its layout, the bridge
-# proof, its bench and the replay of the proof's case on the routed
-# netlists of releases 1.3 and 1.2. Every part runs whatever the verdict of
-# the others, and the target fails if any failed.
-signoff:
+# Release 1.3, judged by its configuration with its BIST power and IR run,
+# the own scripts of release 1.2 on its layout, the bridge proof, its bench
+# and the replay of the proof's case on the routed netlists of releases 1.3
+# and 1.2. Every part runs whatever the verdict of the others, and the
+# target fails if any failed.
+.PHONY: signoff-release-1-3
+signoff-release-1-3:
 	@status=0; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco3-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own-eco3 eco3-unscanned-fails eco3-spare-reach spares-kept-fails \
@@ -124,12 +127,32 @@ signoff:
 	  handoff-tap-fails-eco3 THREADS=$(THREADS) || status=1; \
 	exit $$status
 
+# Release 2.0, the newest, judged by its configuration with its BIST power
+# and IR run, the global route before routing, its own scripts on its
+# layout, the spare reach, its bench on RTL and netlist with the hclk
+# offset runs, the bridge proof and the macro input report. Its frozen
+# table reads release 1.3's routed layout. Every part runs whatever the
+# verdict of the others, and the target fails if any failed.
+REL2_OWN_CHECKS := rel2-groute rel2-groute-fails signoff-own-rel2 rel2-spare-reach rel2-spare-reach-fails \
+                   rel2-bench rel2-bench-offsets rel2-bench-offsets-fails rel2-bench-gate rel2-bench-gate-fails \
+                   rel2-bridge-proof rel2-macro-inputs
+
+signoff: rel2-final rel2-bumps eco3-final
+	@status=0; signoff run $(REL2_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-rel2-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory -k $(REL2_OWN_CHECKS) THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+signoff-rel2-bist: rel2-final rel2-bumps rel2-tck-copy
+	signoff run $(REL2_BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/rel2_bist_ir
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # The checks run in three lanes side by side: releases 1.0 and 1.1, releases
-# 1.2 and 1.3, and the flow through global placement. A lane runs its
+# 1.2 and 1.3, and release 2.0 with the flow through global placement of
+# releases 1.0 and 2.0. A lane runs its
 # targets one after the other, and the target fails if any lane fails.
 # Each lane's output is printed as one block when the lane ends.
 CI_LANES := ci-lane-1 ci-lane-2 ci-lane-3
@@ -144,7 +167,7 @@ ci-lane-2:
 	@$(MAKE) --no-print-directory -j1 signoff-ci-eco2 signoff-ci-eco3
 
 ci-lane-3:
-	@$(MAKE) --no-print-directory -j1 flow-ci
+	@$(MAKE) --no-print-directory -j1 flow-ci flow-ci-rel2 signoff-ci-rel2
 
 test: ci
 

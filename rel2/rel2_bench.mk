@@ -150,11 +150,13 @@ REL2_OFFSET_TESTS   := workload registers resets restart bist sequences
 
 .PHONY: rel2-bench-offsets-build rel2-bench-offsets rel2-bench-offsets-fails
 
-rel2-bench-offsets-build: rel2-src
+# The copy is made from the bench with tck started off the clk edge
+# (rel2/rel2_tck.mk), since the locked bench's bist run fails at 1.000 ns
+rel2-bench-offsets-build: rel2-src rel2-tck-copy
 	@mkdir -p $(REL2_OFFSET_DIR)
 	@flow/stage.sh --log $(REL2_OFFSET_DIR)/copy.log $(REL2_OFFSET_DIR)/copy.stamp $(REL2_OFFSET_BENCH) -- \
-	  $(REL2_SRC)/tb/sre_tb.sv rel2/rel2_bench_offset.py -- \
-	  $(REL2_OFFSET_COPY) --bench $(REL2_SRC)/tb/sre_tb.sv --out $(REL2_OFFSET_BENCH)
+	  $(REL2_TCK_BENCH) rel2/rel2_bench_offset.py -- \
+	  $(REL2_OFFSET_COPY) --bench $(REL2_TCK_BENCH) --out $(REL2_OFFSET_BENCH)
 	@flow/stage.sh --log $(REL2_OFFSET_DIR)/build.log $(REL2_OFFSET_DIR)/verilator.stamp $(REL2_OFFSET_BINARY) -- \
 	  $(REL2_SRC)/rtl $(REL2_SRC)/tb $(REL2_OFFSET_BENCH) rel2/rel2_bench_phase.sv -- \
 	  $(ECO_VERILATOR) -Mdir $(REL2_OFFSET_DIR)/verilator $(REL2_BENCH_RTL) $(REL2_BENCH_MODELS) $(REL2_OFFSET_SOURCES)
