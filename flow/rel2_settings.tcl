@@ -11,9 +11,12 @@ set fp(pin_file)         [file join [file dirname [info script]] .. rel2 pins_1_
 # ==========================================================================
 # Power grid
 # ==========================================================================
-# The 1.0 GHz drop peaks on the supply pins of the ingress FIFO macros, so
-# the macro grid's M5 straps are wider and twice as dense, and the M6
-# straps twice as wide; M8 and M9 stay at their least spacing.
+# At 1.0 GHz the drop peaks on the supply pins of the ingress FIFO macros
+# and, on VSS, in the west band's top rows, far from the bumps. The macro
+# grid's M5 straps are wider and twice as dense, the core's M5 straps twice
+# as dense and the M6 straps twice as wide; M8 and M9 stay at their least
+# spacing.
+set pg(m5_pitch)         2.7
 set pg(macro_m5_width)   0.312
 set pg(macro_m5_pitch)   1.35
 set pg(m6_width)         0.576

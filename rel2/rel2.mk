@@ -164,8 +164,9 @@ rel2-grid-study: rel2-synth
 	  done; \
 	done | tee $(REL2_GRID_DIR)/study.txt
 
-# The drop of the heavier case in the closing run, both rails
-REL2_DROP_RUN ?= $(BUILD)/signoff/rel2_bist_ir
+# The drop of the heavier case, the workload, in the closing run (make
+# signoff), both rails
+REL2_DROP_RUN ?= $(BUILD)/signoff/sre_1ghz
 rel2-drop-map:
 	@python3 flow/drop_map.py --vdd $(REL2_DROP_RUN)/ir/VDD.voltage.csv --vss $(REL2_DROP_RUN)/ir/VSS.voltage.csv \
 	  --width 163.566 --height 228.150 --png runs/rel2_drop_map.png
