@@ -89,9 +89,12 @@ REL2_MUTANT_ROOT  := $(REL2_PROOF_DIR)/mutant_root
 REL2_MUTANT_PROOF := $(REL2_PROOF_DIR)/mutant_proof
 
 # $(call rel2_mutant_proof,NAME,TASK) runs one proof of the scripts on
-# release 2.0's RTL in the folder of links
+# release 2.0's RTL in the folder of links. The window read register's
+# proof took 413 s alone and 908 s beside other jobs, and once ran out of
+# the scripts' default 1,200 s.
+REL2_PROOF_WALL_S ?= 2400
 define rel2_mutant_proof
-(cd $(REL2_MUTANT_ROOT) && env PROOF_WALL_S=$(PROOF_WALL_S) MUTANT_SRC=$(CURDIR)/$(REL2_SRC) \
+(cd $(REL2_MUTANT_ROOT) && env PROOF_WALL_S=$(REL2_PROOF_WALL_S) MUTANT_SRC=$(CURDIR)/$(REL2_SRC) \
   scripts/mutant_proof.sh $(1) $(CURDIR)/$(REL2_MUTANT_PROOF)/$(1) $(2))
 endef
 
