@@ -213,15 +213,17 @@ rel2-bench-offsets-fails: rel2-bench-offsets-build
 # ----------------------------------------------------------------------------
 
 # Every run of rel2-bench on the routed netlist, in the four-state
-# simulator without timing
+# simulator without timing. The bench is the copy with tck started off the
+# clk edge (rel2/rel2_tck.mk), so that the BIST runs measure their TAP
+# starts.
 REL2_GATE_DIR           := $(REL2_BENCH_DIR)/gate
 REL2_GATE_NETLIST       ?= $(REL2_FLOW)/eco.v
 REL2_GATE_FAILS_NETLIST ?= $(ECO3_FLOW)/eco.v
 
 .PHONY: rel2-bench-gate rel2-bench-gate-fails
 
-rel2-bench-gate: rel2-src
-	@$(call gate_netlist_files,$(REL2_GATE_DIR)/bench,$(REL2_GATE_NETLIST),$(REL2_BENCH_SOURCES))
+rel2-bench-gate: rel2-tck-copy
+	@$(call gate_netlist_files,$(REL2_GATE_DIR)/bench,$(REL2_GATE_NETLIST),$(REL2_TCK_SOURCES))
 	@{ $(REL2_BENCH_RUNS) && printf '%s\n' $(REL2_OWN_RUNS); } > $(REL2_GATE_DIR)/bench/runs.txt
 	@echo "rel2-bench-gate: $(REL2_GATE_NETLIST)"
 	@status=0; \
@@ -232,8 +234,8 @@ rel2-bench-gate: rel2-src
 
 # Release 1.3's routed netlist reads revision 3, which release 2.0's bench
 # must refuse
-rel2-bench-gate-fails: rel2-src
-	@$(call gate_netlist_files,$(REL2_GATE_DIR)/release_1_3,$(REL2_GATE_FAILS_NETLIST),$(REL2_BENCH_SOURCES))
+rel2-bench-gate-fails: rel2-tck-copy
+	@$(call gate_netlist_files,$(REL2_GATE_DIR)/release_1_3,$(REL2_GATE_FAILS_NETLIST),$(REL2_TCK_SOURCES))
 	@$(call rel2_revision_fails,$(GATE_SIM) -f $(REL2_GATE_DIR)/release_1_3/files.f --top sre_tb,$(REL2_GATE_DIR)/release_1_3,$(REL2_GATE_FAILS_NETLIST))
 	@echo "rel2-bench-gate-fails: revision 3 is refused on $(REL2_GATE_FAILS_NETLIST)"
 
