@@ -124,7 +124,9 @@ Clock     Period      Setup        Hold          Latency, slow        Latency, f
 ========  ==========  ===========  ============  ===================  ===================
 
 Release 2.0 runs ``clk`` at 1.000 ns with the same uncertainties, and
-``hclk`` and ``tck`` as above. Its latencies are those of its own layout.
+``hclk`` and ``tck`` as above. Its latencies are those of its own layout:
+``clk`` reaches its registers 328.0 to 353.2 ps after the pin at SS (mean
+340.6 ps), with 14 ps of skew at the port registers.
 
 3.2 Resets
 ----------
@@ -840,10 +842,12 @@ nearest ungated leaf of that domain, as section 9.2 describes. The spare
 flops stay outside the scan chains.
 
 Every register of release 2.0 has a complete cluster within 20 um, measured
-as in the design specification, section 11.11. The record of the layout
-gives the number of clusters, the distance from the farthest register to
-its nearest complete cluster, and the spare flops and gates within reach of
-the bridge.
+as in the design specification, section 11.11. The layout holds 52
+clusters (780 cells, 156 spare flops), and the farthest register lies
+17.63 um from its nearest complete cluster. Cluster 0, at (95.01, 4.19) um,
+is within reach of all 79 registers of the bridge, and cluster 2 of 52 of
+them, so a fix of the bridge has six spare flops (four set-and-clear) and
+20 gates at hand.
 
 10. Errata
 ==========

@@ -43,6 +43,13 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-23    ECO (11)     +100.3    0.0       +4.0      0           0       36,476      eco3.rst
 2026-12-23    Sign-off     +98.3     0.0       +2.3      n/a         n/a     36,476      eco3.rst
 2026-12-24    Sign-off     +100.9    0.0       +2.3      0           0       36,476      release_1_3.rst
+2026-12-24    Trial (12)   +12.6     0.0       -8.4      n/a         n/a     36,476      rel2_trial.rst
+2026-12-24    Routed (13)  +6.2      0.0       +4.1      0           0       36,476      rel2_grid.rst
+2026-12-24    Routed (14)  +47.7     0.0       +4.1      0           0       36,476      rel2_power.rst
+2026-12-24    Sign-off     +46.9     0.0       +3.0      0           0       36,476      rel2_power.rst
+2026-12-24    Routed (15)  +16.0     0.0       +4.1      0           0       36,476      rel2_grid.rst
+2026-12-24    Routed (16)  +36.7     0.0       +4.0      0           0       36,476      release_2_0.rst
+2026-12-24    Sign-off     +36.7     0.0       +2.6      0           0       36,476      release_2_0.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -82,6 +89,24 @@ the slack and electrical checks alone on the stage's first form, with one
 synchronizer, and the DRC deck was not run; the second is the whole run of
 ``signoff/sre_eco3.toml`` in the clean-checkout closing run of the final
 stage.
+
+(12) Release 1.3's RTL placed at 1.000 ns on release 1.3's floorplan, ideal
+clocks; the clock tree stage after it read +24.6 ps and +1.9 ps.
+(13) Release 2.0's first layout: revision 8 only, the grid of
+``rel2_grid.rst`` before its last step, 44 spare clusters; its sign-off
+run stopped on a net named like the cluster's tie-high cell.
+(14) Release 2.0's RTL on the same grid with release 1.3's pins, the scan
+stitch that keeps synchronizer first stages off domain changes and 52
+protected spare clusters; the sign-off row below it is the whole run,
+whose crossings, bench, mutants and record items are recorded in
+``release_2_0.rst``.
+(15) Core M5 straps on 2.7 um; its whole run failed crossings on a
+synchronizer first stage before a lockup latch, which the stitch then
+moved.
+(16) Closing layout of release 2.0; the sign-off row below it is the whole
+run of ``signoff/sre_1ghz.toml`` (``release_2_0.rst``).
+Release 2.0's figures in this table are its flow's last stage and sign-off
+at 1.000 ns; the earlier rows are at 1.111 ns.
 
 (1) Placement density overflow; nothing is routed yet, so there is no
 routing overflow and no DRC count. The synthesis slack is the tool's own
@@ -149,4 +174,14 @@ Record                    Decision
                           its failing case on release 1.2
 ``release_1_3.rst``       Release 1.3: the closing run from a clean checkout,
                           the hand-off views and the earlier releases again
+``rel2_trial.rst``        Release 1.3's RTL at 1.000 ns closes every path class
+                          placed (+12.3 ps) and after the tree; no RTL change
+                          for timing
+``rel2_power.rst``        Clock gates of the datapath reset open for its edges
+                          alone: BIST 103.23 to 85.47 mW, workload unchanged
+``rel2_grid.rst``         Macro and core M5 straps and wider M6 where the drop
+                          map puts the worst points: VSS 2.18% to 1.78%
+``release_2_0.rst``       Release 2.0: the closing runs, the targets beside
+                          release 1.3's, own checks, hand-off views, and the
+                          locked bench's tck phase left pending
 ========================  ============================================================
