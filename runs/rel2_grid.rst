@@ -101,14 +101,18 @@ M9         1.6                  5.2           unchanged, fed at the bumps
 The added M5 straps take signal tracks, so the placed design was globally
 routed before the route stage (``make rel2-groute``): no gcell over its
 capacity, mean use 69.6%, 22.7% of gcells over 90%
-(``runs/rel2_congestion.png``). The route stage ended with no router
-marker. Setup at the flow's last stage fell from +47.7 ps with v7 to
-+16.0 ps, since the critical port path from ``ha_tx_ready`` crosses the
-denser M5.
+(``runs/rel2_congestion.png``, from the closing layout). The route stage ended with no router
+marker. Setup at the flow's last stage was +47.7 ps with v7, +16.0 ps in
+the first layout with the core M5 straps, and +36.7 ps in the closing
+layout (``release_2_0.rst``), whose sign-off drop is 1.732% on VDD and
+1.780% on VSS in the workload and 1.705% and 1.764% in concurrent BIST.
 
 The drop picture of the closing run's workload is
 ``runs/rel2_drop_map.png`` (``make rel2-drop-map``): VDD left, VSS right,
-white marks at the worst points.
+marks at the worst points. The worst point of VDD is the supply pin of
+``u_ingress.u_fifo_hi.u_ram`` at (33.26, 173.76), 12.1 mV, and that of VSS
+the cell ``macro_clock_9`` at (26.622, 223.56) in the west band's top row,
+12.5 mV.
 
 5. Not checked
 ==============
