@@ -83,6 +83,13 @@ bench's own seed. Its bench, coverage and mutant checks were run again
 with seed 14 and the pending rows (``--only lock,design,bench,coverage,mutants``,
 ``--out build/signoff/ci_rel2_seed``): lock and design passed, and bench, coverage and mutants stood open on the ``bist`` run alone (SIGNOFF PARTIAL).
 
+A second whole run of ``signoff/sre_1ghz.toml`` on the same layout, with
+the pending rows and the ordering run on seed 14 (``--out
+build/signoff/sre_1ghz``, not recorded), ended ``SIGNOFF OPEN``: 25 checks
+passed, bench, coverage, mutants and gate simulation stood open on the
+locked bench's ``bist`` run alone, and setup (+36.7 ps), hold (+2.6 ps),
+power (90.33 mW) and drop (1.780%) were the first run's.
+
 Every other check passed in the whole run: lock, placement, size,
 structure, grid, design, frozen (ports, pins, pin order and outline equal
 to release 1.3's routed DEF), equiv, crossings, lvs, parasitics, electrical,
