@@ -197,7 +197,69 @@ refuse release 1.3's chains (16 misses), a changed chain order, release
 1.3's IDCODE and a damaged BIST file. Release 1.3's views stay buildable
 with ``make handoff-1.3``.
 
-6. Earlier releases, CI and lock
+6. From a clean checkout
+========================
+
+``make signoff`` was run in a clean clone of commit ``9537420``, beside the
+locked files, with an empty build folder on a new machine. The layouts were
+built first by ``make -j3 rel2-final rel2-bumps eco3-final final bumps
+eco1-final eco1-synth`` (7 minutes: release 2.0 on eight layout threads,
+releases 1.0 to 1.3 on four), and ``make signoff`` then found them up to
+date and ran for 132 minutes with exit status 0. Every stage of release
+2.0 reproduced the closing layout's figures (setup +36.7 ps and hold
++4.0 ps at the ECO stage, 57,747 cells).
+
+.. code-block:: text
+
+   signoff run signoff/sre_1ghz.toml -j 8
+   PASS  lock, placement, size, structure, grid, frozen, design, crossings, lvs,
+         equiv, parasitics, electrical, corners, slack, macros, power, rtl,
+         routing, ir, drc, exceptions, constrained, clocks, sdc, goals, record
+   OPEN  bench        16 of 17 items passed, 861 s    (run/test=bist, pending)
+   OPEN  coverage     1 of 2 items passed, 1314 s     (pending)
+   OPEN  mutants      0 of 1 items passed, 1458 s     (pending)
+   OPEN  gatesim      22 of 24 items passed, 1529 s   (synth and final test=bist, pending)
+   SIGNOFF OPEN sre_1ghz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+
+   signoff run signoff/sre_1ghz_bist.toml -j 8 --only power,ir
+   PASS  power        85.82 mW
+   PASS  ir           1.764% (12.35 mV)
+
+   signoff run signoff/sre_1ghz_tck.toml -j 8 --only lock,design,bench,coverage,mutants,gatesim
+   PASS  lock, design
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     lines 98.49% (1239 of 1258), branches 96.417% (592 of 614)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      26 of 30 caught (86.667%), control 16 of 20 (80%)
+
+The whole run gave setup +36.7 ps, hold +2.6 ps (bist, capture and shift at
+the fast corner), 90.33 mW and 1.78% of drop, the closing run's figures.
+The own checks all passed, with the figures of section 4: no overflow at
+global route (over 100%: 0 gcells), the layout check (57,747 cells, SLVT
+1.7%, 16 chains of 809 to 810, 2 lockup latches, scan wire 3.09%), scan
+shift through every chain, ``clk`` latency 328.0 to 353.2 ps at the port
+registers, the four-state reset run on RTL and netlist, BIST on the routed
+netlist from AHB-Lite in 2,612 cycles and from the TAP alone in 3,140, the
+spare reach over 12,964 registers and 52 clusters, ``make rel2-bench``
+with its three listed misses, the ``hclk`` offset runs (47 of 48, the
+``resets`` run at 999 ps listed), the bridge proof at 20, 18, 9 and 36
+units, the mutant proofs, and the macro input report (+56.7 ps in
+``func``, +190.3 ps in ``bist``), each with its failing case refused.
+
+``make handoff`` then built and read back release 2.0's views in the same
+clone in 4 minutes (exit status 0): 685 model pins against 685 abstract
+pins in each of the twelve timing models, 312 arcs within 10 ps of flat
+timing (0 misses), the chains followed through the routed netlist (16
+chains, 12,954 cells, 0 misses), IDCODE 32'h8C5E0001, and the BIST results
+(12 macros, 11 runs under 5,000 core cycles at 1.000 ns, 0 misses).
+
+The timing models are written in one session for each mode and corner
+(``flow/handoff.mk``), from constraints without driving cells, and each
+corner's view is compared with flat timing with that corner alone loaded;
+the fast views' arcs came within 0.6 ps of flat timing at the fast corner,
+so they do not carry the slow corner's delays.
+
+7. Earlier releases, CI and lock
 ================================
 
 Releases 1.0 to 1.3 were not signed off again in this session; ``make
@@ -215,14 +277,12 @@ checks, early sign-off and equivalence (``flow-ci-rel2``).
    pass pending: 0 pending rows are not on the locked list
    LOCK PASS
 
-7. Not checked
+8. Not checked
 ==============
 
 Release 2.0 is not signed off: sign-off's bench, coverage, mutant and
 gate-simulation items fail on the locked bench's ``tck`` phase at 1.000 ns
-and stand in ``signoff/pending``. The closing run was made in the working
-folder, not in a clean clone, and ``make signoff`` was not run whole from a
-clean checkout. The macro views are typical only, so every slack that
+and stand in ``signoff/pending``. The macro views are typical only, so every slack that
 touches a macro, every power and every drop figure is an estimate.
 ``clock-ports`` reads the functional constraints at 1.111 ns (insertion
 delay and skew do not depend on the period). The BIST power run and the

@@ -182,6 +182,7 @@ Record                    Decision
 ``rel2_grid.rst``         Macro and core M5 straps and wider M6 where the drop
                           map puts the worst points: VSS 2.18% to 1.78%
 ``release_2_0.rst``       Release 2.0: the closing runs, the targets beside
-                          release 1.3's, own checks, hand-off views, and the
-                          locked bench's tck phase left pending
+                          release 1.3's, own checks, hand-off views, the
+                          same runs from a clean checkout, and the locked
+                          bench's tck phase left pending
 ========================  ============================================================
