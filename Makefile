@@ -89,17 +89,39 @@ signoff-ci-eco3: eco3-src
 # release 1.0 and its release 1.1 ECO with their BIST power and IR runs and
 # the own scripts; release 1.2 with its BIST power and IR run, the own
 # scripts and the spare checks; the metal-only rehearsal with its revision
-# reads on the netlist; release 1.3 with its own checks. Every part runs
+# reads on the netlist; release 1.3 with its own checks. The work runs in
+# two lanes side by side: the whole sign-off runs one after the other, and
+# the BIST power and IR runs (--only, on fewer jobs) with the own scripts. Every part runs
 # whatever the verdict of the others, and the target fails if any failed.
+# Each lane's output is printed as one block when the lane ends.
+RELEASE_LANES  := releases-whole releases-own
+RELEASES_OWN_J ?= 4
+.PHONY: $(RELEASE_LANES)
+
 signoff-releases: final bumps eco1-final eco1-synth eco3-final
-	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=recurse $(RELEASE_LANES) \
+	  SIGNOFF_J=$(SIGNOFF_J) RELEASES_OWN_J=$(RELEASES_OWN_J) THREADS=$(THREADS)
+
+releases-whole:
+	@status=0; \
+	for config in $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG) $(ECO2M_CONFIG) $(ECO3_CONFIG); do \
+	  signoff run $$config -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	exit $$status
+
+releases-own:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-bist SIGNOFF_J=$(RELEASES_OWN_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own THREADS=$(THREADS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1-bist SIGNOFF_J=$(RELEASES_OWN_J) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own-eco eco-bench-fails eco1-equiv-fails THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory signoff-release-1-2 SIGNOFF_J=$(SIGNOFF_J) THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory signoff-release-1-3 SIGNOFF_J=$(SIGNOFF_J) THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2-bist SIGNOFF_J=$(RELEASES_OWN_J) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own-eco2 spare-reach spare-reach-fails spare-flops-fails \
+	  eco2-bench eco2-bench-fails THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k eco2m-gate eco2m-gate-fails eco2m-wiring-fails handoff-tap-fails-eco2 \
+	  THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco3-bist SIGNOFF_J=$(RELEASES_OWN_J) || status=1; \
+	$(MAKE) --no-print-directory -k $(RELEASE_1_3_OWN) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Release 1.2 and its metal-only rehearsal
@@ -119,13 +141,14 @@ signoff-release-1-2:
 # and the replay of the proof's case on the routed netlists of releases 1.3
 # and 1.2. Every part runs whatever the verdict of the others, and the
 # target fails if any failed.
+RELEASE_1_3_OWN := signoff-own-eco3 eco3-unscanned-fails eco3-spare-reach spares-kept-fails \
+                   eco3-bench eco3-bench-fails eco3-bridge-gate eco3-bridge-gate-fails bridge-proof \
+                   bridge-proof-1-2-fails handoff-tap-fails-eco3
 .PHONY: signoff-release-1-3
 signoff-release-1-3:
 	@status=0; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco3-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own-eco3 eco3-unscanned-fails eco3-spare-reach spares-kept-fails \
-	  eco3-bench eco3-bench-fails eco3-bridge-gate eco3-bridge-gate-fails bridge-proof bridge-proof-1-2-fails \
-	  handoff-tap-fails-eco3 THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k $(RELEASE_1_3_OWN) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Release 2.0, the newest, judged by its configuration with its BIST power
