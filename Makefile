@@ -98,7 +98,11 @@ RELEASE_LANES  := releases-whole releases-own
 RELEASES_OWN_J ?= 4
 .PHONY: $(RELEASE_LANES)
 
-signoff-releases: final bumps eco1-final eco1-synth eco3-final
+# Every layout that the whole runs read is built before the lanes start:
+# the lanes share no other target.
+RELEASES_INPUTS := final bumps eco1-final eco1-synth eco2-final eco2-synth eco2m-final eco2m-synth eco3-final
+
+signoff-releases: $(RELEASES_INPUTS)
 	@$(MAKE) --no-print-directory -k -j2 --output-sync=recurse $(RELEASE_LANES) \
 	  SIGNOFF_J=$(SIGNOFF_J) RELEASES_OWN_J=$(RELEASES_OWN_J) THREADS=$(THREADS)
 
