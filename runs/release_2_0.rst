@@ -262,8 +262,28 @@ so they do not carry the slow corner's delays.
 7. Earlier releases, CI and lock
 ================================
 
-Releases 1.0 to 1.3 were not signed off again in this session; ``make
-signoff-releases`` now includes release 1.3. The CI command covers release
+``make signoff-releases`` now runs in two lanes side by side: the five
+whole sign-off runs one after the other, and the BIST power and IR runs (on
+four jobs) with the own scripts, so that only one whole run is made at a
+time. It was run in a clean clone of commit ``f9629e8`` beside the locked
+files, with an empty build folder, and the whole runs
+gave **SIGNOFF PASS** for ``signoff/sre.toml`` (release 1.0, 29 checks),
+``signoff/sre_eco1.toml`` (1.1, 30), ``signoff/sre_eco2.toml`` (1.2, 30) and
+``signoff/sre_eco3.toml`` (1.3, 30), each with every figure equal to
+its row in ``runs/signoff.csv``. The BIST power and IR runs of releases
+1.0 to 1.3 passed, and every own script passed in the other lane (releases-own ended with exit status 0). The target took 175 minutes with its builds and ended with exit status 2, from the rehearsal alone.
+
+The rehearsal's whole run in that lane found no layout: ``eco2m-final``
+was built only by the own scripts' lane, after the run had started, so
+every check but one stopped on a missing file (``SIGNOFF FAIL``). The
+target now builds every layout that the whole runs read before its lanes
+start (commit ``a0bd3ff``). In the same clone, ``make eco2m-final
+eco2m-synth`` was run and then ``signoff run signoff/sre_eco2_metal.toml
+-j 8`` alone, after the lane's last whole run: **SIGNOFF PASS** (30
+checks), with its figures equal to its row. The corrected target was not
+run again whole.
+
+The CI command covers release
 2.0: sign-off's lock, design, bench, mutants and coverage with the locked
 bench (``signoff-ci-rel2``) and with ``tck`` moved
 (``signoff-ci-rel2-tck``), and the flow through global placement with its
