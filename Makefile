@@ -18,8 +18,8 @@ ECO3_CONFIG      := signoff/sre_eco3.toml
 ECO3_BIST_CONFIG := signoff/sre_eco3_bist.toml
 
 .PHONY: all ci ci-lane-1 ci-lane-2 ci-lane-3 test signoff signoff-releases signoff-bist signoff-eco1-bist signoff-eco2-bist signoff-eco3-bist \
-        signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-ci-eco3 signoff-rel2-bist signoff-rel2-tck \
-        signoff-ci-rel2-tck clean
+        signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-ci-eco3 signoff-rel2-bist \
+        clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -51,6 +51,7 @@ include rel2/rel2_release.mk
 include rel2/rel2_bench.mk
 include rel2/rel2_proof.mk
 include rel2/rel2_tck.mk
+include rel2/rel2_tck_phase.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -157,42 +158,32 @@ signoff-release-1-3:
 
 # Release 2.0, the newest, judged by its configuration with its BIST power
 # and IR run, the global route before routing, its own scripts on its
-# layout, the spare reach, its bench on RTL and netlist with the tck and
-# hclk offset runs, the bridge proof, the mutant proofs and the macro input
-# report, each with its failing case. The bench, coverage and mutant items
-# are run again on the bench with tck started off the clk edge. Its frozen
-# table reads release 1.3's routed layout. Every part runs whatever the
-# verdict of the others, and the target fails if any failed.
+# layout, the spare reach, its bench on RTL and netlist with the tck phase
+# and hclk offset runs, the bridge proof, the mutant proofs and the macro
+# input report, each with its failing case. Its frozen table reads release
+# 1.3's routed layout. Every part runs whatever the verdict of the others,
+# and the target fails if any failed.
 REL2_OWN_CHECKS := rel2-groute rel2-groute-fails signoff-own-rel2 rel2-spare-reach-fails rel2-bench \
-                   rel2-bench-fails rel2-bench-window-fails rel2-bench-tck rel2-bench-tck-fails rel2-bench-offsets rel2-bench-offsets-fails rel2-bench-gate \
+                   rel2-bench-fails rel2-bench-window-fails rel2-bench-tck-fails rel2-bench-tck-phases rel2-bench-tck-phases-fails \
+                   rel2-bench-offsets rel2-bench-offsets-fails rel2-bench-gate rel2-bench-gate-tck-phases \
                    rel2-bench-gate-fails rel2-bridge-proof rel2-bridge-proof-fails mutants-rel2 \
                    rel2-macro-inputs rel2-macro-inputs-fails handoff-tap-fails-rel2
 
 signoff: rel2-final rel2-bumps eco3-final
 	@status=0; signoff run $(REL2_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-rel2-bist SIGNOFF_J=$(SIGNOFF_J) || status=1; \
-	$(MAKE) --no-print-directory signoff-rel2-tck SIGNOFF_J=$(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k $(REL2_OWN_CHECKS) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-signoff-rel2-bist: rel2-final rel2-bumps rel2-tck-copy
+signoff-rel2-bist: rel2-final rel2-bumps
 	signoff run $(REL2_BIST_CONFIG) -j $(SIGNOFF_J) --only power,ir --out $(BUILD)/signoff/rel2_bist_ir
-
-signoff-rel2-tck: rel2-final rel2-tck-copy
-	signoff run signoff/sre_1ghz_tck.toml -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants,gatesim \
-	  --out $(BUILD)/signoff/rel2_tck
-
-# The same checks on release 2.0's RTL and both benches
-signoff-ci-rel2-tck: rel2-tck-copy
-	signoff run signoff/sre_1ghz_tck.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage \
-	  --out $(BUILD)/signoff/ci_rel2_tck
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # The checks run in three lanes side by side: releases 1.0, 1.1 and 2.0;
-# releases 1.2, 1.3 and 2.0 with the bench's tck moved; and the flow
+# releases 1.2 and 1.3 with release 2.0's tck phase runs; and the flow
 # through global placement of releases 1.0 and 2.0. A lane runs its
 # targets one after the other, and the target fails if any lane fails.
 # Each lane's output is printed as one block when the lane ends.
@@ -205,7 +196,7 @@ ci-lane-1:
 	@$(MAKE) --no-print-directory -j1 signoff-ci signoff-ci-eco1 signoff-ci-rel2
 
 ci-lane-2:
-	@$(MAKE) --no-print-directory -j1 signoff-ci-eco2 signoff-ci-eco3 signoff-ci-rel2-tck
+	@$(MAKE) --no-print-directory -j1 signoff-ci-eco2 signoff-ci-eco3 rel2-bench-tck-phases rel2-bench-tck-phases-fails
 
 ci-lane-3:
 	@$(MAKE) --no-print-directory -j1 flow-ci flow-ci-rel2

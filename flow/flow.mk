@@ -280,8 +280,9 @@ CLOCK_LATENCY_PS ?= 400
 CLOCK_REPORT     ?= $(FLOW_DIR)/clock_ports.rpt
 CLOCK_DB         ?= $(FLOW_DIR)/eco.odb
 CLOCK_LAYOUT     ?= eco
+CLOCK_SDC ?= constraints/sre_func.sdc
 clock-ports: $(CLOCK_LAYOUT)
-	@env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/sre_func.sdc \
+	@env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) \
 	  CLOCK_OUT=$(CLOCK_REPORT) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_LATENCY_PS=$(CLOCK_LATENCY_PS) \
 	  FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/clock_ports.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1 || \
 	  { tail -n 5 $(CLOCK_REPORT:.rpt=.log); grep '^MISS' $(CLOCK_REPORT) | head -n 10; exit 1; }

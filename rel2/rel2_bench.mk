@@ -151,13 +151,11 @@ REL2_OFFSET_TESTS   := workload registers resets restart bist sequences
 
 .PHONY: rel2-bench-offsets-build rel2-bench-offsets rel2-bench-offsets-fails
 
-# The copy is made from the bench with tck started off the clk edge
-# (rel2/rel2_tck.mk), since the locked bench's bist run fails at 1.000 ns
-rel2-bench-offsets-build: rel2-src rel2-tck-copy
+rel2-bench-offsets-build: rel2-src
 	@mkdir -p $(REL2_OFFSET_DIR)
 	@flow/stage.sh --log $(REL2_OFFSET_DIR)/copy.log $(REL2_OFFSET_DIR)/copy.stamp $(REL2_OFFSET_BENCH) -- \
-	  $(REL2_TCK_BENCH) rel2/rel2_bench_offset.py -- \
-	  $(REL2_OFFSET_COPY) --bench $(REL2_TCK_BENCH) --out $(REL2_OFFSET_BENCH)
+	  $(REL2_SRC)/tb/sre_tb.sv rel2/rel2_bench_offset.py -- \
+	  $(REL2_OFFSET_COPY) --bench $(REL2_SRC)/tb/sre_tb.sv --out $(REL2_OFFSET_BENCH)
 	@flow/stage.sh --log $(REL2_OFFSET_DIR)/build.log $(REL2_OFFSET_DIR)/verilator.stamp $(REL2_OFFSET_BINARY) -- \
 	  $(REL2_SRC)/rtl $(REL2_SRC)/tb $(REL2_OFFSET_BENCH) rel2/rel2_bench_phase.sv -- \
 	  $(ECO_VERILATOR) -Mdir $(REL2_OFFSET_DIR)/verilator $(REL2_BENCH_RTL) $(REL2_BENCH_MODELS) $(REL2_OFFSET_SOURCES)
@@ -214,17 +212,15 @@ rel2-bench-offsets-fails: rel2-bench-offsets-build
 # ----------------------------------------------------------------------------
 
 # Every run of rel2-bench on the routed netlist, in the four-state
-# simulator without timing. The bench is the copy with tck started off the
-# clk edge (rel2/rel2_tck.mk), so that the BIST runs measure their TAP
-# starts.
+# simulator without timing
 REL2_GATE_DIR           := $(REL2_BENCH_DIR)/gate
 REL2_GATE_NETLIST       ?= $(REL2_FLOW)/eco.v
 REL2_GATE_FAILS_NETLIST ?= $(ECO3_FLOW)/eco.v
 
 .PHONY: rel2-bench-gate rel2-bench-gate-fails
 
-rel2-bench-gate: rel2-tck-copy
-	@$(call gate_netlist_files,$(REL2_GATE_DIR)/bench,$(REL2_GATE_NETLIST),$(REL2_TCK_SOURCES))
+rel2-bench-gate: rel2-src
+	@$(call gate_netlist_files,$(REL2_GATE_DIR)/bench,$(REL2_GATE_NETLIST),$(REL2_BENCH_SOURCES))
 	@{ $(REL2_BENCH_RUNS) && printf '%s\n' $(REL2_OWN_RUNS); } > $(REL2_GATE_DIR)/bench/runs.txt
 	@echo "rel2-bench-gate: $(REL2_GATE_NETLIST)"
 	@status=0; \
@@ -235,8 +231,8 @@ rel2-bench-gate: rel2-tck-copy
 
 # Release 1.3's routed netlist reads revision 3, which release 2.0's bench
 # must refuse
-rel2-bench-gate-fails: rel2-tck-copy
-	@$(call gate_netlist_files,$(REL2_GATE_DIR)/release_1_3,$(REL2_GATE_FAILS_NETLIST),$(REL2_TCK_SOURCES))
+rel2-bench-gate-fails: rel2-src
+	@$(call gate_netlist_files,$(REL2_GATE_DIR)/release_1_3,$(REL2_GATE_FAILS_NETLIST),$(REL2_BENCH_SOURCES))
 	@$(call rel2_revision_fails,$(GATE_SIM) -f $(REL2_GATE_DIR)/release_1_3/files.f --top sre_tb,$(REL2_GATE_DIR)/release_1_3,$(REL2_GATE_FAILS_NETLIST))
 	@echo "rel2-bench-gate-fails: revision 3 is refused on $(REL2_GATE_FAILS_NETLIST)"
 

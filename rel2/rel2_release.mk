@@ -48,10 +48,9 @@ rel2-own-layout: $(REL2_LAYOUT_TARGETS)
 REL2_RESET_X_BENCH := $(REL2_GATE_SRC)/tb/gate/sre_reset_x_tb.sv
 REL2_HALF_PERIOD   := $(shell awk 'BEGIN { printf "%.3f", $(REL2_PERIOD) / 2 }')
 
-# At 1.0 ns the bench's tck start of 3.337 ns puts every tck edge 124 ps
-# after a clk edge, inside its TAP edge guard, so its bist run measures no
-# TAP start. The BIST runs take a copy with tck started 250 ps after a clk
-# edge and nothing else changed.
+# Release 2.0's bench starts tck at 3.463 ns. A trial's bench with release
+# 1.3's start of 3.337 ns, whose tck edges at 1.0 ns lie inside the TAP
+# edge guard, is given release 2.0's start and nothing else.
 REL2_GATE_BENCH     := $(REL2_GATE_SRC)/tb/sre_tb.sv
 REL2_GATE_TCK_START := 3.463ns
 
@@ -78,13 +77,11 @@ rel2-gate-src: $(REL2_SRC_TARGET)
 # ----------------------------------------------------------------------------
 
 # Release 1.3's runs and targets at 1.0 ns. The RTL runs take the tie
-# cells' behavioural models with the RTL. Note that clock-ports reads the
-# functional constraints at 1.111 ns: the insertion delay and skew that it
-# reports do not depend on the period, and gave the same report at 1.0 ns.
+# cells' behavioural models with the RTL.
 REL2_OWN_RTL   = $(call design_files,$(REL2_LAYOUT_DESIGN)) $(addprefix $(REL2_LAYOUT_SRC)/,$(ECO2_TIE_MODELS))
 REL2_RTL_ROOT  = $(patsubst %/rtl/,%,$(dir $(firstword $(call design_files,$(REL2_LAYOUT_DESIGN)))))
 REL2_OWN_VARS  = BUILD=$(REL2_OWN_DIR) FLOW_DIR=$(REL2_OWN_FLOW) SYNTH_DIR=$(REL2_LAYOUT_SYNTH) \
-                 BENCH_PERIOD=$(REL2_PERIOD) \
+                 BENCH_PERIOD=$(REL2_PERIOD) CLOCK_SDC=constraints/sre_1ghz_func.sdc \
                  BENCH_RTL="$(REL2_OWN_RTL)" \
                  BENCH_MODELS="$(addprefix $(REL2_LAYOUT_SRC)/,$(BENCH_MODELS))" \
                  BENCH_SOURCES="$(addprefix $(REL2_LAYOUT_SRC)/,$(filter-out tb/sre_tb.sv,$(BENCH_SOURCES))) \
