@@ -606,8 +606,26 @@ sections 5.4 and 6.2, and of the integration notes, sections 2.3, 4.3 and
        macro cells, so every macro input endpoint is held to it
        (specification section 12.3)
      - Timing record of the macro input endpoints at SS on the layout of
-       2.0 (``runs/rel2_signoff.rst``)
+       2.0 (``runs/release_2_0.rst``)
+   * - DR-49
+     - At 1.000 ns ``tck`` (20 ns) is an exact multiple of ``clk``, and
+       release 1.3's bench starts ``tck`` at 3.337 ns against ``clk`` at
+       0.213 ns, so every TAP request lies 124 ps after a ``clk`` edge,
+       inside the bench's TAP edge guard of 150 ps. The ``bist`` run
+       measures no TAP start and fails, and sign-off then takes no
+       coverage, mutants or gate-level ``bist`` run.
+     - serious
+     - Release 2.0's bench starts ``tck`` at 3.463 ns, 250 ps after a
+       ``clk`` edge, in ``rel2/rel2_tb.patch`` beside the revision values
+       (specification section 14.4). Release 1.3's start stays an own run
+       at 1.000 ns, listed as a miss with its cause. The TAP runs are made
+       at several ``tck`` phases against ``clk`` outside the guard
+     - The 2.0 bench's ``bist`` run in the whole sign-off run of
+       ``signoff/sre_1ghz.toml``; the ``tck`` phase runs on the RTL and the
+       routed netlist (``make rel2-bench-tck-phases``, ``make
+       rel2-bench-gate-tck-phases``); release 1.3's start, which must fail
+       on the unmeasured TAP start alone (``make rel2-bench-tck-fails``)
 
 The results of the runs named here are recorded in
 ``runs/rel2_trial.rst``, ``runs/rel2_grid.rst``, ``runs/rel2_power.rst``
-and ``runs/rel2_signoff.rst``.
+and ``runs/release_2_0.rst``.

@@ -752,6 +752,29 @@ Release 1.3 moved bit 0 alone from the values of release 1.2. A revision 4
 made from it would move bit 0 back to ``u_revision.u_bit_0`` and bits 1 and
 2 to their other ties.
 
+Release 2.0 reads revision 8 from the four ties of ``u_revision``, placed
+together at the south edge (x 88.6 to 89.8 um, y 8.6 to 8.9 um in the routed
+DEF of ``make rel2-final``). It places no tie pairs beside them. The nearest
+ties of either value are those of spare cluster 0, about 8.5 um away
+(``spare_0_tie_hi`` at 94.9, 2.7 um and ``spare_0_tie`` at 96.0, 3.0 um). The
+ties of each bit in release 2.0 are listed below.
+
+=====  ==========  ====================================  ====================================
+Bit    Value       Driven in release 2.0 by              Moves to, for the other value
+=====  ==========  ====================================  ====================================
+0      0           ``u_revision.u_bit_0`` (TIELOx1)      ``spare_0_tie_hi`` (TIEHIx1)
+1      0           ``u_revision.u_bit_1`` (TIELOx1)      ``spare_0_tie_hi`` (TIEHIx1)
+2      0           ``u_revision.u_bit_2`` (TIELOx1)      ``spare_0_tie_hi`` (TIEHIx1)
+3      1           ``u_revision.u_bit_3`` (TIEHIx1)      ``spare_0_tie`` (TIELOx1)
+=====  ==========  ====================================  ====================================
+
+A bit moved to a cluster tie joins the net that the tie already drives:
+the set pins of the cluster's two set-and-clear flops on ``spare_0_tie_hi``,
+and the cluster's unused spare inputs on ``spare_0_tie``. Those pins keep
+their value, and a later fix that uses one of them takes it off the net as
+usual. Revision 9 would move bit 0 alone. Bit 3 stays 1 for every revision
+of the 1.0 GHz grade, so it never moves.
+
 Spare cells are wired by the rules below, so that no input is left
 floating.
 

@@ -58,6 +58,22 @@ Port                    Dir   Description
 ``scan_out[15:0]``      out   Scan chain outputs (tied low until the chains are stitched)
 ======================  ====  ==========================================================
 
+The datapath (ordering window, apply queue, coalesce, drain, packer, TX
+queue and receive registers) is reset synchronously by ``datapath_rst_n``,
+a ``clk`` register that is low while the core reset is asserted and for the
+whole of a BIST run, which is an engine restart (section 7.1). The
+registers, counters and RAM collars take the core reset alone.
+
+In release 2.0 the clock gates of the datapath open for the reset only on
+the edges that clear it. Their enables take ``datapath_reset_edge`` in place
+of the reset, a register that is 1 at every edge of a core reset and at the
+first edge alone of a BIST run. Every gated register resets to a constant,
+so that edge clears it, and the gates stay shut for the rest of the march.
+In scan shift ``scan_en`` opens every gate, and in capture a gate follows
+its enable, with ``datapath_reset_edge`` at its shifted-in value. Releases
+1.0 to 1.3 hold these gates open for the whole datapath reset. The ports
+behave the same in every release.
+
 2.2 Flow pipeline (west, ``clk``)
 ---------------------------------
 

@@ -1561,3 +1561,26 @@ set-and-clear flops to release 1.2's twelve cells, so that a two-flop reset
 synchronizer can be built in metal near any register (DR-44). The clusters
 are described in the integration notes (Crewkerne-SRE integration notes,
 section 9.4).
+
+14.4 Testbench
+--------------
+
+Release 2.0 passes release 1.3's testbench unchanged at 1.000 ns, with two
+changes in ``rel2/rel2_tb.patch``: the revision values that the bench
+expects (``ID`` 32'h5352_4508, IDCODE 32'h8C5E_0001) and the start of
+``tck``. Runs of its own are added in files of their own under ``rel2/``.
+
+The bench starts ``clk`` at 0.213 ns, ``hclk`` at 0.771 ns and ``tck`` at
+3.337 ns. At 1.111 ns the phase of ``tck`` against ``clk`` moves from one
+edge to the next, but at 1.000 ns the 20 ns of ``tck`` is an exact multiple
+of the period, so every ``tck`` edge keeps one phase. The start of 3.337 ns
+puts each edge 124 ps after a ``clk`` edge. The bench measures a TAP start
+only from a request whose ``tck`` edge lies at least 150 ps from a ``clk``
+edge (``TAP_EDGE_GUARD_PS``), because the routed synchronizer may take a
+nearer request one edge later than the RTL. At 124 ps its ``bist`` run
+measures no TAP start and fails (DR-49). Release 2.0's bench therefore
+starts ``tck`` at 3.463 ns, 250 ps after a ``clk`` edge, and changes
+nothing else. A chip's ``tck`` has no fixed phase to ``clk``, so the TAP
+runs are made again at several phases outside the guard, on the RTL and
+on the routed netlist, and ``hclk``, which is fixed at 2:1, at several
+offsets (DR-45).
