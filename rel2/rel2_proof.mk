@@ -144,10 +144,13 @@ mutant-proof-fails-rel2: rel2-mutant-root
 # of group 7 are loaded whenever an address of the group is driven, with or
 # without a write (survivor 94), and entry 14 of the ordering window no
 # longer opens on the reset edge (survivor 30). Both are proved equal to the
-# design over their unit with every reset edge that sre_top can give. An
-# entry gate held open and a group gate without the reset edge must be found.
-REL2_GATE_PROVED := age_group7_event window_entry14_no_edge
-REL2_GATE_FAILS  := age_group7_no_edge window_entry14_open
+# design over their unit with every reset edge that sre_top can give. Entry
+# 14 keeps a stale session through a reset, so its mutant is also proved
+# over the window and the apply unit together, whose outputs must all be
+# equal. An entry gate held open, a group gate without the reset edge and
+# an apply unit that holds on entry 14 while it is not valid must be found.
+REL2_GATE_PROVED := age_group7_event window_entry14_no_edge window_apply_entry14_no_edge
+REL2_GATE_FAILS  := age_group7_no_edge window_entry14_open window_apply_entry14_unmasked
 REL2_GATE_PROOF  := $(REL2_PROOF_DIR)/gate_proof
 
 mutant-gates-rel2: rel2-src

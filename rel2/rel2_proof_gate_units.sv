@@ -86,3 +86,52 @@ module rel2_window_unit (
   ) u_window (.*);
 
 endmodule
+
+module rel2_window_apply_unit
+  import sre_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reset_edge_free,
+  input  logic         scan_en,
+  input  logic         ord_push,
+  input  logic [23:0]  ord_sid,
+  input  logic         ord_pop,
+  input  logic [7:0]   ord_count,
+  output logic         resync,
+  output logic         overflow,
+  input  logic         aq_wr_valid,
+  input  logic [127:0] aq_wr_data,
+  input  logic         aq_commit,
+  input  logic         aq_abort,
+  output logic [4:0]   aq_space,
+  output logic         upd_valid,
+  input  logic         upd_ready,
+  output logic [127:0] upd_data,
+  output logic         cnt_record_applied
+);
+
+  logic          reset_held;
+  logic          reset_edge;
+  logic [2303:0] entry_sid;
+  logic [95:0]   entry_valid;
+  logic [95:0]   entry_write;
+  logic          push_valid;
+  logic [23:0]   push_sid;
+  logic          push_evict;
+  logic          hold;
+
+  rel2_reset_edge u_edge (.*);
+
+  sre_ord_window #(
+    .ORD_DEPTH (96)
+  ) u_window (.*);
+
+  sre_apply #(
+    .ORD_DEPTH (96)
+  ) u_apply (
+    .window_hold (hold),
+    .*
+  );
+
+endmodule

@@ -29,6 +29,15 @@ case $name in
             'state=~u_age\.g_group\[7\]\..*')
     apart=""
     ;;
+  window_apply_*)
+    top=rel2_window_apply_unit
+    rtl="rtl/sre_pkg.sv rtl/sre_clock_gate.sv rtl/sre_ord_window.sv rtl/sre_apply.sv"
+    proof=rel2/rel2_proof_gate_window_apply.sv
+    probes=('valid=u_window\.g_entry\[14\]\.valid' 'sid=u_window\.g_entry\[14\]\.sid'
+            'check_match=u_apply\.check_match' 'port_match=u_apply\.port_match'
+            'state=~u_window\.g_entry\[14\]\.sid|u_apply\.(check|port)_match')
+    apart=""
+    ;;
   window_*)
     top=rel2_window_unit
     rtl="rtl/sre_pkg.sv rtl/sre_clock_gate.sv rtl/sre_ord_window.sv"
@@ -63,6 +72,22 @@ for side in design mutant; do
     { echo "rel2_proof_gates.sh: the $side scope could not be read" >&2; exit 1; }
   python3 scripts/ungate_clocks.py "$folder/$side.full.json" "$folder/$side.json" "unit_$side" "${probes[@]}"
 done
+
+# A mutant that adds or drops a flop would shift the held state against the
+# design's, which reads as a difference that neither netlist has, so stop.
+python3 - "$folder/design.json" "$folder/mutant.json" <<'EOF' ||
+import json
+import sys
+
+widths = []
+for path in sys.argv[1:]:
+    with open(path) as handle:
+        module = next(iter(json.load(handle)["modules"].values()))
+    widths.append({name: len(port["bits"]) for name, port in module["ports"].items()})
+sys.exit(widths[0] != widths[1])
+EOF
+  { echo "rel2_proof_gates.sh: the mutant's ports or held state differ from the design's in width" >&2; exit 1; }
+
 python3 scripts/mutant_miter.py "$folder/design.json" "$folder/mutant_miter.sv" $apart
 cp rel2/rel2_proof_gates.sby "$folder/"
 cp $proof "$folder/gate_proof.sv"
