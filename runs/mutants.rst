@@ -621,3 +621,56 @@ revision input of release 1.3's TAP open: the checker ended INCONCLUSIVE
 which is not a pass. The scope with the field as an input then proved it.
 As for release 1.0, mutant 20 differs at ``tdo`` with ``scan_en`` free,
 which no functional run may drive, so it stays a survivor of the draw.
+
+6. Release 2.0
+==============
+
+Sign-off's draw on release 2.0's patched RTL (``build/rel2/src/rtl``), with
+the 2.0 bench (``tck`` started at 3.463 ns) and the ordering run on seed 14,
+caught 26 of 30 over all modules and 16 of 20 in control logic. The
+survivors and the run that answers each are listed below.
+
+=========  ==============================================  =============================================
+Survivor   Change                                          Answered by
+=========  ==============================================  =============================================
+21         a reset synchronizer's ``test_mode`` held at    ``mutant-equiv-rel2`` (``tap_reset_held_rev``),
+           1, seen at the TAP's reset                      equal with ``scan_en`` and ``test_mode`` at 0
+25         record collar gate, one compare inverted        ``mutant-equiv-rel2`` (``collar_enable``)
+28         record counts without the datapath reset        ``mutant-proof-rel2`` (``record_counts_reset``,
+                                                           ``record_counts_retx``)
+30         window entry 14's gate without the reset edge   ``mutant-gates-rel2`` (``window_entry14_no_edge``,
+                                                           ``window_apply_entry14_no_edge``)
+92         window read register enable                     ``mutant-proof-rel2`` (``window_read_enable``)
+94         age group 7 loaded on every address             ``mutant-gates-rel2`` (``age_group7_event``)
+107        window entry 56's gate held open                the own ordering run on seed 22
+                                                           (``rel2-bench-window-fails``)
+110        drain fetch valid without its reset             ``mutant-proof-rel2`` (``drain_fetch_reset``)
+=========  ==============================================  =============================================
+
+Survivor 30 leaves entry 14's session register uncleared by a datapath
+reset. Its first proof covers the ordering window alone, and there an
+invalid entry's session may differ, so it is also proved over a scope that
+holds the ordering window and the apply unit, connected as in ``sre_top``,
+with the reset edge of ``rel2_reset_edge`` and every other input free,
+``scan_en`` included (``rel2_window_apply_unit``). Every flop but entry 14's
+session and the apply unit's ``check_match`` and ``port_match`` vectors is
+held once for both netlists. The six outputs of the scope (``upd_valid``,
+``upd_data``, ``aq_space``, ``cnt_record_applied``, ``resync`` and
+``overflow``) must be equal in every cycle after the four power-up reset
+cycles, the held state's next values and the match vectors at every other
+entry in every cycle, and the session and match bits of entry 14 while the
+entry is valid. The proof passed by k-induction at depth 2 in 4 s on one
+thread. Only ``resync`` and ``overflow`` leave the window for any unit but
+the apply unit in ``sre_top``, so the mutant is equal to the design at the
+outputs of both units.
+
+The failing case ``window_apply_entry14_unmasked``, in which ``head_hold``
+takes entry 14's match without its valid bit, gives a counterexample at
+step 6 of a bounded search. The same change fails without the survivor,
+because a popped entry also keeps its session in the design, so the case
+shows that an invalid entry's compare reaching the outputs is found, not
+the stale session alone. A mutant whose held state differs in width from
+the design's would shift the shared flops against each other, so the
+script refuses it. Outputs are not compared in the four forced reset
+cycles, later resets are free, and the reset edge is modelled by
+``rel2_reset_edge``, not by ``sre_top``'s register.
