@@ -18,84 +18,79 @@ clock gates of the datapath reset (``rel2_power.rst``). The trial at the new
 period called for no other change (``rel2_trial.rst``). The grid is
 recorded in ``rel2_grid.rst``, the pins are release 1.3's
 (``rel2/pins_1_3.tcl``), and 52 spare clusters are placed with the layout.
+Its bench is release 1.3's with ``rel2/rel2_tb.patch``: the revision values
+and ``tck`` started at 3.463 ns, 250 ps after a ``clk`` edge (DR-49,
+specification section 14.4). ``tb/`` and the bench patches of releases 1.1
+to 1.3 are the locked copies.
 
 2. Closing run
 ==============
 
-The layout was built by ``make rel2-final`` (eight layout threads, fixed)
-from the sources of commit ``3d9e6cb`` in the working folder, and signed off
-by the three runs below on 8, 4 and 4 jobs. ``make signoff`` runs the same
-commands with the own checks after them.
+The closing run is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+of commit ``4377a93``, beside the locked files, with an empty build folder.
+The layouts that the run reads were built first by ``make -j3 rel2-final
+rel2-bumps eco3-final`` (7 minutes: release 2.0 on eight layout threads,
+fixed, and release 1.3's routed layout for the frozen table), with the
+figures of the layout of commit ``3d9e6cb`` (setup +36.7 ps and hold
++4.0 ps at the ECO stage, 57,747 cells, the routed DEF equal byte for byte
+to the working checkout's). ``make signoff`` then found them up to date,
+ran the two commands below on 8 jobs and the own checks after them, and
+ended with exit status 0 after 113 minutes. ``make handoff`` then passed in
+the same clone (exit status 0, 4 minutes).
 
 .. code-block:: text
 
-   signoff run signoff/sre_1ghz.toml -j 8 --record --out build/signoff/sre_1ghz
-   signoff run signoff/sre_1ghz_bist.toml -j 4 --only power,ir --out build/signoff/rel2_bist_ir
-   signoff run signoff/sre_1ghz_tck.toml -j 4 --only lock,design,bench,coverage,mutants,gatesim \
-     --out build/signoff/rel2_tck
+   signoff run signoff/sre_1ghz.toml -j 8 --record
+   signoff run signoff/sre_1ghz_bist.toml -j 8 --only power,ir --out build/signoff/rel2_bist_ir
 
-The whole run of ``sre_1ghz`` passed 25 checks and failed four, each on the
-locked bench's ``bist`` run alone:
+The whole run of ``sre_1ghz`` ended as below:
 
 .. code-block:: text
 
-   FAIL  bench        16 of 17 items passed, 788 s
-           fail run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 27787: same-cycle starts:
-           landing of AHB starts (10) or TAP starts (-1) not measured
-   ERROR coverage     1 of 2 items passed, 1002 s
-   ERROR mutants      0 of 1 items passed, 1329 s
-   FAIL  gatesim      22 of 24 items passed, 1598 s
-           fail synth/test=bist, final/test=bist (the same error)
-   SIGNOFF FAIL sre_1ghz (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+   PASS  lock, placement, size, structure, grid, design, frozen, equiv, lvs,
+         crossings, macros, power, rtl, parasitics, electrical, slack,
+         corners, ir, routing, drc, exceptions, constrained, clocks, sdc, goals
+   PASS  bench        17 of 17 items passed, 708 s
+   PASS  coverage     3 of 3 items passed, 714 s      (lines 98.49%, branches 96.42%)
+   PASS  gatesim      24 of 24 items passed, 1204 s
+   PASS  mutants      2 of 2 items passed, 1728 s     (all 86.667%, 26 of 30; control 80%, 16 of 20)
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sre_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The locked bench starts ``tck`` at 3.337 ns. At 1.111 ns the phase of
-``tck`` against ``clk`` walks through every value, but at 1.000 ns every
-``tck`` edge falls 124 ps after a ``clk`` edge, inside the bench's own guard
-of 150 ps (``TAP_EDGE_GUARD_PS``), so the run measures no TAP start and
-fails, and sign-off takes no coverage or mutants from a bench with a
-failing run. The bench is locked and is not edited. The four items stand
-in ``signoff/pending``, and ``signoff/sre_1ghz_tck.toml`` runs the same
-checks on a copy of the bench whose only change is ``tck`` started at
-3.463 ns, 250 ps after a ``clk`` edge (``make rel2-tck-copy``):
+The run gave setup +36.7 ps, hold +2.6 ps (bist, capture and shift at the
+fast corner), 48,755 synthesized cells, 90.33 mW and 1.78% (12.46 mV) of
+static drop, the figures of the earlier whole runs on the same layout.
 
-.. code-block:: text
-
-   PASS  bench        17 of 17 items passed, 224 s
-   PASS  coverage     3 of 3 items passed, 298 s
-   PASS  gatesim      24 of 24 items passed, 1049 s
-   FAIL  mutants      1 of 2 items passed, 1377 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught
-
-The design file's ordering run then took seed 14, whose traffic holds a
-session in window entry 28 and catches survivor 1 (a gate held open there
-lets the live entry take every later push's session). The same checks
-were run again with it (``--out build/signoff/rel2_tck_seed``):
+The whole run passed every check that applies, with no pending row
+(``signoff/pending`` is empty). With ``--record`` the run writes its 21
+figures to ``runs/signoff.csv`` (row ``sre_1ghz``) instead of comparing
+them, so the record item is not applicable. The row now holds the BIST
+window of the bench, which the earlier runs could not measure. The bench,
+coverage, mutants and gate simulation are taken from the 2.0 bench, whose
+``bist`` run measures its TAP starts at 1.000 ns. The BIST power and IR
+run takes the window of the same bench's ``bist`` run (14,977 to
+17,517 ns):
 
 .. code-block:: text
 
-   PASS  bench        17 of 17 items passed, 116 s
-   PASS  coverage     3 of 3 items passed, 125 s
-   PASS  mutants      all: 86.667 % (at least 85), 26 of 30 caught
-                      control: 80 % (at least 70), 16 of 20 caught
+   PASS  power        5 of 5 items passed, 454 s    (85.82 mW)
+   PASS  ir           2 of 2 items passed, 634 s    (1.764%, 12.35 mV)
+   SIGNOFF PARTIAL sre-1ghz-bist (not signed off): 2 passed
 
-The whole run of ``sre_1ghz`` was made with the ordering run on the
-bench's own seed. Its bench, coverage and mutant checks were run again
-with seed 14 and the pending rows (``--only lock,design,bench,coverage,mutants``,
-``--out build/signoff/ci_rel2_seed``): lock and design passed, and bench, coverage and mutants stood open on the ``bist`` run alone (SIGNOFF PARTIAL).
+The BIST figures equal those taken before on the bench copy with the same
+``tck`` start (85.82 mW, 1.764%), so the workload stays the heavier case
+for drop.
 
-A second whole run of ``signoff/sre_1ghz.toml`` on the same layout, with
-the pending rows and the ordering run on seed 14 (``--out
-build/signoff/sre_1ghz``, not recorded), ended ``SIGNOFF OPEN``: 25 checks
-passed, bench, coverage, mutants and gate simulation stood open on the
-locked bench's ``bist`` run alone, and setup (+36.7 ps), hold (+2.6 ps),
-power (90.33 mW) and drop (1.780%) were the first run's.
-
-Every other check passed in the whole run: lock, placement, size,
-structure, grid, design, frozen (ports, pins, pin order and outline equal
-to release 1.3's routed DEF), equiv, crossings, lvs, parasitics, electrical,
-slack, corners, power, macros, routing, ir, rtl, drc, exceptions,
-constrained, clocks, sdc and goals. The record was written to
-``runs/signoff.csv`` (19 figures, row ``sre_1ghz``).
+Before the 2.0 bench, release 2.0 was judged on the locked bench with
+``tck`` at release 1.3's start of 3.337 ns (commits ``3d9e6cb`` to
+``9537420``). Those whole runs ended ``SIGNOFF OPEN``, with the bench,
+coverage, mutants and gate simulation open in ``signoff/pending`` on one
+cause: every ``tck`` edge at 1.000 ns falls 124 ps after a ``clk`` edge,
+inside the bench's TAP edge guard of 150 ps, so the ``bist`` run measured
+no TAP start (DR-49). The same four checks passed then on a copy of the
+bench with ``tck`` at 3.463 ns, the start that the 2.0 bench now takes,
+with the same figures as the closing run. That copy, its configuration and
+the four pending rows were removed.
 
 3. Targets
 ==========
@@ -133,11 +128,12 @@ Lines and branches covered               90% each         98.5%, 96.4%          
 Mutants caught, all and control          85%, 70%         26 of 30, 16 of 20      27 of 30, 19 of 20
 =======================================  ===============  ======================  ======================
 
-Release 2.0's coverage and mutant figures are from the bench with ``tck``
-moved (``sre_1ghz_tck``), whose ordering run takes seed 14. Every survivor
-of its draw is proved equal to the design or caught by an own run:
-21, 25, 28, 30, 92, 94 and 110 by ``make mutants-rel2``, and 107 by the
-own ordering run with seed 22.
+Every survivor of the closing run's draw is proved equal to the design at
+the outputs of the logic that its proof covers, or caught by an own run
+(``mutants.rst``, section 6): 21, 25, 28, 30, 92, 94 and 110 by ``make
+mutants-rel2``, and 107 by the own ordering run with seed 22 (``make
+rel2-bench-window-fails``). Survivor 30's
+proof now covers the ordering window and the apply unit together.
 
 Setup is worst on the port path from ``ha_tx_ready`` (610 ps in) to the
 enable of retransmit queue entry 2's clock gate, the path that the trial
@@ -157,20 +153,16 @@ of skew and 14 ps at the port registers.
 On the same layout, ``make signoff-own-rel2`` passed every own check of
 release 1.3 at 1.0 ns: the layout check (57,747 cells, 16 chains, 2 lockup
 latches, 0 misses), scan shift through every chain and its failing case,
-clock ports (``clk`` latency 328.0 to 353.2 ps), hold classes, the
-four-state reset run on RTL and netlist with its failing case, gate-level
-BIST from AHB-Lite, from the TAP and from the TAP alone with every macro
-passing and each stuck-bit run naming its own macro alone (53 runs), the
-unscanned-flop check and the spare reach. The gate-level BIST runs take the
-bench copy with ``tck`` at 3.463 ns.
+clock ports on the 1.000 ns functional constraints (``clk`` latency 328.0
+to 353.2 ps), hold classes, the four-state reset run on RTL and netlist
+with its failing case, gate-level BIST from AHB-Lite, from the TAP and from
+the TAP alone with every macro passing and each stuck-bit run naming its
+own macro alone (53 runs), the unscanned-flop check and the spare reach.
 
 ``make rel2-bench`` runs sign-off's twelve runs and release 1.3's own runs
-on 2.0's RTL at 1.000 ns, with three listed misses: the locked bench's
-``bist`` run and the own same-cycle run (both on the ``tck`` phase), and
-``backpressure``, which applies a held record one cycle past the bench's
-budget of 600 cycles in this build of the bench only and passes in
-sign-off's build. ``make rel2-bench-tck`` passes every run with ``tck``
-moved but ``backpressure`` (the same listed miss). ``make
+on 2.0's RTL at 1.000 ns with one listed miss, ``backpressure``, which
+applies a held record one cycle past the bench's budget of 600 cycles in
+this build of the bench only and passes in sign-off's build. ``make
 rel2-bench-offsets`` runs six tests at eight ``hclk`` offsets (DR-45):
 47 of 48 pass, and ``resets`` at 999 ps is a listed miss (a random core
 reset in the same picosecond as an address-phase ``hclk`` edge, which the
@@ -181,7 +173,70 @@ The bridge proof on 2.0's RTL held with ``hclk`` at 20 units against
 ``clk`` at 10, and at 18, 9 and 36 (``make rel2-bridge-proof``), and fails
 on release 1.2's bridge at 2:1.
 
-5. Hand-off views
+5. ``tck`` phase runs
+=====================
+
+At 1.000 ns every ``tck`` edge keeps one phase against ``clk``, so the TAP
+runs are made again at other phases (``rel2/rel2_tck_phase.mk``). A
+generated copy of the 2.0 bench starts ``tck`` ``+tck_phase_ps`` after the
+``clk`` rise at 3.213 ns, and a monitor measures the phase of every ``tck``
+rise of the run, those after ``tck`` is stopped and started again
+included. A run passes only with ``BENCH PASS`` at 1.000 ns and every
+measured phase equal to the one it states. The runs are ``bist`` (with
+its same-cycle starts), ``bist_same_cycle``, ``bist_tap_only`` (the TAP
+alone from power-on) and ``bist_tap_traffic``, at seven phases outside the
+guard and seven inside it, on the RTL (``make rel2-bench-tck-phases``) and
+on the routed netlist in the four-state simulator without timing (``make
+rel2-bench-gate-tck-phases``).
+
+The bench cannot measure a TAP start at phases of 0 to 149 ps and 851 to
+999 ps. There every TAP request lies within 150 ps of a ``clk`` edge, and
+the bench leaves such a request out (``TAP_EDGE_GUARD_PS``), because the
+routed synchronizer may take it one edge later than the RTL. The results
+were the same on the RTL and the routed netlist:
+
+=================================  ================  ================  ================  ================
+Phase of tck after clk (ps)        bist              bist_same_cycle   bist_tap_only     bist_tap_traffic
+=================================  ================  ================  ================  ================
+150, 250, 375, 500, 625, 750, 850  pass              pass              pass              pass
+1, 124, 149, 851, 925, 999         listed miss       listed miss       pass              pass
+0                                  listed miss       listed miss (2)   pass              pass
+=================================  ================  ================  ================  ================
+
+Each table ended ``42 of 56 runs passed at 14 tck phases, 14 listed
+misses, 0 failed``. Outside the guard every measured TAP start came 5
+cycles after its request, and ``bist`` measured 2,331 ``tck`` rises with 4
+restarts on the RTL (2,330 on the netlist). A listed miss must fail with
+exactly its listed errors: inside the guard ``bist`` and
+``bist_same_cycle`` fail on the unmeasured TAP start alone, and at 0 ps the
+same-cycle run also reports that its first request cannot be placed
+strictly between two ``clk`` edges (2). The TAP-alone and in-traffic runs
+make one TAP start each and pass inside the guard with it left out, so
+their start is not timed there, and inside the guard ``bist`` stops at
+its same-cycle check, so its later parts are not run at those phases. The
+gate-level runs have no cell delays and check function at each phase, not
+the synchronizer's window.
+
+``make rel2-bench-tck-phases-fails`` shows each check failing on a bad
+input: a bench whose ``tck`` start moved by 1 ps or whose guard was
+narrowed to 100 ps gets no copy, a run made without its phase fails as
+``phase 250 to 250 ps, expected 500``, a passing run listed as a miss
+fails, and a miss with an unlisted error fails.
+
+Release 1.3's start stays an own run at 1.000 ns (``make
+rel2-bench-tck-fails``): a copy of the 2.0 bench with ``tck`` at 3.337 ns,
+whose ``bist`` and ``bist_same_cycle`` runs are listed misses
+(``rel2/rel2_tck_misses.txt``) that must fail on the unmeasured TAP start
+alone:
+
+.. code-block:: text
+
+   test=bist                        BENCH FAIL, listed miss     0.9 s
+   test=bist_same_cycle             BENCH FAIL, listed miss     0.3 s
+   rel2-bench-tck-fails: tck at 3.337ns: BENCH ERROR cycle 27794: same-cycle starts:
+     landing of AHB starts (10) or TAP starts (-1) not measured
+
+6. Hand-off views
 =================
 
 ``make handoff`` built release 2.0's views in ``build/rel2/handoff`` and read
@@ -197,99 +252,53 @@ refuse release 1.3's chains (16 misses), a changed chain order, release
 1.3's IDCODE and a damaged BIST file. Release 1.3's views stay buildable
 with ``make handoff-1.3``.
 
-6. From a clean checkout
-========================
+7. From a clean checkout, earlier releases, CI and lock
+=======================================================
 
-``make signoff`` was run in a clean clone of commit ``9537420``, beside the
-locked files, with an empty build folder on a new machine. The layouts were
-built first by ``make -j3 rel2-final rel2-bumps eco3-final final bumps
-eco1-final eco1-synth`` (7 minutes: release 2.0 on eight layout threads,
-releases 1.0 to 1.3 on four), and ``make signoff`` then found them up to
-date and ran for 132 minutes with exit status 0. Every stage of release
-2.0 reproduced the closing layout's figures (setup +36.7 ps and hold
-+4.0 ps at the ECO stage, 57,747 cells).
+``make handoff`` was run in a second clean clone of the same commit
+``4377a93`` with an empty build folder. It built the layout and the views
+and read each back in 9 minutes with exit status 0: 685 model pins against
+685 abstract pins in each of the twelve timing models, 312 arcs within
+10 ps of flat timing (0 misses, the fast views within 0.6 ps of flat
+timing at the fast corner), the GDS with 687 of 687 pins labelled, the
+chains followed through the routed netlist (16 chains, 12,954 cells, 0
+misses), IDCODE 32'h8C5E0001, and the BIST results (12 macros, 11 runs
+under 5,000 core cycles at 1.000 ns, 0 misses). The timing models are
+written in one session for each mode and corner (``flow/handoff.mk``).
+
+``make signoff-releases`` was run once whole in a clean clone of commit
+``85124fb``, beside the locked files, with an empty build folder. It built
+every layout that its whole runs read before its two lanes started, then
+made the five whole runs one after the other in one lane and the BIST
+power and IR runs (on four jobs) with the own scripts in the other. It
+ended with exit status 0 after 162 minutes. Each whole run ended
+**SIGNOFF PASS**, and each of its 21 recorded figures equals its row in
+``runs/signoff.csv`` to six significant digits:
 
 .. code-block:: text
 
-   signoff run signoff/sre_1ghz.toml -j 8
-   PASS  lock, placement, size, structure, grid, frozen, design, crossings, lvs,
-         equiv, parasitics, electrical, corners, slack, macros, power, rtl,
-         routing, ir, drc, exceptions, constrained, clocks, sdc, goals, record
-   OPEN  bench        16 of 17 items passed, 861 s    (run/test=bist, pending)
-   OPEN  coverage     1 of 2 items passed, 1314 s     (pending)
-   OPEN  mutants      0 of 1 items passed, 1458 s     (pending)
-   OPEN  gatesim      22 of 24 items passed, 1529 s   (synth and final test=bist, pending)
-   SIGNOFF OPEN sre_1ghz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sre_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sre_eco2_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sre_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-   signoff run signoff/sre_1ghz_bist.toml -j 8 --only power,ir
-   PASS  power        85.82 mW
-   PASS  ir           1.764% (12.35 mV)
+The BIST power and IR runs passed at 92.99, 93.00, 93.00 and 93.01 mW with
+2.201%, 2.202%, 2.202% and 2.202% of drop for releases 1.0 to 1.3, and
+every own script of the four releases and the rehearsal passed. The later
+commits change release 2.0's files, the documents, the CI lanes and the
+default of one variable of ``clock-ports`` (the constraints that it reads,
+still ``constraints/sre_func.sdc`` for releases 1.0 to 1.3), so nothing
+that these runs read has changed since.
 
-   signoff run signoff/sre_1ghz_tck.toml -j 8 --only lock,design,bench,coverage,mutants,gatesim
-   PASS  lock, design
-   PASS  bench        17 of 17 items passed
-   PASS  coverage     lines 98.49% (1239 of 1258), branches 96.417% (592 of 614)
-   PASS  gatesim      24 of 24 items passed
-   PASS  mutants      26 of 30 caught (86.667%), control 16 of 20 (80%)
+The CI command covers release 2.0: sign-off's lock, design, bench, mutants
+and coverage on the 2.0 bench (``signoff-ci-rel2``), the ``tck`` phase
+runs on the RTL with their failing cases (``rel2-bench-tck-phases`` and
+``-fails``, 8 minutes from an empty build folder in a clean clone of
+``4377a93``), and the flow through global placement with its checks,
+early sign-off and equivalence (``flow-ci-rel2``).
 
-The whole run gave setup +36.7 ps, hold +2.6 ps (bist, capture and shift at
-the fast corner), 90.33 mW and 1.78% of drop, the closing run's figures.
-The own checks all passed, with the figures of section 4: no overflow at
-global route (over 100%: 0 gcells), the layout check (57,747 cells, SLVT
-1.7%, 16 chains of 809 to 810, 2 lockup latches, scan wire 3.09%), scan
-shift through every chain, ``clk`` latency 328.0 to 353.2 ps at the port
-registers, the four-state reset run on RTL and netlist, BIST on the routed
-netlist from AHB-Lite in 2,612 cycles and from the TAP alone in 3,140, the
-spare reach over 12,964 registers and 52 clusters, ``make rel2-bench``
-with its three listed misses, the ``hclk`` offset runs (47 of 48, the
-``resets`` run at 999 ps listed), the bridge proof at 20, 18, 9 and 36
-units, the mutant proofs, and the macro input report (+56.7 ps in
-``func``, +190.3 ps in ``bist``), each with its failing case refused.
-
-``make handoff`` then built and read back release 2.0's views in the same
-clone in 4 minutes (exit status 0): 685 model pins against 685 abstract
-pins in each of the twelve timing models, 312 arcs within 10 ps of flat
-timing (0 misses), the chains followed through the routed netlist (16
-chains, 12,954 cells, 0 misses), IDCODE 32'h8C5E0001, and the BIST results
-(12 macros, 11 runs under 5,000 core cycles at 1.000 ns, 0 misses).
-
-The timing models are written in one session for each mode and corner
-(``flow/handoff.mk``), from constraints without driving cells, and each
-corner's view is compared with flat timing with that corner alone loaded;
-the fast views' arcs came within 0.6 ps of flat timing at the fast corner,
-so they do not carry the slow corner's delays.
-
-7. Earlier releases, CI and lock
-================================
-
-``make signoff-releases`` now runs in two lanes side by side: the five
-whole sign-off runs one after the other, and the BIST power and IR runs (on
-four jobs) with the own scripts, so that only one whole run is made at a
-time. It was run in a clean clone of commit ``f9629e8`` beside the locked
-files, with an empty build folder, and the whole runs
-gave **SIGNOFF PASS** for ``signoff/sre.toml`` (release 1.0, 29 checks),
-``signoff/sre_eco1.toml`` (1.1, 30), ``signoff/sre_eco2.toml`` (1.2, 30) and
-``signoff/sre_eco3.toml`` (1.3, 30), each with every figure equal to
-its row in ``runs/signoff.csv``. The BIST power and IR runs of releases
-1.0 to 1.3 passed, and every own script passed in the other lane (releases-own ended with exit status 0). The target took 175 minutes with its builds and ended with exit status 2, from the rehearsal alone.
-
-The rehearsal's whole run in that lane found no layout: ``eco2m-final``
-was built only by the own scripts' lane, after the run had started, so
-every check but one stopped on a missing file (``SIGNOFF FAIL``). The
-target now builds every layout that the whole runs read before its lanes
-start (commit ``a0bd3ff``). In the same clone, ``make eco2m-final
-eco2m-synth`` was run and then ``signoff run signoff/sre_eco2_metal.toml
--j 8`` alone, after the lane's last whole run: **SIGNOFF PASS** (30
-checks), with its figures equal to its row. The corrected target was not
-run again whole.
-
-The CI command covers release
-2.0: sign-off's lock, design, bench, mutants and coverage with the locked
-bench (``signoff-ci-rel2``) and with ``tck`` moved
-(``signoff-ci-rel2-tck``), and the flow through global placement with its
-checks, early sign-off and equivalence (``flow-ci-rel2``).
-
-``signoff lock`` was run in this checkout with the locked files beside it:
+``signoff lock`` was run in the clean clone of the closing run:
 
 .. code-block:: text
 
@@ -300,15 +309,12 @@ checks, early sign-off and equivalence (``flow-ci-rel2``).
 8. Not checked
 ==============
 
-Release 2.0 is not signed off: sign-off's bench, coverage, mutant and
-gate-simulation items fail on the locked bench's ``tck`` phase at 1.000 ns
-and stand in ``signoff/pending``. The macro views are typical only, so every slack that
-touches a macro, every power and every drop figure is an estimate.
-``clock-ports`` reads the functional constraints at 1.111 ns (insertion
-delay and skew do not depend on the period). The BIST power run and the
-gate-level BIST runs use the bench copy with ``tck`` moved. ``tck`` keeps
-one phase against ``clk`` at 1.000 ns as ``hclk`` does, and only ``hclk``
-was run at other offsets. The proof of survivor 30 stops at the window's
-outputs; that the apply unit ignores an invalid entry's session is argued
-from the RTL, not proved. The ``resets`` miss at an ``hclk`` offset of
-999 ps is a race of the locked bench that can meet any ``resets`` run.
+The macro views are typical only, so every slack that touches a macro,
+every power and every drop figure is an estimate. The ``tck`` phase runs
+on the routed netlist have no cell delays, so the synchronizer's window
+near a ``clk`` edge is not simulated at any phase, and inside the guard
+band the TAP-alone start is not timed. Survivor 30's proof compares no
+outputs in its four forced reset cycles and models the reset edge in its
+scope rather than taking ``sre_top``'s register. The ``resets`` miss at an
+``hclk`` offset of 999 ps is a race of the locked bench that can meet any
+``resets`` run.

@@ -50,6 +50,7 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-24    Routed (15)  +16.0     0.0       +4.1      0           0       36,476      rel2_grid.rst
 2026-12-24    Routed (16)  +36.7     0.0       +4.0      0           0       36,476      release_2_0.rst
 2026-12-24    Sign-off     +36.7     0.0       +2.6      0           0       36,476      release_2_0.rst
+2026-12-25    Sign-off     +36.7     0.0       +2.6      0           0       36,476      release_2_0.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -103,8 +104,10 @@ whose crossings, bench, mutants and record items are recorded in
 (15) Core M5 straps on 2.7 um; its whole run failed crossings on a
 synchronizer first stage before a lockup latch, which the stitch then
 moved.
-(16) Closing layout of release 2.0; the sign-off row below it is the whole
-run of ``signoff/sre_1ghz.toml`` (``release_2_0.rst``).
+(16) Closing layout of release 2.0; the two sign-off rows below it are
+whole runs of ``signoff/sre_1ghz.toml`` (``release_2_0.rst``), the first on
+release 1.3's ``tck`` start, which left four items open, and the second,
+the closing run, on the 2.0 bench from a clean clone of ``4377a93``.
 Release 2.0's figures in this table are its flow's last stage and sign-off
 at 1.000 ns; the earlier rows are at 1.111 ns.
 
@@ -181,8 +184,9 @@ Record                    Decision
                           alone: BIST 103.23 to 85.47 mW, workload unchanged
 ``rel2_grid.rst``         Macro and core M5 straps and wider M6 where the drop
                           map puts the worst points: VSS 2.18% to 1.78%
-``release_2_0.rst``       Release 2.0: the closing runs, the targets beside
-                          release 1.3's, own checks, hand-off views, the
-                          same runs from a clean checkout, and the locked
-                          bench's tck phase left pending
+``release_2_0.rst``       Release 2.0: the closing run from a clean
+                          checkout with the 2.0 bench, the targets beside
+                          release 1.3's, own checks, tck phase runs,
+                          hand-off views, and releases 1.0 to 1.3 signed
+                          off again
 ========================  ============================================================

@@ -21,6 +21,8 @@ sre,synth_cells,49815
 sre,timed_endpoints,110144
 sre,wire_length_um,484146
 sre_1ghz,bench_applied_records_per_cycle,1
+sre_1ghz,bench_bist_from_ns,14976.8
+sre_1ghz,bench_bist_to_ns,17516.8
 sre_1ghz,bench_cycles,17008
 sre_1ghz,bench_ingress_events_per_cycle,0.5
 sre_1ghz,bench_last_flit_to_update_cycles,5
