@@ -296,7 +296,9 @@ and coverage on the 2.0 bench (``signoff-ci-rel2``), the ``tck`` phase
 runs on the RTL with their failing cases (``rel2-bench-tck-phases`` and
 ``-fails``, 8 minutes from an empty build folder in a clean clone of
 ``4377a93``), and the flow through global placement with its checks,
-early sign-off and equivalence (``flow-ci-rel2``).
+early sign-off and equivalence (``flow-ci-rel2``). ``bash .ci/run`` in a
+clean clone of commit ``e4a593d``, with an empty build folder and an empty
+``HOME``, ended with exit status 0 in 17 minutes.
 
 ``signoff lock`` was run in the clean clone of the closing run:
 
