@@ -50,6 +50,7 @@ include rel2/rel2_spares.mk
 include rel2/rel2_release.mk
 include rel2/rel2_bench.mk
 include rel2/rel2_proof.mk
+include rel2/rel2_repair.mk
 include rel2/rel2_tck.mk
 include rel2/rel2_tck_phase.mk
 
@@ -159,15 +160,17 @@ signoff-release-1-3:
 # Release 2.0, the newest, judged by its configuration with its BIST power
 # and IR run, the global route before routing, its own scripts on its
 # layout, the spare reach, its bench on RTL and netlist with the tck phase
-# and hclk offset runs, the bridge proof, the mutant proofs and the macro
-# input report, each with its failing case. Its frozen table reads release
+# and hclk offset runs and the runs of its repair, the bridge proof with
+# B5, the mutant proofs and the macro input report, each with its failing
+# case. Its frozen table reads release
 # 1.3's routed layout. Every part runs whatever the verdict of the others,
 # and the target fails if any failed.
 REL2_OWN_CHECKS := rel2-groute rel2-groute-fails signoff-own-rel2 rel2-spare-reach-fails rel2-bench \
                    rel2-bench-fails rel2-bench-window-fails rel2-bench-tck-fails rel2-bench-tck-phases rel2-bench-tck-phases-fails \
                    rel2-bench-offsets rel2-bench-offsets-fails rel2-bench-gate rel2-bench-gate-tck-phases \
                    rel2-bench-gate-fails rel2-bridge-proof rel2-bridge-proof-fails mutants-rel2 \
-                   rel2-macro-inputs rel2-macro-inputs-fails handoff-tap-fails-rel2
+                   rel2-macro-inputs rel2-macro-inputs-fails handoff-tap-fails-rel2 rel2-repair-fails \
+                   rel2-bridge-bundle rel2-bridge-bundle-fails
 
 signoff: rel2-final rel2-bumps eco3-final
 	@status=0; signoff run $(REL2_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
@@ -183,8 +186,10 @@ signoff-rel2-bist: rel2-final rel2-bumps
 # ----------------------------------------------------------------------------
 
 # The checks run in three lanes side by side: releases 1.0, 1.1 and 2.0;
-# releases 1.2 and 1.3 with release 2.0's tck phase runs; and the flow
-# through global placement of releases 1.0 and 2.0. A lane runs its
+# releases 1.2 and 1.3 with release 2.0's tck phase runs and the runs of
+# its repair; and the flow through global placement of releases 1.0 and
+# 2.0 with the runs of the repair on release 2.0's RTL before it and the
+# bridge's B5. A lane runs its
 # targets one after the other, and the target fails if any lane fails.
 # Each lane's output is printed as one block when the lane ends.
 CI_LANES := ci-lane-1 ci-lane-2 ci-lane-3
@@ -196,10 +201,11 @@ ci-lane-1:
 	@$(MAKE) --no-print-directory -j1 signoff-ci signoff-ci-eco1 signoff-ci-rel2
 
 ci-lane-2:
-	@$(MAKE) --no-print-directory -j1 signoff-ci-eco2 signoff-ci-eco3 rel2-bench-tck-phases rel2-bench-tck-phases-fails
+	@$(MAKE) --no-print-directory -j1 signoff-ci-eco2 signoff-ci-eco3 rel2-bench-tck-phases rel2-bench-tck-phases-fails \
+	  rel2-repair-bench
 
 ci-lane-3:
-	@$(MAKE) --no-print-directory -j1 flow-ci flow-ci-rel2
+	@$(MAKE) --no-print-directory -j1 flow-ci flow-ci-rel2 rel2-repair-fails rel2-bridge-bundle rel2-bridge-bundle-fails
 
 test: ci
 

@@ -4,7 +4,8 @@
 
 REL2_DIR      := build/rel2
 REL2_SRC      := $(REL2_DIR)/src
-REL2_PATCHES  := $(ECO3_PATCHES) rel2/rel2_rtl.patch rel2/rel2_tb.patch
+REL2_PATCHES  := $(ECO3_PATCHES) rel2/rel2_rtl.patch rel2/rel2_tb.patch rel2/rel2_repair_rtl.patch \
+                 rel2/rel2_repair_tb.patch
 REL2_RTL_FILES = $(addprefix $(REL2_SRC)/,$(RTL_FILES) rtl/sre_revision.sv)
 REL2_SYNTH_DIR := $(REL2_DIR)/synth
 REL2_FLOW      := $(REL2_DIR)/flow

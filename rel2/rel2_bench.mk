@@ -16,6 +16,9 @@ REL2_BENCH_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("des
 REL2_BENCH_RUNS    := python3 -c 'import json; print("\n".join(json.load(open("design_rel2.json"))["bench"]["plusargs"]))'
 REL2_OWN_RUNS      := $(ECO3_OWN_RUNS) +test=restart_twice +test=ordering '+test=ordering +seed=22'
 
+# The runs of the link, reset and bridge repair follow
+REL2_REPAIR_LIST    = grep -v '^\#' $(REL2_REPAIR_RUNS)
+
 REL2_BENCH_RTL     := $(call design_files,design_rel2.json)
 REL2_BENCH_MODELS  := $(addprefix $(REL2_SRC)/,$(BENCH_MODELS) $(ECO2_TIE_MODELS))
 REL2_BENCH_SOURCES := $(addprefix $(REL2_SRC)/,$(BENCH_SOURCES))
@@ -66,7 +69,7 @@ rel2-bench-build: rel2-src
 	  $(ECO_VERILATOR) -Mdir $(REL2_BENCH_DIR)/verilator $(REL2_BENCH_RTL) $(REL2_BENCH_MODELS) $(REL2_BENCH_SOURCES)
 
 rel2-bench: rel2-bench-build
-	@{ $(REL2_BENCH_RUNS) && printf '%s\n' $(REL2_OWN_RUNS); } > $(REL2_BENCH_DIR)/verilator/runs.txt
+	@{ $(REL2_BENCH_RUNS) && printf '%s\n' $(REL2_OWN_RUNS) && $(REL2_REPAIR_LIST); } > $(REL2_BENCH_DIR)/verilator/runs.txt
 	@$(call rel2_runs,$(REL2_BENCH_BINARY),$(REL2_BENCH_DIR)/verilator,$(REL2_BENCH_DIR)/verilator/runs.txt,$(REL2_BENCH_MISSES))
 	@grep -h '^bench: random core resets' $(REL2_BENCH_DIR)/verilator/test=resets.log
 	@grep -h '^FIGURE' $(REL2_BENCH_DIR)/verilator/test=workload.log
@@ -221,7 +224,7 @@ REL2_GATE_FAILS_NETLIST ?= $(ECO3_FLOW)/eco.v
 
 rel2-bench-gate: rel2-src
 	@$(call gate_netlist_files,$(REL2_GATE_DIR)/bench,$(REL2_GATE_NETLIST),$(REL2_BENCH_SOURCES))
-	@{ $(REL2_BENCH_RUNS) && printf '%s\n' $(REL2_OWN_RUNS); } > $(REL2_GATE_DIR)/bench/runs.txt
+	@{ $(REL2_BENCH_RUNS) && printf '%s\n' $(REL2_OWN_RUNS) && $(REL2_REPAIR_LIST); } > $(REL2_GATE_DIR)/bench/runs.txt
 	@echo "rel2-bench-gate: $(REL2_GATE_NETLIST)"
 	@status=0; \
 	{ $(call rel2_runs,$(GATE_SIM) -f $(REL2_GATE_DIR)/bench/files.f --top sre_tb,$(REL2_GATE_DIR)/bench,$(REL2_GATE_DIR)/bench/runs.txt,/dev/null); } || status=1; \

@@ -61,6 +61,42 @@ rel2-bridge-proof-fails: eco2-src
 	echo "rel2-bridge-proof-fails: release 1.2 fails at 2:1 as it must, trace in $$folder/trace.txt"
 
 # ----------------------------------------------------------------------------
+# B5, the request bundle against the transfer it carries
+# ----------------------------------------------------------------------------
+
+# The bundle tasks read rel2/rel2_proof_bridge_bundle.sv in place of the
+# transfer proof's top, and sby finds it through REL2_BRIDGE_BUNDLE.
+REL2_BUNDLE_HARNESS := $(CURDIR)/rel2/rel2_proof_bridge_bundle.sv
+
+.PHONY: rel2-bridge-bundle rel2-bridge-bundle-hclk-20 rel2-bridge-bundle-hclk-18 rel2-bridge-bundle-hclk-9 \
+        rel2-bridge-bundle-hclk-36 rel2-bridge-bundle-fails
+
+rel2-bridge-bundle: rel2-bridge-bundle-hclk-20 rel2-bridge-bundle-hclk-18 rel2-bridge-bundle-hclk-9 \
+                    rel2-bridge-bundle-hclk-36
+
+# B5 by property directed reachability with hclk at 2.0, 1.8, 0.9 and 3.6 ns
+rel2-bridge-bundle-hclk-20 rel2-bridge-bundle-hclk-18 rel2-bridge-bundle-hclk-9 \
+rel2-bridge-bundle-hclk-36: rel2-bridge-bundle-hclk-%: rel2-src
+	@export REL2_BRIDGE_BUNDLE=$(REL2_BUNDLE_HARNESS); $(call rel2_bridge_run,bundle_$*,$(REL2_SRC),1800)
+
+# The bounded search at 2:1 on release 2.0's RTL before the repair must end
+# with a failed B5 assertion and a trace. A pass, a time-out, another
+# failure or no trace fails the target.
+rel2-bridge-bundle-fails: rel2-unrepaired-src
+	@status=0; \
+	{ export REL2_BRIDGE_BUNDLE=$(REL2_BUNDLE_HARNESS); \
+	  $(call rel2_bridge_run,bundle_fails_20,$(REL2_UNREPAIRED_SRC),600); } || status=$$?; \
+	if [ $$status -ne 2 ]; then \
+	  echo "rel2-bridge-bundle-fails: bundle_fails_20 gave no counterexample (exit $$status)" >&2; exit 1; \
+	fi; \
+	folder=$(REL2_BRIDGE_DIR)/bundle_fails_20; \
+	grep -q 'DONE (FAIL' $$folder/bundle_fails_20.log && test -s $$folder/trace.txt || \
+	  { echo "rel2-bridge-bundle-fails: bundle_fails_20 wrote no trace" >&2; exit 1; }; \
+	grep -q 'failed assertion bridge_proof\.b5_' $$folder/bundle_fails_20.log || \
+	  { echo "rel2-bridge-bundle-fails: bundle_fails_20 failed on an assertion other than B5" >&2; exit 1; }; \
+	echo "rel2-bridge-bundle-fails: release 2.0 before the repair fails B5 at 2:1 as it must, trace in $$folder/trace.txt"
+
+# ----------------------------------------------------------------------------
 # Mutant survivors of release 2.0's draw, proved on its patched RTL
 # ----------------------------------------------------------------------------
 
