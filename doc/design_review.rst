@@ -625,7 +625,72 @@ sections 5.4 and 6.2, and of the integration notes, sections 2.3, 4.3 and
        routed netlist (``make rel2-bench-tck-phases``, ``make
        rel2-bench-gate-tck-phases``); release 1.3's start, which must fail
        on the unmeasured TAP start alone (``make rel2-bench-tck-fails``)
+   * - DR-50
+     - ``ha_tx_valid`` and ``ha_rx_ready`` come from registers with only
+       the datapath's synchronous reset, which falls one ``clk`` edge
+       after the core reset, while ``ev_ready`` and ``upd_valid`` are gated
+       after their registers. At the second edge after ``rst_n`` falls or
+       a BIST start is accepted, a flit leaves on ``ha_tx`` and one is
+       taken on ``ha_rx`` as the registers behind them take their reset.
+     - serious
+     - Both outputs are gated with the datapath reset after their
+       registers, and the transmit queue decodes its transfer from the
+       gated ``ha_tx_valid`` (specification sections 3.2 and 8.2)
+     - Bench ``reset_edge_ports``, which fails on release 2.0's RTL before
+       the repair (``make rel2-repair-bench``, ``make rel2-repair-fails``)
+   * - DR-51
+     - A header takes its fields when it is built, up to three flits and
+       two read stages ahead of the port, and the receiver's timers and
+       NAK and sync state act at that moment. On a stalled ``ha_tx`` the
+       header can leave with an old acknowledgement, a new message can go
+       ahead of the answer to a peer restart, and a NAK or ``restart``
+       header can be repeated within ``ACK_PERIOD``.
+     - serious
+     - At most one header is built and not yet sent. The timers, NAK and
+       sync state act on the header's transfer. A header not yet offered
+       is dropped with its message and built again when a peer restart is
+       taken, or when its fields change while the port stalls
+       (specification section 7.2)
+     - Bench ``restart_stalled`` and ``nak_stalled`` (``make
+       rel2-repair-bench``, ``make rel2-repair-fails``)
+   * - DR-52
+     - An acknowledgement can free the message that the sender is
+       reading from the window, and the packer can then write the message
+       64 sequences on into the same words. A freed message can also start
+       in the cycle before the send pointer catches up.
+     - serious
+     - The packer's writes wait while the sender still reads that slot,
+       and no message starts while the send pointer is behind the oldest
+       outstanding one (specification section 7.2)
+     - Bench ``freed_stalled``, which compares every copy of a message
+       with its first sending (``make rel2-repair-bench``, ``make
+       rel2-repair-fails``)
+   * - DR-53
+     - The first ``hclk`` edge of a fabric reset clears the bridge's
+       request bundle while the core half can still perform the request at
+       its next ``clk`` edge, so the core can perform an access that no
+       transfer issued. The crossing waiver of the bundle assumes it is
+       held while the request is seen.
+     - serious
+     - The request bundle has no reset and is loaded only at an address
+       phase and at the launch of write data (specification section 9.2,
+       rule B5)
+     - Bridge proof of B5 at four clock ratios and its counterexample on
+       release 2.0 before the repair (``make rel2-bridge-bundle``, ``make
+       rel2-bridge-bundle-fails``)
+   * - DR-54
+     - A core reset clears DONE and the fail map at one ``clk`` edge,
+       while the TAP's synchronized DONE stays high for up to two ``tck``
+       edges, so a status capture can read DONE with FAIL clear on a
+       failing part.
+     - serious
+     - The fail map has no reset and changes only at the end of a run.
+       ``BIST_STATUS`` reads it through DONE, so it still reads 0 after a
+       core reset (interface document, section 6.1)
+     - Bench ``bist_reset_capture`` with a stuck bit, ``rst_n`` swept
+       over 1 to 40 ns before Capture-DR (``make rel2-repair-bench``,
+       ``make rel2-repair-fails``)
 
 The results of the runs named here are recorded in
-``runs/rel2_trial.rst``, ``runs/rel2_grid.rst``, ``runs/rel2_power.rst``
-and ``runs/release_2_0.rst``.
+``runs/rel2_trial.rst``, ``runs/rel2_grid.rst``, ``runs/rel2_power.rst``,
+``runs/release_2_0.rst`` and ``runs/rel2_repair.rst``.

@@ -41,8 +41,10 @@ which in releases 1.0 to 1.2 can make a write answered ERROR take effect
 Release 2.0 is the 1.0 GHz grade of release 1.3. It is built again from
 the RTL on new base layers with ``clk`` at 1.000 ns, reads revision 8, and
 takes the place of release 1.3 in the chip's floorplan unchanged (section
-2.3). Both grades stay in service. The figures of these notes are those of
-the 900 MHz grade unless a section names release 2.0.
+2.3). Its function differs from that of release 1.3 in five points of
+behaviour at resets and on the HA link, listed in the design specification,
+section 14.2. Both grades stay in service. The figures of these notes are
+those of the 900 MHz grade unless a section names release 2.0.
 
 2. Outline and pins
 ===================
@@ -134,10 +136,12 @@ Release 2.0 runs ``clk`` at 1.000 ns with the same uncertainties, and
 Each reset may be asserted and released at any time, because each domain has a
 reset synchronizer, and a reset of one domain alone has the effects listed in
 the design specification, section 3.2. No port accepts a transfer while the
-logic behind it is in reset, although releases 1.0 to 1.2 break this rule
-on AHB-Lite at a short core reset (section 10.1). The chip's power-up
-sequence must pulse ``trst_n``, as IEEE 1149.1 requires, so that the TAP
-cannot hold a BIST request. ``trst_n`` clears the TAP controller, its
+logic behind it is in reset. Releases 1.0 to 1.2 break this rule on
+AHB-Lite at a short core reset (section 10.1), and releases 1.0 to 1.3 on
+the HA link at the second ``clk`` edge after ``rst_n`` falls or a BIST
+start is accepted (design specification, section 14.2). The chip's
+power-up sequence must pulse ``trst_n``, as IEEE 1149.1 requires, so that
+the TAP cannot hold a BIST request. ``trst_n`` clears the TAP controller, its
 instruction register and the BIST request directly, without a synchronizer,
 so ``tms`` must be high while ``trst_n`` is released. The controller then
 stays in Test-Logic-Reset whichever ``tck`` edge first sees the release. A
@@ -200,10 +204,13 @@ Every port in shift                               10 ns       5 ns
 ================================================  ==========  ===================
 
 ``tdo`` is launched on the falling edge of ``tck``, and its budget counts from
-that edge. ``upd_valid`` is gated after its register by a compare with the
-registered ``ord_sid``. The resets are bounded by one period of their own
-clock and have no hold check. ``test_mode`` and ``scan_en`` are static outside
-shift.
+that edge. ``ev_ready`` and ``upd_valid`` are gated after their register
+by the datapath reset, and so are ``ha_tx_valid`` and ``ha_rx_ready`` in
+release 2.0. ``upd_valid`` is also gated by a push of the previous cycle
+that matches its record or overflows the ordering window (Crewkerne-SRE
+interface, section 4.3). The resets are bounded by one period of their own
+clock and have no hold check. ``test_mode`` and ``scan_en`` are static
+outside shift.
 
 Release 2.0 keeps these budgets in picoseconds at 1.000 ns. The chip side
 keeps its time, and the block's own share of each ``clk`` port path is 111
@@ -445,7 +452,7 @@ at the status read 3,205 core cycles after the retry's Update-DR, the
 bench's reads being slower than the back-to-back scans above
 (``runs/release_1_1.rst``).
 
-The run leaves the engine disabled. ``CTRL.ENABLE`` reads 0 and ``ev_ready``
+The run leaves ingress closed. ``CTRL.ENABLE`` reads 0 and ``ev_ready``
 stays low until software writes ``CTRL`` = 0x0000_0001 over AHB-Lite, or
 until a core reset sets ENABLE to 1 again.
 

@@ -13,8 +13,11 @@ Crewkerne-SRE interface
 Crewkerne-SRE (module ``sre_top``) connects to the flow pipeline on its west
 edge, to the HA MAC on its east edge, and to the fabric, the chip TAP and the
 scan tester on its south edge. Every port belongs to one clock domain and is
-sampled or launched by a register at the block edge, except ``upd_valid``,
-which is gated after its register as section 4.3 describes.
+sampled or launched by a register at the block edge. ``ev_ready`` and
+``upd_valid`` are gated after their register by the datapath reset
+(section 2.1), and so are ``ha_tx_valid`` and ``ha_rx_ready`` in release
+2.0. ``upd_valid`` is also gated by a push of the previous cycle that
+matches its record or overflows the ordering window (section 4.3).
 
 A cycle is one period of the port's clock. A transfer on a valid/ready stream
 happens at the rising edge that ends a cycle in which both valid and ready are
@@ -23,10 +26,21 @@ high. Cycle numbers in this document count those edges.
 This document describes release 1.3, which reads revision 3 in ``ID`` and
 IDCODE (sections 5.4 and 6.2), and release 2.0, the 1.0 GHz grade of
 release 1.3, which reads revision 8. Release 2.0 runs ``clk`` at 1.000 ns
-and has the ports, formats, registers and behaviour of release 1.3. Release
-1.2 reads revision 2, and its bridge can break the outcomes of section 4.5
-at a short core reset during an AHB-Lite transfer (integration notes,
-section 10.1). Release 1.1 differs from release 1.2 only in reading
+and has the ports, formats and registers of release 1.3. Its behaviour is
+that of release 1.3 except in five points, in which releases 1.0 to 1.3
+do not meet this document (design specification, section 14.2). In
+release 2.0 ``ha_tx_valid`` and ``ha_rx_ready`` are low from the second
+``clk`` edge after ``rst_n`` falls or a BIST start is accepted (section
+7.1), a header that waits on a stalled ``ha_tx`` is built again when its
+fields change or a peer restart is taken, a message freed by an
+acknowledgement before it starts is never sent, a transfer cut by a fabric
+reset is performed as issued or not at all (section 4.5), and a capture of
+MBIST_STATUS that sees DONE after a core reset sees the last run's fail map
+(section 6.1).
+
+Release 1.2 reads revision 2, and its bridge can break the outcomes of
+section 4.5 at a short core reset during an AHB-Lite transfer (integration
+notes, section 10.1). Release 1.1 differs from release 1.2 only in reading
 revision 1. Release 1.0 also reads revision 1 and differs from release 1.1
 in the BIST start rules of section 7.1. The ports, the modes and the scan
 chains are the same in releases 1.0 to 1.3. Release 2.0 keeps the ports and
@@ -61,8 +75,9 @@ Port                    Dir   Description
 The datapath (ordering window, apply queue, coalesce, drain, packer, TX
 queue and receive registers) is reset synchronously by ``datapath_rst_n``,
 a ``clk`` register that is low while the core reset is asserted and for the
-whole of a BIST run, which is an engine restart (section 7.1). The
-registers, counters and RAM collars take the core reset alone.
+whole of a BIST run, which is an engine restart (section 7.1). It falls at
+the first ``clk`` edge after ``rst_n`` falls or a BIST start is accepted.
+The registers, counters and RAM collars take the core reset alone.
 
 In release 2.0 the clock gates of the datapath open for the reset only on
 the edges that clear it. Their enables take ``datapath_reset_edge`` in place
@@ -138,9 +153,10 @@ Port                    Dir   Description
 2.5 TAP (south, ``tck``)
 ------------------------
 
-The TAP ports are listed below. ``tdo`` is driven low outside Shift-IR and
-Shift-DR, because the block is one link of the chip's daisy chain and has no
-tri-state output.
+The TAP ports are listed below. The block is one link of the chip's daisy
+chain and has no tri-state output. ``tdo`` is low outside Shift-IR and
+Shift-DR from the first falling edge of ``tck`` after power-up or
+``trst_n``. Before that edge its value is undefined.
 
 ======================  ====  ==========================================================
 Port                    Dir   Description
@@ -212,8 +228,9 @@ sequence number, is not stored for replay and is never acknowledged.
 4.1 Events
 ----------
 
-``ev_ready`` is low while ``rst_n`` or the init sweep holds the core, from the
-cycle after a BIST start is accepted until the run ends, while
+Once ``ev_valid`` is high, it and ``ev_data`` must hold until the event is
+accepted. ``ev_ready`` is low while ``rst_n`` or the init sweep holds the
+core, from the cycle after a BIST start is accepted until the run ends, while
 ``CTRL.ENABLE`` is 0, and while the ingress FIFO has fewer than four free
 entries. Every accepted run clears ``CTRL.ENABLE`` (section 7.1), so
 ``ev_ready`` stays low after a run until ENABLE is written 1. An event
@@ -240,17 +257,19 @@ of the peer's messages, and stays on the port until it is accepted. A record
 whose session matches a live event is held as follows.
 
 - A record is never accepted in a cycle after a cycle in which a matching
-  ``ord_push`` was high, until that event has been popped.
+  ``ord_push`` was high, until that event has been popped. It can be
+  accepted from the cycle after that pop at the earliest.
 - A record accepted in the same cycle as a matching push is ordered before
   that event.
 - While the window has overflowed (section 6 of the specification), or in the
-  resync state after a core reset, no record is offered.
-- ``upd_valid`` can fall without a transfer when a matching push arrives, and
-  rises again with the same record when the match has gone.
+  resync state after a core reset or a BIST run, no record is offered.
+- ``upd_valid`` can fall without a transfer when a push arrives that matches
+  the record or overflows the window, and rises again with the same record
+  when the match or the overflow has gone.
 
-To meet the first rule, ``upd_valid`` is the output register gated by a
+To meet the first rule, ``upd_valid`` is its output register gated by a
 compare between the offered record's session ID and the registered
-``ord_sid``.
+``ord_sid``, and by a registered push that overflows the window.
 
 4.4 HA link
 -----------
@@ -289,10 +308,14 @@ AHB BIST start while ``CTRL.ENABLE`` is 1       Refused; ``BIST_STATUS.REFUSED``
 ``CTRL`` write with an accepted BIST start      The start wins and ENABLE ends 0; the write's
                                                 CLEAR bit acts as usual
 AHB access while the core is in reset           ERROR response, no effect
-AHB access right after ``rst_n`` rises          Within 6 ``hclk`` cycles of the rise, either ERROR
-                                                with no effect or a normal transfer
+AHB access right after ``rst_n`` rises          Within five ``clk`` cycles plus three ``hclk``
+                                                cycles of the rise (6 ``hclk`` cycles at the
+                                                specified clocks), either ERROR with no effect
+                                                or a normal transfer
 AHB access during ``hresetn``                   Not allowed by AHB-Lite; ``hreadyout`` is high and
                                                 ``hresp`` OKAY
+AHB transfer that ``hresetn`` cuts              No response. In release 2.0 the core performs the
+                                                transfer as it was issued, or not at all
 AHB access right after ``hresetn`` rises        In the first cycle, waits two cycles and then
                                                 completes normally
 AHB transfer with ``hsize`` other than word     ERROR, no effect
@@ -311,16 +334,15 @@ The AHB-Lite outcomes above hold for every phase and ratio of ``hclk`` and
 ----------
 
 The registers sit in the core domain and are reached through the bridge from
-AHB-Lite. Every access that completes with OKAY takes between 6 and 12
-``hclk`` cycles from its address phase. An access refused in its address phase
-(wrong size, core in reset) gets an ERROR response in 3 cycles. A read that a
-core reset interrupts after the core has answered gets ERROR at the end of its
-normal length. After ``hresetn`` rises, ``hreadyout`` stays low for two
-``hclk`` cycles while the fabric reset synchronizer releases, so an access in
-the first cycle after the reset waits and then completes normally.
-
-These access times are counted in ``hclk`` cycles. They are unchanged in
-release 2.0, because ``hclk`` stays at 2.0 ns.
+AHB-Lite. Access times are counted in ``hclk`` cycles, with the address-phase
+cycle as the first. Every access that completes with OKAY takes between 6
+and 12 cycles. An access refused in its address phase (wrong size, core in
+reset) gets an ERROR response in 3 cycles. A read that a core reset
+interrupts after the core has answered gets ERROR at the end of its normal
+length. After ``hresetn`` rises, ``hreadyout`` stays low for two ``hclk``
+cycles while the fabric reset synchronizer releases, so an access in the
+first cycle after the reset waits and then completes normally. The access
+times are unchanged in release 2.0, because ``hclk`` stays at 2.0 ns.
 
 Registers are word-addressed by ``haddr[11:2]``, and the writable fields lie
 in bits [15:0]. ``hwdata[31:16]`` is not read. Offsets are byte addresses.
@@ -336,35 +358,49 @@ Offset   Name                  Type  Reset        Description
 0x000    ``ID``                RO    0x5352_4503  Block identifier and revision
                                                   (section 5.4), 0x5352_4508 in
                                                   release 2.0
-0x004    ``CTRL``              RW    0x0000_0001  [0] ENABLE (cleared by every accepted BIST
-                                                  run), [8] CLEAR (writes 1 to clear every
-                                                  counter; reads 0)
+0x004    ``CTRL``              RW    0x0000_0001  [0] ENABLE, cleared by every accepted BIST
+                                                  run. ENABLE 0 closes ingress alone. The
+                                                  table keeps draining, and the link runs.
+                                                  [8] CLEAR, writes 1 to clear every counter
+                                                  and reads 0
 0x008    ``STATUS``            RO    n/a          Engine state (section 5.3)
 0x00C    ``AGE_PERIOD``        RW    0x0000_0100  [15:0] cycles per age tick; values below 16
-                                                  read back as written and act as 16
+                                                  read back as written and act as 16. A new
+                                                  value takes effect at once.
 0x010    ``RETX_TIMEOUT``      RW    0x0000_0400  [15:0] cycles without acknowledgement
                                                   progress before a replay from the oldest,
-                                                  and the quiet time after a restart
+                                                  and the quiet time after a restart. A new
+                                                  value takes effect at once, for the quiet
+                                                  time and for the wait of the oldest message.
 0x014    ``ACK_PERIOD``        RW    0x0000_0100  [15:0] cycles without a sent header before an
-                                                  acknowledgement (or restart) is sent
+                                                  acknowledgement (or restart) is sent,
+                                                  counted from the transfer of the last
+                                                  header flit on ``ha_tx``
 0x018    ``BIST_CTRL``         WO    n/a          [0] START (write 1), reads zero
 0x01C    ``BIST_STATUS``       RO    0x0000_0000  BIST state and result (section 5.3)
 0x020    ``EVENTS_IN``         RO    0            Events accepted
-0x024    ``RECORDS_SENT``      RO    0            Records sent in new messages
-0x028    ``MESSAGES_SENT``     RO    0            New data messages sent
+0x024    ``RECORDS_SENT``      RO    0            Records sent in new messages. A record of a
+                                                  new message counts when its flit is
+                                                  transferred.
+0x028    ``MESSAGES_SENT``     RO    0            New data messages sent. A new data message
+                                                  counts when its CRC flit is transferred.
 0x02C    ``REPLAYS``           RO    0            Replays started (NAK or timeout)
 0x030    ``CRC_ERRORS``        RO    0            Corrupt messages received
-0x034    ``SEQ_ERRORS``        RO    0            Messages dropped for a sequence gap
-0x038    ``DUPLICATES``        RO    0            Duplicate messages dropped
+0x034    ``SEQ_ERRORS``        RO    0            Messages dropped for a sequence gap, whether
+                                                  or not the apply queue has room
+0x038    ``DUPLICATES``        RO    0            Duplicate messages dropped, whether or not
+                                                  the apply queue has room
 0x03C    ``RECORDS_APPLIED``   RO    0            Records accepted on the update port
 0x040    ``NAKS_SENT``         RO    0            Headers sent with ``nak`` set
 0x044    ``TIMEOUTS``          RO    0            Replays started by the timeout
 0x048    ``EVICTIONS``         RO    0            Dirty entries evicted to the staging FIFO
-0x04C    ``DISCARDS``          RO    0            Messages discarded for lack of apply space
+0x04C    ``DISCARDS``          RO    0            Messages with the expected sequence
+                                                  discarded for lack of apply space
 0x050    ``PARAMS``            RO    0x0000_0060  [7:0] ``ORD_DEPTH`` of this build (96)
 =======  ====================  ====  ===========  ==============================================
 
-Counters wrap at 2^32. Addresses from 0x054 to 0xFFC are unused.
+Bits that no field names read 0, and writes to them are ignored. Counters
+wrap at 2^32. Addresses from 0x054 to 0xFFC are unused.
 
 5.3 Status fields
 -----------------
@@ -372,7 +408,8 @@ Counters wrap at 2^32. Addresses from 0x054 to 0xFFC are unused.
 The fields of ``STATUS`` and ``BIST_STATUS`` are listed below. Both registers
 show the state of the previous core cycle. After a core reset ``STATUS`` shows
 INIT and RESTARTING, and RESYNC while live events from before the reset
-remain.
+remain. While the window is in its resync state, RESYNC stays set and
+OVERFLOW clear until the overflow count first reaches zero.
 
 ===============  ========  ============  ==================================================
 Register         Bits      Field         Meaning
@@ -397,12 +434,12 @@ Register         Bits      Field         Meaning
 The fail map gives one bit for each macro in this order: ingress FIFO low and
 high (16, 17), tags of ways 0 to 3 (18 to 21), records of ways 0 to 3 (22 to
 25), retransmit window 0 and 1 (26, 27). DONE, FAIL and the fail map keep
-their values until the next accepted start, and read zero while a run is
-active. REFUSED is set only when a start arrives with no run active and no
-run begins. That is an AHB-Lite start while ``CTRL.ENABLE`` is 1 with no TAP
-start in the same core cycle, so a TAP start is never refused. A start that
-an active run ignores leaves REFUSED as it was, and an accepted start clears
-it.
+their values until the next accepted start or core reset, and read zero
+while a run is active. REFUSED is set only when a start arrives with no run
+active and no run begins. That is an AHB-Lite start while ``CTRL.ENABLE`` is
+1 with no TAP start in the same core cycle, so a TAP start is never refused.
+A start that an active run ignores leaves REFUSED as it was, and an accepted
+start clears it.
 
 5.4 Revision
 ------------
@@ -458,7 +495,10 @@ IDCODE is selected in Test-Logic-Reset. MBIST_STATUS captures the status of
 section 5.3 through a two-flop synchronizer in the ``tck`` domain for each of
 BUSY, DONE and REFUSED. The fail map and FAIL are captured only while the
 synchronized DONE is high and read zero otherwise. DONE is set after the fail
-bits are final, so a capture that sees DONE also sees the final fail map.
+bits are final, so a capture that sees DONE also sees the final fail map. A
+core reset clears DONE, and the captured DONE can stay high for up to two
+``tck`` edges after it. In release 2.0 the fail map is kept through a core
+reset, so such a capture still shows the last run's FAIL bit and fail map.
 The fail map holds the macros in the order of section 5.3, from the ingress
 FIFO low half in bit 4 to retransmit window 1 in bit 15. MBIST_CTRL captures 0
 whatever the request level is, and the level cannot be read back.
@@ -504,8 +544,11 @@ cycles from its start to DONE. An accepted run is an engine restart: the
 datapath is held in reset for the length of the run, unsent entries and
 unacknowledged messages are discarded, and the init sweep and the link's
 restart exchange follow the run, as after ``rst_n``. The registers, the
-counters and the collars are not reset. During the run ``ev_ready``,
-``upd_valid``, ``ha_tx_valid`` and ``ha_rx_ready`` are low.
+counters and the collars are not reset. ``ev_ready`` is low from the cycle
+after the accept. A transfer on the update port or the HA link can still
+complete at the first ``clk`` edge after the accept, and ``upd_valid``,
+``ha_tx_valid`` and ``ha_rx_ready`` are low from the next edge on. All four
+stay low for the rest of the run.
 
 The start rules are listed below.
 
@@ -521,16 +564,15 @@ The start rules are listed below.
 
 Every accepted run clears ``CTRL.ENABLE`` in the core cycle in which it is
 accepted. A ``CTRL`` write in that cycle loses its ENABLE bit, so ENABLE ends
-0, and its CLEAR bit acts as usual. ``ev_ready`` is low from the cycle after
-the accept (section 4.1), and the engine stays disabled after the run until
-``CTRL.ENABLE`` is written 1 over AHB-Lite. ``CTRL.ENABLE`` resets to 1, so
-after a core reset the TAP can start a run at once, while AHB-Lite must
-first write ENABLE to 0.
+0, and its CLEAR bit acts as usual. Ingress therefore stays closed after the
+run until ``CTRL.ENABLE`` is written 1 over AHB-Lite. ``CTRL.ENABLE`` resets
+to 1, so after a core reset the TAP can start a run at once, while AHB-Lite
+must first write ENABLE to 0.
 
 Release 1.0 accepted a start from either side only while ENABLE was 0. It
-refused a TAP start while the engine was enabled and set REFUSED, so a test
-from the TAP needed a ``CTRL`` write over AHB-Lite first. A ``CTRL`` write in
-the cycle of an accepted start took effect in release 1.0.
+refused a TAP start while ENABLE was 1 and set REFUSED, so a test from the
+TAP needed a ``CTRL`` write over AHB-Lite first. A ``CTRL`` write in the
+cycle of an accepted start took effect in release 1.0.
 
 7.2 From AHB-Lite
 -----------------
@@ -540,14 +582,15 @@ The control CPU runs BIST with the steps below.
 ======  ==================================  ==================================================
 Step    Access                              Effect
 ======  ==================================  ==================================================
-1       Write ``CTRL`` = 0x0000_0000        Disables the engine, and ``ev_ready`` falls
+1       Write ``CTRL`` = 0x0000_0000        Closes ingress, and ``ev_ready`` falls. The
+                                            table keeps draining, and the link runs
 2       Write ``BIST_CTRL`` = 0x0000_0001   Starts a run, or sets REFUSED if ENABLE is still 1
 3       Read ``BIST_STATUS`` until DONE     BUSY is 1 during the run, and DONE, FAIL and
                                             the fail map read 0 until it ends
 4       Use the same read                   FAIL and the fail map give the result
 5       Read ``STATUS`` until INIT is 0     The init sweep has ended, and the peer has
         and LINK_UP is 1                    answered the restart
-6       Write ``CTRL`` = 0x0000_0001        Enables the engine, and ingress opens
+6       Write ``CTRL`` = 0x0000_0001        Opens ingress
 ======  ==================================  ==================================================
 
 A run started from AHB-Lite took at most 2,610 core cycles from the address
@@ -600,8 +643,8 @@ high, a later step 2 makes no 0 to 1 change, and its status shows the DONE
 of the earlier run.
 
 A TAP start is never refused, so REFUSED (bit 3) shows only an AHB-Lite start
-refused while the engine was enabled. After the run ``CTRL.ENABLE`` reads 0,
-and the engine stays disabled until ENABLE is written 1 over AHB-Lite. A run
+refused while ENABLE was 1. After the run ``CTRL.ENABLE`` reads 0, and
+ingress stays closed until ENABLE is written 1 over AHB-Lite. A run
 started from the TAP took at most 2,597 core cycles from Update-DR to the
 first status read that showed DONE, on the routed netlist of release 1.0
 (``runs/gate_sim.rst``). The runs of release 1.1 are recorded in

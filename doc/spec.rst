@@ -40,8 +40,9 @@ Releases 1.0 and 1.1 both read revision 1, and release 1.2 reads revision 2.
 Releases 1.0 to 1.3 form the 900 MHz grade.
 
 Release 2.0 is the 1.0 GHz grade of release 1.3 and reads revision 8. It
-has the function, outline, pins and macros of release 1.3 and is built
-again from the RTL on new base layers, with ``clk`` at 1.000 ns at SS
+has the outline, pins and macros of release 1.3, and its function but for
+five points of behaviour at resets and on the link (section 14.2). It is
+built again from the RTL on new base layers, with ``clk`` at 1.000 ns at SS
 (section 14). Both grades stay in service.
 
 The targets of the two grades are listed below.
@@ -128,7 +129,9 @@ is seen. Each crossing path is bounded by one destination period.
 Each reset is asserted asynchronously and released through ``sre_reset_sync``,
 two flops clocked by its own domain. Every other flop of the core and fabric
 domains has a synchronous reset from that synchronizer, because no ASAP7 scan
-flop has an asynchronous reset. The TAP is the exception: its state,
+flop has an asynchronous reset. In release 2.0 the bridge's request bundle and
+the BIST fail map have no reset, so that a reset leaves them as the core or
+the TAP may still read them (sections 8.2 and 9.2). The TAP is the exception: its state,
 instruction register and BIST request are cleared asynchronously by
 ``trst_n``, because IEEE 1149.1 requires Test-Logic-Reset without TCK edges.
 Those flops take their scan data through a multiplexer in the RTL. The core
@@ -139,13 +142,14 @@ asynchronous, is held inactive.
 The behaviour when one domain alone is reset is this.
 
 - ``rst_n``: the whole engine restarts. Unsent entries and unacknowledged
-  messages are lost. ``ev_ready``, ``upd_valid``, ``ha_tx_valid`` and
-  ``ha_rx_ready`` are low during reset. After it, the init sweep writes every
-  tag word invalid in 256 cycles, with ``ev_ready`` low. The link keeps its
-  quiet time and then runs the restart exchange of section 7.5. The ordering
-  window leaves reset in its resync state (section 6.2). The bridge ends
-  every AHB-Lite transfer with ERROR while the core reset lasts
-  (section 9.2).
+  messages are lost. A transfer can still complete at the first ``clk``
+  edge after ``rst_n`` falls. From the second edge on, ``ev_ready``,
+  ``upd_valid``, ``ha_tx_valid`` and ``ha_rx_ready`` are low for the rest
+  of the reset. After it, the init sweep writes every tag word invalid in
+  256 cycles, with ``ev_ready`` low. The link keeps its quiet time and then
+  runs the restart exchange of section 7.5. The ordering window leaves
+  reset in its resync state (section 6.2). The bridge ends every AHB-Lite
+  transfer with ERROR while the core reset lasts (section 9.2).
 - ``hresetn``: only the AHB slave and the fabric half of the bridge reset.
   Configuration and counters keep their values. The core half returns to idle
   when it sees the request low (section 9.2).
@@ -302,13 +306,11 @@ later delete then leaves a pending delete instead of cancelling, so the peer
 never keeps a session that was deleted here. A create on a miss is taken as a
 new session. The flow pipeline issues a delete before it reuses a session ID,
 so a session whose entry has left the table clean is never created again
-without a delete in between.
+without a delete in between. The flow pipeline never sends an update for a
+session between its delete and its next create.
 
 An update that allocates a new entry sends only its own fields. Fields that
-a record's mask does not name are zero in the stored and sent record. A pending
-delete that is overwritten by an update becomes a pending update; the peer,
-which has not yet seen the delete, merges the fields into the session it
-holds.
+a record's mask does not name are zero in the stored and sent record.
 
 4.4 Victim and eviction
 -----------------------
@@ -392,10 +394,11 @@ data message is ready to carry it (section 7.3).
 
 Records are written into the 16-record apply queue as they arrive and become
 visible only when their message's CRC and sequence pass; the commit pointer
-then moves past them. A data message whose records do not fit in the free
-part of the queue, counted at its header, is discarded without an
-acknowledgement and with a NAK. The queue is applied in order, one record per
-cycle, while ``upd_ready`` is high and no ordering match holds the head.
+then moves past them. A data message with the expected sequence whose
+records do not fit in the free part of the queue, counted at its header, is
+discarded without an acknowledgement and with a NAK (section 7.3). The queue
+is applied in order, one record per cycle, while ``upd_ready`` is high and
+no ordering match holds the head.
 
 From the cycle a message's CRC flit is accepted, its first record is offered
 on the update port within six cycles, when the queue was empty and
@@ -444,7 +447,12 @@ macros (512 records), with each message's sequence, count and start address in
 flops. A message needs at most eight records, so a message is admitted when
 fewer than 64 are outstanding, and the records always fit; the plan's flit
 bound is therefore met by construction. Headers and CRC flits are rebuilt at
-each send, so a replay carries the current acknowledgement.
+each send, so a replay carries the current acknowledgement. A header takes
+its fields when it is built, and at most one header is built and not yet
+sent. In release 2.0 a header that has not been offered on ``ha_tx`` is
+dropped with the flits behind it, and its message is built again, when a
+peer restart is taken or when the header's fields change while the MAC
+refuses a flit. A header already offered leaves as built.
 
 The sender frees every message up to a good header's ``ack``. An ``ack`` or
 ``nak_seq`` that does not lie within the outstanding messages is ignored; a
@@ -454,7 +462,9 @@ with ``nak`` set frees the messages before ``nak_seq`` and replays from
 waited ``RETX_TIMEOUT`` cycles without acknowledgement progress, the sender
 replays from it. Progress means that the oldest message moves; cycles in which
 the MAC refuses an offered flit are not counted. A replay sends every
-outstanding message again in order and then goes on with new ones.
+outstanding message again in order and then goes on with new ones. A
+message carries only its own records, and a freed message that has not
+started is not sent.
 
 The CRC flit of a message leaves no earlier than N cycles after the previous
 message's CRC flit, where N is the previous message's record count. Full
@@ -471,18 +481,26 @@ sequence check or for apply space. For a good data message:
 
 - ``seq`` equal to the expected sequence, with room in the apply queue: the
   records are committed and the expected sequence advances.
-- ``seq`` older than expected (a duplicate): dropped, and answered with the
-  current acknowledgement.
-- ``seq`` newer than expected, or no room in the apply queue: dropped, and a
-  NAK with the expected sequence is sent.
+- ``seq`` equal to the expected sequence, without room in the apply queue:
+  dropped, counted in ``DISCARDS``, and a NAK with the expected sequence is
+  sent.
+- ``seq`` older than expected (a duplicate): dropped, counted in
+  ``DUPLICATES``, and answered with the current acknowledgement, whether or
+  not the apply queue has room.
+- ``seq`` newer than expected: dropped, counted in ``SEQ_ERRORS``, and a NAK
+  with the expected sequence is sent, whether or not the apply queue has
+  room.
 
-A corrupt message is dropped and answered with a NAK. One NAK is sent for each
-expected sequence; it is sent again when the expected sequence advances or
-``ACK_PERIOD`` passes. The receiver asks for an acknowledgement message when
-it has committed messages and no data header will carry the new value, when a
-duplicate arrived, and when a NAK is due. A header is also sent after
-``ACK_PERIOD`` cycles without one, which repeats the acknowledgement on a
-timer whether or not the peer has messages outstanding.
+A corrupt message is dropped and counted in ``CRC_ERRORS``. Once the
+receiver is synchronized, it is also answered with a NAK. One NAK is sent
+for each expected sequence. A NAK for the same sequence is sent again only
+for a message that arrives after ``ACK_PERIOD`` cycles have passed since the
+last NAK header was transferred on ``ha_tx``. The receiver asks for an
+acknowledgement message when it has committed messages and no data header
+will carry the new value, when a duplicate arrived, and when a NAK is due. A
+header is also sent after ``ACK_PERIOD`` cycles without one (interface
+document, section 5.2), which repeats the acknowledgement on a timer whether
+or not the peer has messages outstanding.
 
 7.4 Rates
 ---------
@@ -500,7 +518,8 @@ and drops every message that it receives. It then sends ``restart`` in an
 acknowledgement message carrying its start sequence in ``seq``, with ``ackv``
 clear. It repeats that message every ``ACK_PERIOD`` cycles until the restart
 is answered, and sends no data message before that. Its receiver drops every
-data message until it is synchronized.
+data message until it is synchronized, and counts it in no counter. A
+corrupt message is still counted in ``CRC_ERRORS``.
 
 A side that receives a good ``restart`` header sets its expected sequence to
 the carried ``seq``; its receiver is then synchronized. It answers with
@@ -579,25 +598,26 @@ TAP and AHB-Lite in one cycle   0 or 1           One run, accepted from both sid
 
 ``REFUSED`` is set only when a start arrives with no run active and no run
 begins, and an accepted run clears it. Every accepted run clears
-``CTRL.ENABLE`` in the cycle in which it is accepted, so the engine stays
-disabled after the run until software writes ENABLE = 1. A ``CTRL`` write in
+``CTRL.ENABLE`` in the cycle in which it is accepted, so ingress stays
+closed after the run until software writes ENABLE = 1. A ``CTRL`` write in
 that same core cycle loses its ENABLE bit and ENABLE ends 0, while its CLEAR
-bit acts as usual.
-The accept also clears the ingress ready in its own cycle, so ``ev_ready`` is
-low from the next cycle on, whatever ENABLE held (DR-26). An event accepted
-in the cycle of the accept is discarded with the other unsent entries, and
-``EVENTS_IN`` counts it, as every accepted event.
+bit acts as usual. The accept also clears the ingress ready in its own
+cycle, so ``ev_ready`` is low from the next cycle on, whatever ENABLE held
+(DR-26). An event accepted in the cycle of the accept is discarded with the
+other unsent entries, and ``EVENTS_IN`` counts it, as every accepted event.
 
 An accepted run is an engine restart: unsent entries and unacknowledged
 messages are discarded, the FIFO and the window are emptied, the init sweep
 runs after the march, and the restart exchange follows. The datapath units
 are held in reset for the length of the run, exactly as by ``rst_n``, while
-the registers, counters and collars are not. During a run ``ev_ready``,
-``upd_valid``, ``ha_tx_valid`` and ``ha_rx_ready`` are low.
+the registers, counters and collars are not. A transfer on the update port
+or the HA link can still complete at the first ``clk`` edge after the
+accept, and ``upd_valid``, ``ha_tx_valid`` and ``ha_rx_ready`` are low from
+the next edge on. They and ``ev_ready`` stay low for the rest of the run.
 
 Release 1.0 accepted a start from either side only while ENABLE was 0. It
-refused a TAP start while the engine was enabled and set ``REFUSED``, and a
-``CTRL`` write in the cycle of an accepted start took effect.
+refused a TAP start while ENABLE was 1 and set ``REFUSED``, and a ``CTRL``
+write in the cycle of an accepted start took effect.
 
 9. Registers, bridge and TAP
 ============================
@@ -658,7 +678,12 @@ reset rather than ``hresetn``, because that releases only after an ``hclk``
 edge has cleared the fabric's request, so the core never samples a request
 from before the reset. A request that the core performs at the first
 ``clk`` edge after ``hresetn`` falls belongs to the transfer that the reset
-cut, and the bus gives it no response.
+cut, and the bus gives it no response. In release 2.0 the request bundle
+(write flag, address and write data) has no reset and is loaded only at an
+accepted address phase and at the launch of write data, so such a request is
+performed with its own address and data. In releases 1.0 to 1.3 the first
+``hclk`` edge of a fabric reset clears the bundle, and the core can perform
+an access that no transfer issued.
 
 The bridge keeps the rules below at a reset of either side, for every phase
 and ratio of the two clocks.
@@ -678,12 +703,17 @@ B4     The access times of the interface document, section 5.1, stand, and
        the bus is never held waiting for a core reset to end. Once both
        resets are released and both clocks run, a transfer is served again
        within a bounded number of cycles.
+B5     An access that the core performs has the write flag, address and
+       write data of the transfer whose request it is, and none of them
+       changes while the core can see the request (release 2.0).
 =====  ======================================================================
 
 No rule rests on a count of cycles of either clock, so none holds only at
 the specified ratio. The bridge proof checks B1 to B3 and a bounded form of
 B4 with ``hclk`` at the specified 2.0 ns, at 1.0 ns and at 4.0 ns
-(``runs/bridge_proof.rst``).
+(``runs/bridge_proof.rst``). On release 2.0 it checks B5 as well, with
+``clk`` at 1.000 ns and ``hclk`` at 2.0, 1.8, 0.9 and 3.6 ns, and B5 fails
+on the bridge of releases 1.0 to 1.3 (``runs/rel2_repair.rst``).
 
 In releases 1.0 to 1.2 the fabric half learned of a core reset only from
 the core's ready level. A core reset that falls while a transfer waits to
@@ -1504,18 +1534,51 @@ section 4.3).
 14.2 RTL
 --------
 
-The RTL of release 2.0 is that of release 1.3 with ``rel2/rel2_rtl.patch``
-applied after release 1.3's patches. Besides the revision, it changes only
-the clock gates that the datapath reset holds open. Release 1.3's RTL,
-synthesized and placed at 1.000 ns on its floorplan, closed every path
-class at placement and after the clock tree, so no path calls for an RTL
-change (``runs/rel2_trial.rst``). Any later change for timing names the
-report that calls for it. No change may alter a cycle figure or a latency
-of this specification. The forwarding stage closes in one cycle, a message's CRC
-flit reaches the update port within six cycles, the rates stay at 0.5, 0.8,
-1.0 and 0.5, and every port keeps its protocol and its edge register.
-Release 1.3 meets 0.5 and 0.8 exactly, so one added bubble per message
-would fail them.
+The RTL of release 2.0 is that of release 1.3 with the patches of release
+2.0 in ``rel2/`` applied after release 1.3's patches. Besides the revision
+and the clock gates that the datapath reset holds open, they change the
+function in the five points listed below. In each, releases 1.0 to 1.3 do
+not meet this specification or the interface document, and release 2.0
+does.
+
+======================  ==========================================  ==========================================
+Point                   Releases 1.0 to 1.3                         Release 2.0
+======================  ==========================================  ==========================================
+HA link ports at a      ``ha_tx_valid`` and ``ha_rx_ready`` fall    ``ha_tx_valid`` and ``ha_rx_ready`` fall
+reset                   one ``clk`` edge after ``upd_valid``, so    with ``upd_valid``, and are low from the
+                        a flit can be sent or taken at the edge     second ``clk`` edge after ``rst_n`` falls
+                        at which the logic behind the port takes    or a BIST start is accepted (sections 3.2
+                        its reset                                   and 8.2)
+Header fields           Taken when the header is built, up to       Taken when the header is built, with at
+                        three flits ahead of the port. After a      most one header built and not yet sent.
+                        stall of ``ha_tx`` a header can carry an    A header not yet offered is built again
+                        old acknowledgement, miss the answer to     when a peer restart is taken, or when its
+                        a restart, or repeat a NAK or ``restart``   fields change while ``ha_tx`` stalls.
+                        header within ``ACK_PERIOD``                ``ACK_PERIOD`` counts from the header's
+                                                                    transfer (sections 7.2, 7.3 and 7.5)
+Freed message           A message that an acknowledgement frees     A message carries only its own records,
+                        while it waits on a stalled ``ha_tx`` can   and a freed message that has not started
+                        still be sent, with records of a newer      is not sent (section 7.2)
+                        message and a good CRC
+Transfer cut by a       The request to the core can change at       The core performs the cut transfer as it
+fabric reset            the ``clk`` edge that performs it, so the   was issued, or not at all (section 9.2)
+                        core can perform an access that no
+                        transfer issued
+DONE after a core       A TAP capture can see DONE with FAIL and    A core reset leaves the fail map, so a
+reset                   the fail map cleared, for up to two         capture that sees DONE sees the last
+                        ``tck`` edges                               run's fail map (interface document,
+                                                                    section 6.1)
+======================  ==========================================  ==========================================
+
+Release 1.3's RTL, synthesized and placed at 1.000 ns on its floorplan,
+closed every path class at placement and after the clock tree, so no path
+calls for an RTL change (``runs/rel2_trial.rst``). Any later change for
+timing names the report that calls for it. No change may alter a cycle
+figure or a latency of this specification. The forwarding stage closes in
+one cycle, a message's CRC flit reaches the update port within six cycles,
+the rates stay at 0.5, 0.8, 1.0 and 0.5, and every port keeps its protocol
+and its edge register. Release 1.3 meets 0.5 and 0.8 exactly, so one added
+bubble per message would fail them.
 
 A ready input (``ha_tx_ready``, ``upd_ready``) must act in the cycle in
 which it is sampled, as valid/ready requires. Should its path need to be
@@ -1584,3 +1647,26 @@ nothing else. A chip's ``tck`` has no fixed phase to ``clk``, so the TAP
 runs are made again at several phases outside the guard, on the RTL and
 on the routed netlist, and ``hclk``, which is fixed at 2:1, at several
 offsets (DR-45).
+
+The five points of section 14.2 each have a run in
+``rel2/rel2_repair_tb.patch``, applied after ``rel2/rel2_tb.patch``. They
+are listed below, and each fails on release 2.0's RTL before the repair.
+The same patch moves the bench's count from an accepted BIST start to the
+fall of ``ha_rx_ready`` from 3 to 2 edges, which the gating of the HA link
+ports gives.
+
+======================  ==============================================================
+Run                     Check
+======================  ==============================================================
+``reset_edge_ports``    No port of the four is high from the second ``clk`` edge of
+                        eight core resets and four BIST starts in traffic
+``restart_stalled``     The first message offered after a peer restart is taken on a
+                        stalled ``ha_tx`` answers it and is the replay's first
+``nak_stalled``         No NAK for one sequence, and no ``restart`` header, within
+                        ``ACK_PERIOD`` of the last one sent, after stalls of two to
+                        four ``ACK_PERIOD``
+``freed_stalled``       Every copy of a message carries the records of its first
+                        sending, and a message freed before it was offered is not sent
+``bist_reset_capture``  A status capture that sees DONE after ``rst_n`` falls 1 to
+                        40 ns before Capture-DR shows the true fail map
+======================  ==============================================================
