@@ -107,10 +107,11 @@ rel2-bridge-bundle-fails: rel2-unrepaired-src
 # must still fail.
 REL2_MUTANT_VARS := MUTANT_SRC=$(REL2_SRC) MUTANT_DIR=$(REL2_PROOF_DIR)/mutants \
                     MUTANT_PROVED="tap_reset_held_rev collar_enable" MUTANT_FAILS=tap_reset_scan_rev
-# Each proof as NAME:TASK. The drain scope's k-induction invariants hold for
-# release 1.0's reset alone, so its mutant is proved by property directed
-# reachability, which needs none.
-REL2_PROOF_NAMES := record_counts_reset:prove record_counts_retx:prove drain_fetch_reset:pdr window_read_enable:prove
+# Each proof as NAME:TASK. The k-induction invariants of the drain scope
+# hold for release 1.0's reset alone, and those of the retransmit scopes for
+# a sequencer without the header drop, so their mutants are proved by
+# property directed reachability, which needs none.
+REL2_PROOF_NAMES := record_counts_reset:pdr record_counts_retx:pdr drain_fetch_reset:pdr window_read_enable:prove
 REL2_PROOF_FAILS := record_counts_shifted drain_fetch_short window_read_skip
 
 # Release 2.0's datapath clock gates open on the reset edge, a port that

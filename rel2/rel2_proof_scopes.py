@@ -79,8 +79,26 @@ def connect(text, reset, edge, path):
     return "".join(out), count
 
 
+# Release 2.0's retransmit unit tells the receiver when a header leaves,
+# which the scopes of release 1.0 do not bring out
+def header_sent(text, path):
+    """Bring out header_sent of every sre_retx instance as a scope output."""
+    port = re.search(r"^(\s*)output\s+logic(\s+)header_issued,\s*$", text, re.M)
+    pin = re.search(r"^(\s*)\.header_issued(\s*)\((\w+)\),\s*$", text, re.M)
+    if not port and not pin:
+        return text
+    if not port or not pin or "sre_retx u_" not in text:
+        fail(f"{path}: header_issued is not an output of the scope driven by sre_retx")
+    text = (text[:port.end()] + f"\n{port.group(1)}output logic{port.group(2)}header_sent,"
+            + text[port.end():])
+    pin = re.search(r"^(\s*)\.header_issued(\s*)\((\w+)\),\s*$", text, re.M)
+    padding = " " * (len(".header_issued") + len(pin.group(2)) - len(".header_sent"))
+    return (text[:pin.end()] + f"\n{pin.group(1)}.header_sent{padding}(header_sent),"
+            + text[pin.end():])
+
+
 def scope(path, out):
-    text = pathlib.Path(path).read_text()
+    text = header_sent(pathlib.Path(path).read_text(), path)
     if TOP_RESET in text:
         text = text.replace(TOP_RESET, TOP_RESET_EDGE)
         text, count = connect(text, "datapath_rst_n", "datapath_reset_edge", path)
