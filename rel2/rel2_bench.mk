@@ -9,11 +9,10 @@ REL2_BENCH_BINARY  := $(REL2_BENCH_DIR)/verilator/Vsre_tb
 # run. The runs here take it in place of release 1.0's BENCH_PERIOD.
 REL2_BENCH_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design_rel2.json"))["clocks"][0]["period_ns"])')
 
-# Sign-off's thirteen runs (its ordering runs with seed 14 and with seed 2,
-# which meets a session held in window entry 28), then the own runs of
-# release 1.3, the two restarts within one round trip, the ordering run on
-# the bench's own seed, and one with seed 22, which meets a session held in
-# entry 56
+# Sign-off's twelve runs (its ordering run with seed 2, which meets a
+# session held in window entry 28), then the own runs of release 1.3, the
+# two restarts within one round trip, the ordering run on the bench's own
+# seed, and one with seed 22, which meets a session held in entry 56
 REL2_BENCH_RUNS    := python3 -c 'import json; print("\n".join(json.load(open("design_rel2.json"))["bench"]["plusargs"]))'
 REL2_OWN_RUNS      := $(ECO3_OWN_RUNS) +test=restart_twice +test=ordering '+test=ordering +seed=22'
 
