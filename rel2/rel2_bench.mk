@@ -12,9 +12,9 @@ REL2_BENCH_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("des
 # Sign-off's twelve runs (its ordering run with seed 2, which meets a
 # session held in window entry 28), then the own runs of release 1.3, the
 # two restarts within one round trip, the ordering run on the bench's own
-# seed, and one with seed 22, which meets a session held in entry 56
+# seed, and one with seed 1, which meets a session held in entry 56
 REL2_BENCH_RUNS    := python3 -c 'import json; print("\n".join(json.load(open("design_rel2.json"))["bench"]["plusargs"]))'
-REL2_OWN_RUNS      := $(ECO3_OWN_RUNS) +test=restart_twice +test=ordering '+test=ordering +seed=22'
+REL2_OWN_RUNS      := $(ECO3_OWN_RUNS) +test=restart_twice +test=ordering '+test=ordering +seed=1'
 
 # The runs of the link, reset and bridge repair follow
 REL2_REPAIR_LIST    = grep -v '^\#' $(REL2_REPAIR_RUNS)
@@ -110,9 +110,9 @@ rel2-bench-fails: eco3-src rel2-src
 # Two mutants of sign-off's draw hold open the clock gate of one entry of
 # the ordering window (28 and 56), so that a live entry takes the session
 # of every later push and its record is no longer held. The ordering run
-# with each seed (sign-off's seed 2 for entry 28, the own seed 22 for
+# with each seed (sign-off's seed 2 for entry 28, the own seed 1 for
 # entry 56) must report the record released while its event is live.
-REL2_WINDOW_CASES   := 28:2 56:22
+REL2_WINDOW_CASES   := 28:2 56:1
 REL2_WINDOW_MESSAGE := flow: record for session [0-9a-f]* offered while a matching event is live
 
 .PHONY: rel2-bench-window-fails
