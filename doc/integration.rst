@@ -872,12 +872,12 @@ nearest ungated leaf of that domain, as section 9.2 describes. The spare
 flops stay outside the scan chains.
 
 Every register of release 2.0 has a complete cluster within 20 um, measured
-as in the design specification, section 11.11. The layout holds 52
-clusters (780 cells, 156 spare flops), and the farthest register lies
-17.63 um from its nearest complete cluster. Cluster 0, at (95.01, 4.19) um,
-is within reach of all 79 registers of the bridge, and cluster 2 of 52 of
-them, so a fix of the bridge has six spare flops (four set-and-clear) and
-20 gates at hand.
+as in the design specification, section 11.11. The layout holds 53
+clusters (795 cells, 159 spare flops), and the farthest register lies
+17.77 um from its nearest complete cluster. Cluster 0, at (84.64, 1.89) um,
+is within reach of 68 of the 79 registers of the bridge, and clusters 1
+and 4 of 34 each, so a fix of the bridge has nine spare flops (six
+set-and-clear) and 30 gates at hand.
 
 10. Errata
 ==========

@@ -1347,8 +1347,8 @@ synthesized. The rule above is not applied again at 1.000 ns. Synthesis at
 the shorter period adds cells, and the rule would then move the depth to
 92, a shallower window that stalls applies more often on hot sessions,
 while the bench, which reads the depth from ``PARAMS``, would still pass
-(DR-41). Release 2.0's synthesized netlist has 48,755 cells, 12,962 of them
-registers (``runs/release_2_0.rst``).
+(DR-41). Release 2.0's synthesized netlist has 50,326 cells, 12,991 of them
+registers (``runs/rel2_repair.rst``).
 
 12.2 Derived figures
 --------------------

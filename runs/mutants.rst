@@ -674,3 +674,43 @@ the design's would shift the shared flops against each other, so the
 script refuses it. Outputs are not compared in the four forced reset
 cycles, later resets are free, and the reset edge is modelled by
 ``rel2_reset_edge``, not by ``sre_top``'s register.
+
+7. Release 2.0 after the repair
+===============================
+
+Sign-off's draw on the repaired RTL (``rel2/rel2_repair_rtl.patch``, see
+``rel2_repair.rst``), with the 2.0 bench and the ordering run on seed 2,
+caught 27 of 30 over all modules and 17 of 20 in control logic. The draw
+follows each expression's text, so changed expressions, such as those of
+the header drop, bring new mutants. Control mutant 99, for example, takes
+every new message as dropped in the logic of ``redo_seq``, and
+``link_errors`` catches it. Mutants 18 and 25 were set aside by sign-off's
+rule and drawn again. The survivors and the run that answers
+each are listed below.
+
+=========  ==============================================  =============================================
+Survivor   Change                                          Answered by
+=========  ==============================================  =============================================
+21         a reset synchronizer's ``test_mode`` held at    ``mutant-equiv-rel2`` (``tap_reset_held_rev``),
+           1, seen at the TAP's reset                      equal with ``scan_en`` and ``test_mode`` at 0
+29         record counts without the datapath reset        ``mutant-proof-rel2`` (``record_counts_reset``,
+                                                           ``record_counts_retx``, by PDR)
+31         window entry 14's gate without the reset edge   ``mutant-gates-rel2`` (``window_entry14_no_edge``,
+                                                           ``window_apply_entry14_no_edge``)
+92         window read register enable                     ``mutant-proof-rel2`` (``window_read_enable``)
+94         age group 7 loaded on every address             ``mutant-gates-rel2`` (``age_group7_event``)
+110        window entry 56's gate held open                the own ordering run on seed 1
+                                                           (``rel2-bench-window-fails``)
+=========  ==============================================  =============================================
+
+Window entry 28's gate held open (mutant 1) is caught by sign-off's
+ordering run on seed 2. On seed 14 the repaired RTL holds no session in
+entry 28, and the mutant survived, with 25 of 30 caught. The drain fetch
+survivor of section 6 (110 there) is not in this draw.
+
+The record count proofs run on the retransmit scopes with ``header_sent``
+brought out. Their first run, on an earlier form of the repair that moved
+``next_new`` back at a header drop, gave a counterexample at step 13, in
+which ``oldest`` passed ``next_new``. That was a fault of the repair, not
+of the proof, and it was mended before the layout (``rel2_repair.rst``,
+section 3).

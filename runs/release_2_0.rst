@@ -23,6 +23,11 @@ and ``tck`` started at 3.463 ns, 250 ps after a ``clk`` edge (DR-49,
 specification section 14.4). ``tb/`` and the bench patches of releases 1.1
 to 1.3 are the locked copies.
 
+This record is of the first layout, built from the RTL of commit
+``3d9e6cb`` and signed off at commit ``4377a93``. Five faults were then
+repaired in the RTL, and the repaired release was laid out again and
+signed off as recorded in ``rel2_repair.rst``, which gives its figures.
+
 2. Closing run
 ==============
 

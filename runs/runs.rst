@@ -51,6 +51,8 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-24    Routed (16)  +36.7     0.0       +4.0      0           0       36,476      release_2_0.rst
 2026-12-24    Sign-off     +36.7     0.0       +2.6      0           0       36,476      release_2_0.rst
 2026-12-25    Sign-off     +36.7     0.0       +2.6      0           0       36,476      release_2_0.rst
+2026-12-25    Routed (17)  +20.3     0.0       +4.1      0           0       36,476      rel2_repair.rst
+2026-12-25    Sign-off     +28.5     0.0       +2.3      0           0       36,476      rel2_repair.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -108,6 +110,9 @@ moved.
 whole runs of ``signoff/sre_1ghz.toml`` (``release_2_0.rst``), the first on
 release 1.3's ``tck`` start, which left four items open, and the second,
 the closing run, on the 2.0 bench from a clean clone of ``4377a93``.
+(17) Release 2.0 with the RTL repair of ``rel2_repair.rst``, laid out
+again by the same flow; the sign-off row below it is the closing run from
+a clean clone of ``b51720d``.
 Release 2.0's figures in this table are its flow's last stage and sign-off
 at 1.000 ns; the earlier rows are at 1.111 ns.
 
@@ -189,4 +194,7 @@ Record                    Decision
                           release 1.3's, own checks, tck phase runs,
                           hand-off views, and releases 1.0 to 1.3 signed
                           off again
+``rel2_repair.rst``       Release 2.0's repair of five link, reset and bridge
+                          faults: runs that fail before it, rule B5, the
+                          layout again and its closing run
 ========================  ============================================================
