@@ -75,8 +75,39 @@ foreach inst [$block getInsts] {
   lappend leaves [list [$input getNet] [lindex $source 0] $x $y]
 }
 
+# Registers below a clock net, through tree buffers and clock gates, and
+# the mean of their late clock arrival at the slow corner
+proc tree_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(S?DF|ASYNC_DF|DHL|DLL)} $master]} {
+      lappend pins $iterm
+      continue
+    }
+    if {![regexp {^(BUF|ICG)} $master]} continue
+    foreach output {Y GCLK} {
+      set next [$inst findITerm $output]
+      if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+        lappend pins {*}[tree_registers [$next getNet]]
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach iterm $pins {
+    set total [expr {$total + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
 set db [ord::get_db]
 set buffers {}
+
 foreach item $macro_clocks {
   lassign $item iterm root
   set macro [$iterm getInst]
@@ -117,6 +148,65 @@ foreach item $macro_clocks {
   $iterm connect [dict get $buffers [$macro getName]]
   puts [format "cts: %s/%s on %s" [$macro getName] [[$iterm getMTerm] getName] [[dict get $buffers [$macro getName]] getName]]
 }
+
+# ==========================================================================
+# Branches that drive macro clock buffers
+# ==========================================================================
+# A net that takes macro clock buffers drives them on top of the branch
+# that the tree builder balanced. Where cts(macro_driver_restore) is set,
+# the mean late arrival of the registers below each such net is taken at
+# the slow corner with the macro buffers off, and the net's driver then
+# takes the size, among the tree's buffers, that brings it closest to that
+# value with them on.
+if {[info exists cts(macro_driver_restore)] && $cts(macro_driver_restore)} {
+  set hung {}
+  dict for {macro net} $buffers {
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    dict lappend hung [[$input getNet] getName] $input
+  }
+  set_propagated_clock [all_clocks]
+  dict for {name inputs} $hung {
+    foreach input $inputs { $input disconnect }
+  }
+  estimate_parasitics -placement
+  set restore_before {}
+  dict for {name inputs} $hung {
+    dict set restore_before $name [mean_arrival [tree_registers [$block findNet $name]]]
+  }
+  dict for {name inputs} $hung {
+    foreach input $inputs { $input connect [$block findNet $name] }
+  }
+  estimate_parasitics -placement
+  dict for {name before} $restore_before {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      puts [format "cts: %s kept, its driver is no tree buffer" $name]
+      continue
+    }
+    set inst [$driver getInst]
+    set registers [tree_registers $net]
+    set first [[$inst getMaster] getName]
+    set loaded [mean_arrival $registers]
+    set best_master $first
+    set best_error inf
+    foreach master [concat $cts(buffers) $cts(root_buffer)] {
+      replace_cell [$inst getName] $master
+      estimate_parasitics -placement
+      set after [mean_arrival $registers]
+      if {abs($after - $before) < $best_error} {
+        set best_error [expr {abs($after - $before)}]
+        set best_master $master
+        set best_after $after
+      }
+    }
+    replace_cell [$inst getName] $best_master
+    puts [format "cts: %s %s -> %s: %d registers at %.1f ps before the macros, %.1f with them, %.1f resized" \
+      [$inst getName] $first $best_master [llength $registers] $before $loaded $best_after]
+  }
+  estimate_parasitics -placement
+}
+
 restitch_scan_chains $block $scan(chains) $out/scan_chains_cts.txt
 detailed_placement
 

@@ -27,3 +27,10 @@ set pg(m6_spacing)       2.124
 # ==========================================================================
 # Spare clusters within reach of every register
 set pl(after_legalize)   [file join [file dirname [info script]] rel2_spares.tcl]
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+# Drivers of the nets that take macro clock buffers are sized to give their
+# branch back the latency that the tree builder balanced (flow/cts.tcl).
+set cts(macro_driver_restore) 1
