@@ -126,9 +126,16 @@ Clock     Period      Setup        Hold          Latency, slow        Latency, f
 ========  ==========  ===========  ============  ===================  ===================
 
 Release 2.0 runs ``clk`` at 1.000 ns with the same uncertainties, and
-``hclk`` and ``tck`` as above. Its latencies are those of its own layout:
-``clk`` reaches its registers 328.0 to 353.2 ps after the pin at SS (mean
-340.6 ps), with 14 ps of skew at the port registers.
+``hclk`` and ``tck`` as above. Its latencies are those of its own layout,
+commit ``e228d89`` (``make clock-ports``), listed below in the same form.
+
+========  ===================  ===================
+Clock     Latency, slow        Latency, fast
+========  ===================  ===================
+``clk``   266.8 (254 to 275)   159.6 (150 to 169)
+``hclk``  100.4 (95 to 108)    58.0 (54 to 63)
+``tck``   64.8 (62 to 66)      37.4 (36 to 38)
+========  ===================  ===================
 
 3.2 Resets
 ----------

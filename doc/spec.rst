@@ -1092,7 +1092,8 @@ net one level above the nearest ungated rising-edge leaf buffer of ``clk``,
 which is the input net of the buffer that drives that leaf buffer. The macro is
 thus clocked one buffer ahead of the registers that launch into it, which
 moves slack at its inputs from setup to hold (section 3.4). The twelve buffers
-hang on three such nets.
+hang on three such nets. Release 2.0 then sizes the driver of each such net
+again (section 14.3).
 
 A macro pin hung straight on a leaf net came 90 to 130 ps after the registers
 that launch into it, over the wire up the macro's pin edge, and took about
@@ -1624,6 +1625,16 @@ set-and-clear flops to release 1.2's twelve cells, so that a two-flop reset
 synchronizer can be built in metal near any register (DR-44). The clusters
 are described in the integration notes (Crewkerne-SRE integration notes,
 section 9.4).
+
+The macro clock buffers (section 11.7) load the nets that they hang on
+after the tree is balanced. Release 2.0's tree stage therefore gives the
+driver of each such net the size, among the tree's buffers, that brings the
+mean slow-corner arrival of the registers below the net closest to its
+value without the macro buffers, which holds the port registers within
+the 30 ps of section 11.6 (``runs/rel2_repair.rst``). The port registers
+of ``clk`` lie 254.4 to 274.9 ps after the pin at SS (mean
+266.8 ps) and 150.1 to 169.1 ps at FF (mean 159.6 ps), by ``make
+clock-ports`` on the layout of commit ``e228d89``.
 
 14.4 Testbench
 --------------

@@ -703,6 +703,16 @@ Survivor   Change                                          Answered by
                                                            (``rel2-bench-window-fails``)
 =========  ==============================================  =============================================
 
+The closing run of commit ``e228d89`` (``rel2_repair.rst``, section 4.1),
+on the same RTL and bench, drew the same mutants but for 25, which
+sign-off's rule did not set aside there: the proof behind the rule runs
+under a CPU limit of 23 s, and its log in that run is empty, while in the
+CI run of the same commit it ended "Property proved" after 20.6 s. Mutant
+25 then survived, and that draw caught 26 of 30 over all modules and 17
+of 20 in control logic. Survivor 25 changes the record collar's clock gate
+enable, and is answered as in section 6 by ``mutant-equiv-rel2``
+(``collar_enable``), which passed in the same run.
+
 Window entry 28's gate held open (mutant 1) is caught by sign-off's
 ordering run on seed 2. On seed 14 the repaired RTL holds no session in
 entry 28, and the mutant survived, with 25 of 30 caught. The drain fetch

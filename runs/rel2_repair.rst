@@ -122,19 +122,28 @@ reason (seeds 1 to 150 searched).
 4. Layout and sign-off
 ======================
 
+The repaired RTL was laid out and signed off twice. The first closing run,
+on commit ``b51720d``, passed sign-off and every own check but the skew of
+the port registers (section 4.2). The clock tree stage was then changed
+(commit ``e228d89``) and the layout rebuilt by the same flow. The closing
+run of that commit is the release's.
+
+4.1 Closing run
+---------------
+
 The closing run is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
-of commit ``b51720d``, beside the locked files, with an empty build folder.
+of commit ``e228d89``, beside the locked files, with an empty build folder.
 It built release 1.3's routed layout for the frozen table and the repaired
 release 2.0 from RTL on eight layout threads, ran the two commands below on
-8 jobs and then the own checks, and ended after 114 minutes with exit
-status 2. Every part passed but one own check, ``make clock-ports`` inside
-``make signoff-own-rel2``, described below. The other own checks passed:
-the global route without overflow, the layout and floorplan checks, scan
-shift, the four-state reset runs, hold classes, the spare reach, the bench
-on RTL (25 runs) and on the routed netlist, the ``tck`` phase and ``hclk``
-offset runs (all 48 offset runs pass), the bridge proof with B5, the
+8 jobs and then the own checks, and ended after 126 minutes with exit
+status 0. Every own check passed: the global route without overflow, the
+layout and floorplan checks, the port registers' clock arrival (``make
+clock-ports``), scan shift, the four-state reset runs, hold classes, the
+spare reach, the bench on RTL (25 runs) and on the routed netlist, the
+``tck`` phase and ``hclk`` offset runs, the bridge proof with B5, the
 mutant proofs, the macro inputs and the repair's failing cases, each with
-its own failing case.
+its own failing case. The CI command ran beside it for its first 24
+minutes.
 
 .. code-block:: text
 
@@ -148,73 +157,120 @@ The whole run of ``sre_1ghz`` ended as below:
    PASS  lock, placement, size, structure, grid, frozen, design, equiv,
          crossings, lvs, electrical, parasitics, corners, slack, power, ir,
          rtl, routing, macros, drc, constrained, exceptions, clocks, sdc, goals
-   PASS  bench        17 of 17 items passed, 659 s
-   PASS  coverage     3 of 3 items passed, 659 s      (lines 98.70%, branches 96.72%)
-   PASS  gatesim      24 of 24 items passed, 1061 s
-   PASS  mutants      2 of 2 items passed, 1337 s     (all 90%, 27 of 30; control 85%, 17 of 20)
+   PASS  bench        17 of 17 items passed, 392 s
+   PASS  coverage     3 of 3 items passed, 407 s      (lines 98.70%, branches 96.72%)
+   PASS  gatesim      24 of 24 items passed, 968 s
+   PASS  mutants      2 of 2 items passed, 1195 s     (all 86.7%, 26 of 30; control 85%, 17 of 20)
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sre_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The draw is that of the first closing run but for mutant 25 (the record
+collar's gate with one compare inverted), which sign-off's rule set aside
+there and did not set aside here, so that it stayed in the draw and
+survived. The proof behind that rule runs under a CPU limit of 23 s. Its
+log is empty in this run, and in the CI run of the same commit it ended
+"Property proved" after 20.6 s, so the draw depends on the machine's load.
+Survivor 25 is answered by ``mutant-equiv-rel2`` (``collar_enable``), which
+passed in this run (``mutants.rst``, section 7).
+
 The BIST power and IR run takes the window of the same bench's ``bist``
-run (14,977 to 17,517 ns). It passed both checks with 85.43 mW and a drop
-of 1.742% (12.20 mV), so the workload (90.11 mW, 1.760%) stays the heavier
+run (14,977 to 17,517 ns). It passed both checks with 85.42 mW and a drop
+of 1.741% (12.19 mV), so the workload (90.16 mW, 1.760%) stays the heavier
 case for drop.
 
 .. code-block:: text
 
-   PASS  power        5 of 5 items passed, 329 s    (85.43 mW)
-   PASS  ir           2 of 2 items passed, 478 s    (1.742%, 12.20 mV)
+   PASS  power        5 of 5 items passed, 346 s    (85.42 mW)
+   PASS  ir           2 of 2 items passed, 509 s    (1.741%, 12.19 mV)
    SIGNOFF PARTIAL sre-1ghz-bist (not signed off): 2 passed
 
-The layout is the flow's, as for the first layout, and the same in the
-clean clone and the working checkout (the ECO stage's figures and cell
-count agree). Its figures against the first layout's are given below.
+The layout is the flow's and the same in the clean clone and the working
+checkout (the ECO stage's figures, the cell count and the port registers'
+arrivals agree). Its figures against the first layout's and the first
+closing run's are given below.
 
-======================================  ==================  ==================
-Figure                                  First layout        Repaired layout
-======================================  ==================  ==================
-Standard cells, synthesized             48,755              50,326
-Cells after the ECO stage               57,747              58,921
-Setup at SS, sign-off                   +36.7 ps (est.)     +28.5 ps (est.)
-Hold at FF, sign-off                    +2.6 ps (est.)      +2.3 ps (est.)
-Macro input setup at SS                 +56.7 ps (est.)     +71.5 ps (est.)
-Port skew, sign-off's figure            not recorded        35.4 ps
-Power, workload and BIST                90.33, 85.82 mW     90.11, 85.43 mW
-Static drop, worse rail                 1.780%, VSS (est.)  1.760%, VSS (est.)
-SLVT share of instances                 1.7%                1.2%
-Scan chains                             16, 809 to 810      16, 811 to 812
-Scan wire share                         3.09%               3.00%
-Hold cells                              3,050               2,657
-Spare cluster reach                     17.63 um, 52        17.77 um, 53
-Lines and branches covered              98.49%, 96.42%      98.70%, 96.72%
-======================================  ==================  ==================
+======================================  ==================  ==================  ==================
+Figure                                  First layout        Repaired, b51720d   Repaired, e228d89
+======================================  ==================  ==================  ==================
+Standard cells, synthesized             48,755              50,326              50,326
+Cells after the ECO stage               57,747              58,921              59,018
+Setup at SS, sign-off                   +36.7 ps (est.)     +28.5 ps (est.)     +35.3 ps (est.)
+Hold at FF, sign-off                    +2.6 ps (est.)      +2.3 ps (est.)      +3.3 ps (est.)
+Macro input setup at SS                 +56.7 ps (est.)     +71.5 ps (est.)     +31.3 ps (est.)
+Port registers of ``clk``, slow corner  not recorded        254.5 to 309.3 ps   254.4 to 274.9 ps
+(``make clock-ports``)                                      (mean 275.2)        (mean 266.8)
+Port skew, sign-off's figure            not recorded        35.4 ps             17.6 ps
+Power, workload and BIST                90.33, 85.82 mW     90.11, 85.43 mW     90.16, 85.42 mW
+Static drop, worse rail                 1.780%, VSS (est.)  1.760%, VSS (est.)  1.760%, VSS (est.)
+SLVT share of instances                 1.7%                1.2%                1.1%
+Scan chains                             16, 809 to 810      16, 811 to 812      16, 811 to 812
+Scan wire share                         3.09%               3.00%               3.01%
+Hold cells                              3,050               2,657               2,736
+Spare cluster reach                     17.63 um, 52        17.77 um, 53        17.71 um, 53
+Lines and branches covered              98.49%, 96.42%      98.70%, 96.72%      98.70%, 96.72%
+======================================  ==================  ==================  ==================
 
 Setup is worst on the port path from ``ha_tx_ready`` (610 ps in) to the
-load of the ``ha_tx`` output register (``out_flit``), +28.5 ps in every
-functional mode, 8.2 ps under the first layout's worst path from the same
-port to a queue entry's clock gate. The own check of the port registers'
-skew (``make clock-ports``) fails on this layout: at the slow corner 171
-port registers of ``clk`` lie more than 30 ps after the mean arrival of
-275.2 ps, up to 34.0 ps, against the specification's 30 ps (section 11.6).
-They are the 64 ingress event registers, placed at the west edge, the 106
-flops of the ``ha_tx`` output register, placed at the east edge, and
-``send_waiting``. The tree builder's 30 ps bound holds the skew of the
-whole tree, not each leaf's offset from the mean, and the first layout
-happened to keep them inside. At the fast corner every port register is
-within 20.2 ps, and sign-off's port budgets, slack and clock checks pass
-with the tree's latencies. The miss stands in ``signoff/pending`` under
-``clock-ports``.
+enable of the clock gate of the transmit queue's entry 1, +35.3 ps in
+every functional mode. Hold is worst at the fast corner, +3.3 ps, on a
+scan input of the read data register of ``u_coalesce.u_rec2``. The
+macros whose buffers hang on the resized nets are clocked earlier than in
+the first closing run, so the worst macro input setup (``make
+rel2-macro-inputs``) falls from +71.5 to +31.3 ps, at the ``ce_in`` pin of
+``u_coalesce.u_rec3``.
 
 ``make handoff`` then passed in the same clone (exit status 0, 3
 minutes). Every view was built and read back, the 312 timing arcs of the
 views lie within 10 ps of flat timing, the 16 chains were followed in the
 routed netlist and the TAP list reads IDCODE 32'h8C5E_0001.
 
-The CI command, ``bash .ci/run`` in a clean clone of commit ``b51720d``
-with an empty build folder and an empty ``HOME``, ran beside the closing
-run and ended with exit status 0 in 26 minutes. Its lanes now also run the
-repair's runs on the repaired RTL and on the RTL before it, and rule B5
-with its counterexample.
+The CI command, ``bash .ci/run`` in a clean clone of commit ``e228d89``
+with an empty build folder and an empty ``HOME``, ended with exit status 0
+in 24 minutes.
+
+4.2 The port registers' skew
+----------------------------
+
+The first closing run, ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of commit ``b51720d``, ended after 114 minutes with exit status 2.
+Sign-off passed (the figures of the table above), the BIST power and IR
+run passed, ``make handoff`` passed in the same clone and the CI command
+in another, but one own check failed: ``make clock-ports``. At the slow
+corner 171 port registers of ``clk`` lay more than 30 ps after the mean
+arrival of 275.2 ps, up to 34.0 ps, against the specification's 30 ps
+(section 11.6): the 64 ingress event registers at the west edge, the 106
+flops of the ``ha_tx`` output register at the east edge, and
+``send_waiting``. At the fast corner every port register was within 20.2
+ps, and sign-off's port budgets, slack and clock checks passed.
+
+Each late register's clock path was traced on the routed database. All
+171 lie below two tree buffers, both ``BUFx4``, whose nets also took macro
+clock buffers after the tree was balanced: five ``BUFx8`` on one and two
+on the other (section 11.7 of the specification hangs each macro's buffer
+one level above its nearest leaf). The buffers below those two nets saw
+their input 23 to 30 ps after those of their peers, and the leaf buffers
+below them up to 50 ps after the earliest leaf. At the tree stage the added load put the registers below the two
+nets 43.6 and 37.7 ps later than the tree builder had balanced them
+(placement estimate).
+
+The tree stage now sizes the driver of each net that takes macro clock
+buffers (``flow/cts.tcl``, with ``cts(macro_driver_restore)`` set in
+release 2.0's settings only, so that releases 1.0 to 1.3 lay out as
+before). With the macro buffers off, it takes the mean late arrival at the
+slow corner of the registers below the net. It then tries each of the
+tree's buffers as the driver with them on, and keeps the one that comes
+closest. The tree stage's log of the rebuilt layout:
+
+.. code-block:: text
+
+   cts: clkbuf_4_7__f_clk BUFx4_ASAP7_75t_L -> BUFx16f_ASAP7_75t_L: 318 registers at 295.8 ps before the macros, 339.4 with them, 298.6 resized
+   cts: clkbuf_leaf_1_clk BUFx12_ASAP7_75t_L -> BUFx16f_ASAP7_75t_L: 799 registers at 299.9 ps before the macros, 307.5 with them, 296.7 resized
+   cts: clkbuf_leaf_5_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_L: 552 registers at 298.2 ps before the macros, 302.0 with them, 302.0 resized
+   cts: clkbuf_4_11__f_clk BUFx4_ASAP7_75t_L -> BUFx16f_ASAP7_75t_L: 420 registers at 296.1 ps before the macros, 333.8 with them, 299.1 resized
+
+On the routed layout the port registers of ``clk`` then lie within 12.4 ps
+of their mean at the slow corner and within 9.5 ps at the fast corner.
+Nothing else in the flow changed, and the placement is the same.
 
 5. Not checked
 ==============

@@ -53,6 +53,8 @@ Date          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC     Are
 2026-12-25    Sign-off     +36.7     0.0       +2.6      0           0       36,476      release_2_0.rst
 2026-12-25    Routed (17)  +20.3     0.0       +4.1      0           0       36,476      rel2_repair.rst
 2026-12-25    Sign-off     +28.5     0.0       +2.3      0           0       36,476      rel2_repair.rst
+2026-12-25    Routed (18)  +31.3     0.0       +4.1      0           0       36,476      rel2_repair.rst
+2026-12-25    Sign-off     +35.3     0.0       +3.3      0           0       36,476      rel2_repair.rst
 ============  ===========  ========  ========  ========  ==========  ======  ==========  ======================
 
 (2) First routed layout, the layout tool's figures with the flow
@@ -112,7 +114,10 @@ release 1.3's ``tck`` start, which left four items open, and the second,
 the closing run, on the 2.0 bench from a clean clone of ``4377a93``.
 (17) Release 2.0 with the RTL repair of ``rel2_repair.rst``, laid out
 again by the same flow; the sign-off row below it is the closing run from
-a clean clone of ``b51720d``.
+a clean clone of ``b51720d``, in which ``make clock-ports`` failed.
+(18) As (17), with the drivers of the nets that take macro clock buffers
+sized at the tree stage; the sign-off row below it is the closing run from
+a clean clone of ``e228d89``.
 Release 2.0's figures in this table are its flow's last stage and sign-off
 at 1.000 ns; the earlier rows are at 1.111 ns.
 

@@ -28,19 +28,19 @@ sre_1ghz,bench_ingress_events_per_cycle,0.5
 sre_1ghz,bench_last_flit_to_update_cycles,5
 sre_1ghz,bench_same_session_events_per_cycle,0.5
 sre_1ghz,bench_sync_records_per_cycle,0.8
-sre_1ghz,cell_area_um2,9522.69
+sre_1ghz,cell_area_um2,9547.26
 sre_1ghz,core_area_um2,36476.1
 sre_1ghz,die_area_um2,37317.6
 sre_1ghz,excepted_endpoints,902
 sre_1ghz,exceptions,16
-sre_1ghz,hold_slack_ns,0.002254
+sre_1ghz,hold_slack_ns,0.003297
 sre_1ghz,max_delays_ns,23
 sre_1ghz,period_ns,1
-sre_1ghz,power_mw,90.1128
-sre_1ghz,setup_slack_ns,0.028518
+sre_1ghz,power_mw,90.1627
+sre_1ghz,setup_slack_ns,0.035268
 sre_1ghz,synth_cells,50326
 sre_1ghz,timed_endpoints,110400
-sre_1ghz,wire_length_um,512378
+sre_1ghz,wire_length_um,511110
 sre_eco1,bench_applied_records_per_cycle,1
 sre_eco1,bench_bist_from_ns,16316.8
 sre_eco1,bench_bist_to_ns,19136.8
