@@ -955,7 +955,10 @@ Sign-off                                    Signed off at release 1.0: the whole
                                             every own script passing
                                             (``runs/signoff_closing.rst``). Hold at the
                                             fast corner is +2.2 ps, on typical-only
-                                            macro views.
+                                            macro views. Release 2.0 is signed off on
+                                            commit ``e228d89`` the same way
+                                            (``runs/rel2_repair.rst``), with hold at
+                                            +3.3 ps.
 Restart within one link round trip          Covered by the quiet time after reset (design
                                             specification, section 7.5) as long as
                                             ``RETX_TIMEOUT`` exceeds the link's round trip.
